@@ -1,0 +1,1025 @@
+============================
+Yambol-DFI Specification
+============================
+
+.. sectnum::
+
+Design
+======
+
+Yambol-DFI is the DDR5 DFI gearbox and command-slot scheduler for four PHY
+subchannels. It takes DFI commands, write data and read enables from the
+memory controller, moves them onto the clock of each subchannel's PHY, places
+the command phases onto DRAM-clock slots, delays the write and read enables
+per rank, shifts each byte lane by its leveling offset, and returns aligned
+read data to the controller. It is built in ASAP7 and closed at 1.0 GHz at
+SS (0.63 V, 100 C) with 5% OCV, with hold also closed at FF.
+
+Each subchannel is 40 bits wide (four data lanes and one ECC lane of 8 bits)
+and serves two ranks. The block runs in one of two ratios, which are listed
+in the following table.
+
+=========  ============  ===========  ==============  ================  ==================
+Ratio      DRAM rate     DFI ratio    DFI and PHY     Beats per lane    Data per
+                                      clock           in a PHY word     subchannel
+=========  ============  ===========  ==============  ================  ==================
+HIGH       DDR5-8000     1:4          1.000 GHz       8                 320 Gb/s
+LOW        DDR5-3200     1:2          800 MHz         4 (lower half)    128 Gb/s
+=========  ============  ===========  ==============  ================  ==================
+
+In HIGH a PHY word carries eight beats of 40 bits (320 bits) in every cycle,
+so a BL16 burst takes two cycles. In LOW only the lower half of each lane
+slice is used and the DFI phases p2 and p3 are idle.
+
+Levels and Units
+================
+
+The design has two levels. The top, ``dfi_gearbox``, holds its own logic,
+the 20 SRAM macros of the write FIFOs and four copies of the hardened
+partition ``dfi_subchannel`` (instances ``u_subchannel0`` to
+``u_subchannel3``, one GDS, all placed in R0, no parameter overridden). The
+sign-off configurations are ``signoff/dfi_gearbox.toml`` and
+``signoff/dfi_subchannel.toml``, each including its locked limits file.
+
+The partition is planned at about 27,000 cells. Its units are listed in the
+following table with their first size estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 12 10
+
+   * - Unit (instance)
+     - Function
+     - Clock
+     - Cells
+   * - ``cmd_crossing`` (``u_cmd_crossing``)
+     - Four-entry crossing of address phases, chip selects, write and read
+       enables and their ranks from the DFI clock to the PHY clock, one
+       entry per DFI cycle, read at a fixed offset
+     - dfi, phy
+     - 1,500
+   * - ``ca_slot_mapper`` (``u_slot_mapper``)
+     - Phases onto DRAM-clock slots, chip select on the first cycle of a
+       two-cycle command, CA parity per slot
+     - phy
+     - 2,500
+   * - ``delay_pipe`` (``u_wr_pipe0``, ``u_wr_pipe1``, ``u_rd_pipe0``,
+       ``u_rd_pipe1``)
+     - Per-rank delay of 0 to 31 PHY cycles for the write enables and the
+       read window
+     - phy
+     - 2,000
+   * - ``write_shifter`` (``u_write_shifter``)
+     - Per-lane shift of the write word by the rank's leveling offset
+     - phy
+     - 6,000
+   * - ``read_aligner`` (``u_read_aligner``)
+     - Per-lane alignment of read data and the read FIFO of
+       ``RD_FIFO_DEPTH`` entries into the DFI clock
+     - phy, dfi
+     - 12,000
+   * - ``ring_segment`` (``u_ring_segment``)
+     - Configuration and status registers, update handshake into the PHY
+       domain
+     - ring, phy
+     - 2,000
+   * - wrappers
+     - ``sync_cell``, ``reset_sync`` (``u_rst_dfi``, ``u_rst_phy``,
+       ``u_rst_ring``), ``clock_gate``
+     - all
+     - 1,000
+
+``RD_FIFO_DEPTH`` (default 6, accepted 4 to 6) moves the partition's size
+most. It is set once, after the first synthesis has counted cells, to the
+value that brings the partition nearest 27,000 cells. The top has about
+14,000 cells of its own in the units of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Unit (instance)
+     - Function
+     - Clock
+   * - ``dfi_port_regs`` (``u_port_regs0`` to ``3``)
+     - Input and output registers beside every DFI pin of a subchannel
+     - dfi
+   * - ``write_fifo`` (``u_write_fifo0`` to ``3``)
+     - Five ``sram_64x64`` wrappers (``u_sram0`` to ``u_sram4``), one per
+       byte lane, pointers, empty-pop flag and credit return
+     - dfi, phy
+   * - ``clock_mux`` (``u_dfi_clk_mux``, ``u_phy_clk_mux0`` to ``3``)
+     - Glitch-free 2:1 clock mux with scan override
+     - own inputs
+   * - ``test_clock_mux`` (``u_ring_clk_mux``)
+     - Static scan override of ``ring_clk``
+     - none
+   * - ``freq_switch`` (``u_freq_switch``)
+     - Frequency-change sequencer for all four subchannels
+     - dfi
+   * - ``ring_decoder`` (``u_ring_decoder``)
+     - Ring input and output stages, top registers, segment select
+     - ring
+
+Each write FIFO holds 64 words in five ``fakeregfile_64x64`` macros of 64
+words by 64 bits with separate write and read clocks. Each macro holds one
+byte lane's eight beats of a word. The write side runs on the muxed DFI
+clock and the read side on the subchannel's muxed PHY clock. The write mask
+is tied on because words are always written whole. The kit gives only a
+typical Liberty view of the macro, which sign-off derates by 10%, so every
+figure below that rests on the macro is an estimate.
+
+Data Flow
+=========
+
+Commands enter at the north edge and are registered beside their pins. The
+partition registers them again and writes them into the command crossing,
+one entry per DFI cycle. The write and read enables of each phase, with
+their rank, travel in the same entry as the command, so the offset the
+controller sets between a command and its data enables is kept exactly.
+After the crossing the command goes to the slot mapper, and the enables go
+to the delay pipe of their rank.
+
+The write word follows its enables by one DFI cycle (``tphy_wrdata`` = 1)
+and is pushed into the subchannel's write FIFO. A delayed write enable pops
+the FIFO, exactly once per pushed word and in push order. The word leaves
+the SRAMs, enters the partition in one PHY cycle, passes the write shifter
+and leaves at the south edge with per-beat enables and its rank.
+
+The delayed read enable leaves as the read window. Read data enters at the
+south edge in that window, is aligned per lane, crosses into the DFI clock
+in the read FIFO and leaves through the top's output registers at the
+north edge. DFI reads have no back-pressure, so the read FIFO is sized never
+to fill (section `Read FIFO`_).
+
+Pipeline and Latency
+====================
+
+The command path and the write-data path each take nine register stages
+from the DFI input to the PHY edge, with the delay pipes at zero and every
+offset at zero. The stages are allocated as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 45
+
+   * - Edge
+     - Clock
+     - Command path
+     - Write-data path
+   * - 1
+     - dfi
+     - top input register (``dfi_port_regs``)
+     - write enables and rank captured with the command
+   * - 2
+     - dfi
+     - partition command register
+     - as the command, and the write word is captured by the top's input
+       register one cycle after its enables
+   * - 3
+     - dfi
+     - crossing entry written
+     - as the command, and the word is written into the five SRAMs
+   * - 4
+     - phy
+     - crossing entry read at the fixed offset
+     - as the command
+   * - 5
+     - phy
+     - crossing output register
+     - as the command
+   * - 6
+     - phy
+     - slot mapper register (chip-select placement)
+     - delay pipe output and ``wrfifo_pop`` register
+   * - 7
+     - phy
+     - parity register
+     - SRAM read (``ren`` = pop, ``raddr`` = read pointer), read pointer
+       advanced, shifter enables registered
+   * - 8
+     - phy
+     - padding register
+     - partition input register captures ``wrfifo_data``
+   * - 9
+     - phy
+     - CA output register (``phy_ca_sN``, ``phy_cs_sN``, ``phy_ca_par``)
+     - shifter output register (``phy_wrdata``, ``phy_wrdata_en``,
+       ``phy_wrdata_cs``)
+
+The read window follows the command path. The read-valid pipe output is
+registered at edges 6, 7 and 8 and leaves on ``phy_rddata_en`` and
+``phy_rddata_cs`` at edge 9.
+
+**Latency.** Let φ be the delay from a DFI clock edge to the next PHY clock
+edge, in cycles, with 0 < φ ≤ 1. The crossing's read side starts from a
+marker synchronized from the write side and then reads every entry one
+cycle plus φ after it was written, so edge 4 comes 1 + φ cycles after edge 3.
+Counted from the DFI edge at which the controller launches a command (edge
+0), the command leaves at edge 9 after 3 + (1 + φ) + 5 = 9 + φ cycles, which
+is more than nine and at most ten. Only when the two clocks' edges coincide
+within a flop's sampling window at a restart can the marker be taken one
+edge late, and the latency then exceeds ten cycles by less than that window.
+
+A write word is counted from the DFI cycle of its enables. It is presented
+one cycle later (``tphy_wrdata`` = 1) and captured at edge 2, so it reaches
+edge 9 in the same PHY cycle as a command presented with its enables. The
+command and write-data latencies are therefore equal, 9 + φ cycles, plus the
+rank's write delay for the data. A non-zero offset moves beats into the
+following output words (section `Beat Shifting`_).
+
+**SRAM write to read.** The SRAM's two clocks have no fixed phase, so every
+word must be read at least two PHY cycles after it was written. A word is
+written into the SRAMs at edge 3 of the table. Its pop is registered at
+PHY edge 6 and the SRAM is read at PHY edge 7, which comes 4 + φ cycles after
+edge 3 with the delay pipe at zero. Every read therefore comes more than
+four PHY cycles after its write, twice the required separation, and a write
+delay only adds to it. The write pointer's Gray code changes at edge 3 and
+reaches the empty compare in the PHY domain by the third PHY edge after it,
+which is edge 5 at the latest, so a legal pop never sees the FIFO empty.
+
+**Read latency.** The read latency is not fixed, because the read FIFO
+crosses at a phase that is known only within one cycle, and the controller
+takes read data by ``dfi<c>_rddata_valid``. Counted like the command path,
+the window leaves at edge 9 plus the read delay, the aligner writes the FIFO
+three edges later in HIGH (four in LOW), and the FIFO's synchronizer, read
+register and the top's output register add four DFI edges, one of them late
+at some phases. The range this gives is stated in the Yambol-DFI Interface
+Specification, section DFI Protocol.
+
+Beat Shifting
+=============
+
+The write shifter and the read aligner move each byte lane by a per-rank,
+per-lane offset of 0 to 7 beats. Beats are numbered as one stream per lane,
+in which beat b of the PHY word in cycle n has stream position n·B + b,
+with B = 8 beats per word in HIGH and B = 4 (the lower half of each lane
+slice) in LOW.
+
+**Write.** Output beat b of lane l in output word n carries stream position
+n·B + b − WROFF[r][l], where r is the rank of the word. The shifter holds a
+window of the current word and the earlier stream beats, and the select is
+one-hot per lane, taken from a register. In HIGH the window is the current
+and the previous word (16 beats). In LOW it is the lower halves of the
+current and the two previous words (12 beats). An 8-beat window in LOW
+would reach back only to position n·B − 4, so offsets 5 to 7 would lose
+beats. With 12 beats every offset of 0 to 7 is legal in both ratios.
+
+**Read.** The PHY delivers lane l's beats RDOFF[r][l] beats after the nominal
+window. Aligned beat b of window word n takes stream position
+n·B + b + RDOFF[r][l]. The aligner forms word n once the words that can hold
+its beats are in, one word later in HIGH and two lower halves later in LOW,
+so its latency does not depend on the offset.
+
+The selects in both ratios are summarized in the following table, with
+stream positions counted from the start of the oldest word in the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Ratio
+     - Write window and select
+     - Read window and select
+   * - HIGH
+     - previous word 0 to 7, current word 8 to 15, output beat b takes
+       position 8 + b − WROFF (1 to 15)
+     - aligned word 0 to 7, next word 8 to 15, aligned beat b takes
+       position b + RDOFF (0 to 14)
+   * - LOW
+     - two previous lower halves 0 to 7, current lower half 8 to 11,
+       output beat b (0 to 3) takes position 8 + b − WROFF (1 to 11)
+     - aligned lower half 0 to 3, next two lower halves 4 to 11, aligned
+       beat b (0 to 3) takes position b + RDOFF (0 to 10)
+
+The enables shift with the data. Bit l·8 + b of ``phy_wrdata_en`` is set
+exactly where a beat of an enabled phase lands, and beats of a phase whose
+``wrdata_en`` was 0 are not sent. A word with a non-zero offset spills into
+up to ⌈WROFF/B⌉ following output words (one in HIGH, two in LOW), which
+leave even when no further word is popped.
+
+Read FIFO
+=========
+
+The read FIFO carries aligned words from the PHY clock to the DFI clock
+without back-pressure. Its occupancy is bounded because the PHY and DFI
+clocks run at the same rate in each mode from one reference, at any phase,
+and the read side reads one entry in every DFI cycle in which it sees one.
+The worst case is a push in every PHY cycle. The steps of one entry are
+listed in the following table, with p the delay from the push edge to the
+next DFI edge (0 < p ≤ 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Step
+     - Time after the push edge t (cycles)
+   * - Entry and Gray write pointer written
+     - 0
+   * - First synchronizer stage (one edge later if it keeps the old value)
+     - p (p + 1)
+   * - Second synchronizer stage
+     - p + 1 (p + 2)
+   * - Read register takes the entry, read pointer advances
+     - p + 2 (p + 3)
+
+An entry is therefore read no later than t + 3, or t + 3 + w in the late
+case, where w is the flop's sampling window (the late case needs p < w).
+Because both clocks run at the same rate, the read side keeps pace and a
+backlog never grows. At most three entries are unread at any time in the
+clean case and four in the late case. A push at edge t reuses the entry of
+the push at t − D, where D is the depth, and that entry was read before
+t − D + 3 + w. The resulting bound is given for each accepted depth in the
+following table.
+
+=====  ====================  =====================================
+Depth  Most entries unread   Margin before an entry is overwritten
+=====  ====================  =====================================
+4      4                     1 cycle less w
+5      4                     2 cycles less w
+6      4                     3 cycles less w
+=====  ====================  =====================================
+
+Every accepted depth holds at any phase in both ratios. A full flag on the
+write side would have to compare against the read pointer after its trip
+back through two more synchronizer stages, four to five cycles old, and
+would stop a depth-4 FIFO that never overruns. The write side therefore
+never holds back. Every entry keeps the lap bit of its write pointer, and a
+read that finds the lap of a later pass sets the sticky ``RDFIFO_OVERFLOW``
+bit. Such an overrun can only happen when the PHY and DFI clocks do not
+share their reference.
+
+Throughput
+==========
+
+In HIGH each subchannel moves one 320-bit word in every 1 ns cycle, which is
+a BL16 burst (16 beats of 40 bits) every two cycles and 320 Gb/s in each
+direction. The four subchannels together move 1.28 Tb/s. In LOW a subchannel
+moves 160 bits in every 1.25 ns cycle, which is 128 Gb/s.
+
+The testbench's workload run (``test=workload``) measures the HIGH figure.
+With every delay and offset at zero, each subchannel issues 360
+back-to-back BL16 writes, changing rank every eight bursts with the gaps of
+section `Rank Switching`_ and spending credits as they return, and then 360
+BL16 reads in the same pattern. The scoreboard
+checks every word, and for each subchannel it divides the checked words
+times 320 bits by the time from the first to the last word plus one period.
+Writes are counted at ``phy<c>_wrdata`` and reads at ``dfi<c>_rddata``. The
+lowest subchannel's write and read rates are reported and must each be at
+least 320 Gb/s. The same run gives the switching activity for the power
+analysis.
+
+Rank Switching
+==============
+
+The two ranks have their own write and read delays and offsets, so a change
+of rank needs a gap. The gap G is counted in DFI cycles from the cycle
+carrying the last enable of rank A to the cycle carrying the first enable of
+rank B (back-to-back cycles are G = 1). PHY and DFI cycles are equal, so
+delays in PHY cycles add directly.
+
+**Write.** The last rank-A word is popped in cycle p_A = t_A + k + WRDLY[A]
+and the first rank-B word in p_B = t_B + k + WRDLY[B], where k is the fixed
+pipeline offset. Pops stay in push order, and no two fall in one cycle, when
+p_B > p_A. Rank A's last word spills into output words up to
+p_A + ⌈WROFF_A/B⌉, where WROFF_A is the largest write offset of any lane of
+rank A. No output word carries both ranks when p_B > p_A + ⌈WROFF_A/B⌉.
+The second condition includes the first, and with G = t_B − t_A it gives
+the write gap:
+
+   tphy_wrcsgap(A to B) = max(1, WRDLY[A] − WRDLY[B] + ⌈WROFF_A / B⌉ + 1)
+
+**Read.** The read windows of the two ranks leave in cycles
+q = t + k + RDDLY, and lane l's beats of a window arrive up to
+⌈RDOFF/B⌉ words later. The read FIFO receives words in window order, and
+no PHY read word carries beats of both ranks, when
+q_B > q_A + ⌈RDOFF_A/B⌉, which gives the read gap:
+
+   tphy_rdcsgap(A to B) = max(1, RDDLY[A] − RDDLY[B] + ⌈RDOFF_A / B⌉ + 1)
+
+In both formulas B is 8 in HIGH and 4 in LOW, so ⌈offset/B⌉ is 0 or 1 in
+HIGH and 0, 1 or 2 in LOW. A controller that uses one gap for both
+directions can take the difference between the two ranks' delays plus
+⌈largest offset of either rank / B⌉ + 1. The following table gives
+examples.
+
+=====  =================  =================  =============  =====
+Ratio  Delay of rank A    Delay of rank B    Largest        Gap
+                                             offset of A
+=====  =================  =================  =============  =====
+HIGH   0                  0                  0              1
+HIGH   1                  0                  7              3
+HIGH   0                  1                  7              1
+LOW    4                  0                  5              7
+LOW    31                 0                  7              34
+=====  =================  =================  =============  =====
+
+These are the block's own minimums. DRAM timing between ranks may require
+longer gaps, which the controller adds. A shorter gap is a protocol
+violation, and its outcomes are given in the Yambol-DFI Interface
+Specification, section Concurrent Events.
+
+Configuration Updates
+=====================
+
+The delays and offsets of both ranks are written over the ring into shadow
+registers. Writing 1 to ``UPDATE.apply`` copies all shadow registers into a
+transfer copy, and a four-phase handshake carries it into the PHY domain.
+The PHY side applies all delays and offsets of both ranks in one cycle, and
+only in a cycle in which the command crossing (including commands still in
+the DFI side of the subchannel), the slot mapper, both ranks' delay pipes,
+the write FIFO pop, the write shifter and the read aligner with its FIFO are
+all empty. It then acknowledges. ``UPDATE.pending`` reads 1 from the write
+of ``UPDATE.apply`` until the acknowledge has returned.
+
+The controller issues no command and no enable from the request until
+``UPDATE.pending`` reads 0. A rank delay changed while enables are in flight
+would strand or repeat pops, and an update applied between two bursts would
+let the two ranks exchange write data with no error bit, so the rule is
+enforced by the empty check and relied on by the controller.
+
+The same transfer reloads the PHY working copy after every PHY-side reset
+(section `Resets`_).
+
+Clocks and Modes
+================
+
+All clock sources are mutually asynchronous for timing. The PHY clocks share
+their reference with the DFI clock of the same rate at an unknown phase, so
+the command crossing, the write FIFO and the read FIFO work at any phase.
+The sources are listed in the following table.
+
+=========================  ==========  =========  ===============================
+Clock port                 Source      Period     Reaches
+=========================  ==========  =========  ===============================
+``dfi_clk_h``              controller  1.000 ns   ``u_dfi_clk_mux``
+``dfi_clk_l``              controller  1.250 ns   ``u_dfi_clk_mux``
+``phy_clk_h0`` to ``3``    PHY PLL     1.000 ns   ``u_phy_clk_mux`` of that
+                                                  subchannel
+``phy_clk_l0`` to ``3``    PHY PLL     1.250 ns   ``u_phy_clk_mux`` of that
+                                                  subchannel
+``ring_clk``               chip ring   5.000 ns   ``u_ring_clk_mux``
+``scan_clk``               tester      10.000 ns  test inputs of all six muxes
+=========================  ==========  =========  ===============================
+
+Each ``clock_mux`` has a select synchronizer (two flops, not scanned,
+asynchronously reset to the HIGH side by ``rst_dfi_n``) on each input clock,
+an ICG cell on each input clock enabled by its synchronizer, an OR cell
+joining the two gated clocks, and an AO22 cell that passes ``scan_clk`` when
+``test_mode`` is 1. A side is enabled only after its own synchronizer has
+seen the other side off, so the switch breaks before it makes. Each
+partition receives three clocks on its ports ``dfi_clk``, ``phy_clk`` and
+``ring_clk``.
+
+Every mode's constraints create all twelve clocks of the top, one on each
+clock port. The modes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 28 22
+
+   * - Mode
+     - Case analysis and clock stops
+     - Clocks past the muxes
+     - Run by
+   * - ``high``
+     - ``test_mode`` 0, ``scan_en`` 0, the ``_l`` sources stopped at the
+       output of their ICG cell
+     - ``dfi_clk_h``, ``phy_clk_h0`` to ``3``, ``ring_clk``
+     - sign-off
+   * - ``low``
+     - ``test_mode`` 0, ``scan_en`` 0, the ``_h`` sources stopped at the
+       output of their ICG cell
+     - ``dfi_clk_l``, ``phy_clk_l0`` to ``3``, ``ring_clk``
+     - sign-off
+   * - ``scan``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``scan_clk``
+     - sign-off
+   * - capture
+     - ``test_mode`` 1, ``scan_en`` 0
+     - ``scan_clk``
+     - flat timing script
+
+The select synchronizers and the ICG cells sit on the raw input clocks,
+which exist in every mode, so the clock-gating checks at both inputs of all
+five muxes stay timed in every mode at both corners. Only the propagation
+past the ICG outputs and the AO22 cell depends on the mode. In the
+partition's own constraints the clock that reaches each port in the mode is
+created on that port and named after the top's source (``dfi_clk_h``,
+``phy_clk_h`` and ``ring_clk`` in ``high``). Generated clocks, where used,
+take their source's name as a prefix.
+
+The clock domains meet only at synchronizers (``sync_cell``, ``reset_sync``,
+the mux select synchronizers) and at the storage of the command crossing,
+the read FIFO and the SRAMs. Every path between two asynchronous clocks is
+bounded to the shorter of their periods, counted without clock latency, and
+has no hold check. The bound keeps the bits of a Gray count within one cycle
+of each other, and it keeps a crossing entry stable before it is read,
+because every entry is read at least one cycle after it was written.
+
+Frequency Change
+================
+
+The DFI clock is shared by the four subchannels, so every change is a change
+of all four. The sequence is as follows.
+
+1. The controller drains every subchannel and waits at least the drained
+   wait W after its last command (below).
+2. It raises all four ``dfi<c>_init_start`` in the same DFI cycle, each with
+   ``dfi<c>_freq_ratio`` set to the target (2'b10 HIGH, 2'b01 LOW), and
+   holds them until ``dfi<c>_init_complete`` rises.
+3. ``freq_switch`` checks that every subchannel is drained (``dfi_idle`` and
+   write FIFO drained with all credits returned). It then toggles the select
+   of the DFI mux and the four PHY muxes in one cycle, and every
+   ``init_complete`` falls.
+4. Each mux stops its old side within two edges of the old clock and starts
+   the new side after two edges of the new clock.
+5. Once the DFI mux status shows the new side, ``dfi_restart`` pulses to
+   every partition, which restarts its command crossing, and each
+   ``init_complete`` rises when its partition reports ``dfi_ready``.
+
+A request for the ratio already in force re-initializes that subchannel
+(crossing restart) without switching, and needs no other subchannel. After
+``rst_dfi_n`` the ratio is HIGH.
+
+**Drained wait.** ``freq_switch`` waits for the drained state, so a request
+made too early only delays the switch. The wait W, counted in DFI cycles
+from the cycle of the last command or enable to the cycle in which
+``init_start`` is raised, makes the check pass at once. The drained state
+must be registered by the edge E that samples ``init_start``, so W = E − 1,
+with E the latest of the three paths in the following table. φ is the delay
+from a DFI edge to the next PHY edge (section `Pipeline and Latency`_), and
+a late sample is a synchronizer or the crossing's marker taking the later of
+two coinciding edges. Late samples on the PHY side need φ near 0 and those
+on the DFI side need φ near 1, so no path collects more than two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 66 12 12
+
+   * - Path
+     - Stages until the state is registered (cycles)
+     - E
+     - W
+   * - command
+     - port and command registers 2, DFI-side activity hold 9, PHY
+       synchronizer and activity register 2 + φ, DFI synchronizer and idle
+       register 3 − φ, one late sample 1
+     - 17
+     - 16
+   * - write
+     - pipeline to the pop 6 + φ, WRDLY, shifter and spill 4 (HIGH) or 5
+       (LOW), activity register 1, DFI synchronizer and idle register
+       3 − φ, one late sample 1 (the credit return ends earlier)
+     - 15 + WRDLY (HIGH), 16 + WRDLY (LOW)
+     - 14 + WRDLY (HIGH), 15 + WRDLY (LOW)
+   * - read
+     - pipeline to the read window 9 + φ, RDDLY, aligner and FIFO write 3
+       (HIGH) or 4 (LOW), FIFO synchronizer and read 3 − φ, read pointer
+       back to the PHY side and activity register 2 + φ, DFI synchronizer
+       and idle register 3 − φ, two late samples 2
+     - 22 + RDDLY (HIGH), 23 + RDDLY (LOW)
+     - 21 + RDDLY (HIGH), 22 + RDDLY (LOW)
+
+WRDLY and RDDLY are the larger of the two ranks' delays. The controller may
+use the single rule
+
+   W = 22 + max(WRDLY[0], WRDLY[1], RDDLY[0], RDDLY[1]) DFI cycles
+
+in both ratios. By then it also holds all 64 credits and has received every
+read word.
+
+**Switch time.** Each subchannel must complete within 16 cycles of the
+slower clock (20 ns) of its own request. The steps of a switch are counted
+in the following table, from the DFI edge that launches ``init_start`` to
+the edge that launches ``init_complete`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 12 12
+
+   * - Step
+     - Clock
+     - Cycles
+   * - ``init_start`` port register
+     - old
+     - 1
+   * - Select register, then two old edges through the old side's
+       synchronizer until its gate closes
+     - old
+     - 3
+   * - Two new edges through the new side's synchronizer, then the first
+       edge of the new clock
+     - new
+     - 3
+   * - Second stage of the mux status synchronizer, ``dfi_restart`` driven
+     - new
+     - 1
+   * - Partition samples ``dfi_restart``
+     - new
+     - 1
+   * - Crossing marker held low for three cycles and raised, ``dfi_ready``
+       registered
+     - new
+     - 4
+   * - ``init_complete`` port register
+     - new
+     - 1
+   * - Total
+     -
+     - 14
+
+The total is 14 cycles, or 15 when a new-side synchronizer resolves one
+edge late. Counting every cycle as a slow one gives 17.5 ns (18.75 ns),
+inside the 20 ns budget. In a switch from HIGH to LOW the four old cycles
+are 1 ns each, which gives 16.5 ns (17.75 ns), and from LOW to HIGH
+15.0 ns (16.0 ns). Every subchannel's request is in the same DFI cycle,
+and each switch is measured from its own request.
+
+Resets
+======
+
+There are six raw resets, all active low and asserted asynchronously:
+``rst_dfi_n``, ``rst_phy_n0`` to ``rst_phy_n3`` and ``rst_ring_n``. Each
+domain of each level releases its reset through a ``reset_sync``. The
+synchronizer clears a two-flop chain asynchronously and passes it through
+two more plain flops, so its output both asserts and releases on a clock
+edge. A domain enters reset at its second clock edge after the raw
+assertion and leaves it at its fourth edge after the raw release (fifth when
+the release lands in a flop's sampling window). Every register except the
+reset synchronizers' own flops and the clock-mux select synchronizers takes
+a synchronous reset from that output, and every ``clock_gate`` holds its enable on while
+its domain is in reset, so gated registers see the reset. Because the
+assertion is synchronous too, no asynchronous path reaches the data pin of a
+register whose clock is running. The clocks must run during reset.
+
+A reset of either domain of a crossing resets both sides of it. For each
+subchannel c the raw resets are combined before the synchronizers
+(``rst_dfi_n`` and ``rst_phy_n<c>``), and the combined reset feeds one
+``reset_sync`` in the DFI domain and one in the PHY domain at each level.
+The effect of each reset asserted alone is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Item
+     - ``rst_dfi_n``
+     - ``rst_phy_n<c>``
+     - ``rst_ring_n``
+   * - DFI side (port registers, write FIFO write side and credits,
+       command register, crossing write side, read FIFO read side)
+     - all four subchannels reset
+     - subchannel c reset
+     - untouched
+   * - PHY side (crossing read side, slot mapper, delay pipes, write FIFO
+       read side, shifter, aligner, read FIFO write side)
+     - all four subchannels reset
+     - subchannel c reset
+     - untouched
+   * - Clock muxes and ``freq_switch``
+     - selects forced to HIGH at once, sequencer idle, ratio HIGH
+     - untouched
+     - untouched
+   * - PHY working copy of delays and offsets
+     - cleared in all four, then reloaded from the ring registers
+     - cleared in c, then reloaded from the ring registers
+     - untouched
+   * - Ring registers (shadows, ``UPDATE``, decoder)
+     - untouched
+     - untouched
+     - shadows read 0, no update pending
+   * - ``STATUS`` and ``FIFO_STATUS`` sticky bits
+     - cleared for all four
+     - cleared for c
+     - kept (they are held in the PHY domain)
+   * - ``dfi<c>_init_complete``
+     - falls in all four
+     - falls in c
+     - stays as it was
+
+While ``init_complete`` is 0 the subchannel ignores its DFI inputs (no
+command, no push, no read enable). It rises only after both sides' releases
+have come back through their synchronizers, the working copy has been
+reloaded and the command crossing has restarted, and the controller then
+holds 64 credits. With ``ring_clk`` running and ``rst_ring_n`` released,
+the reload handshake takes at most six ring cycles and the releases and the
+restart at most 20 DFI cycles, so ``init_complete`` rises within 100 ns
+after the last release.
+
+**Reload.** A PHY-side reset clears the working copy while the ring
+registers still hold the programmed values. The PHY side therefore asks for
+a transfer as soon as its copy is cleared, and the ring side answers with
+the ordinary update handshake from the shadow registers. ``UPDATE.pending``
+reads 1 during the reload. If the ring domain is in reset as well, the
+reload waits for its release and loads the shadows' reset values.
+
+**Ring reset.** A ring reset alone leaves the data path and the working copy
+untouched, so traffic continues with the values in use. The shadows then
+read 0 until software writes them again, and an ``UPDATE.apply`` after that
+loads what was written. A transfer that was already requested completes
+with the values copied at its start.
+
+In test mode the partition's registers take the raw resets directly,
+because its reset synchronizers are not on a scan chain.
+
+Floorplan
+=========
+
+The outline is an L (as the strip and L outlines of a DDR PHY in
+"Optimization in physical design of 3200 Mbps DDR4 PHY", section 2.1). Its
+long leg lies along the PHY lanes, with the four partitions side by side
+against the south edge and subchannel 0 at the west end. A strip along the
+north edge holds the top's logic and the SRAMs. The notch at the south-east
+corner holds the PHY's PLL and master, and the strip continues over it as
+the short leg.
+
+Each subchannel's five SRAMs are turned R90 (the macro's LEF allows it) and
+placed in two rows in the strip directly above their partition. Turned so,
+each macro is 28 um wide and 8.36 um tall, and its pin edge (M4, reached
+from M5) faces the partition. The lower row holds lanes 0, 2 and ECC and
+the upper row lanes 1 and 3, each macro centred over the partition pins
+that its read data feeds as far as the 28 um width allows. The macro rails
+on M4, which run north to south once the macro is turned, are joined by M6
+straps in a macro grid. An early detailed
+route of one SRAM group checks the pin access of the turned macros. If it
+fails, the macros stand upright in R0, the strip grows to 30 um, and the
+top's utilization miss is reported with that cause.
+
+Inside a partition the lanes run west to east as lane 0, lane 1, command
+slice, lane 2, lane 3 and ECC lane, so each lane's data flows straight south
+from its SRAMs to its PHY pins. The command slice carries the CA pins in the
+middle of the south edge. The pin edges are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Edge
+   * - ``dfi<c>_*``
+     - north, above partition c
+   * - ``dfi_clk_h``, ``dfi_clk_l``, ``rst_dfi_n``
+     - north, above the middle channel
+   * - ``ring_*``, ``ring_clk``, ``rst_ring_n``
+     - north, west end
+   * - ``phy<c>_*``
+     - south, on partition c
+   * - ``phy_clk_h*``, ``phy_clk_l*``, ``rst_phy_n*``, ``scan_clk``,
+       ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - top edge of the notch, from its inner corner eastward
+   * - partition ``dfi_*``, ``wrfifo_*``, ``ring_*``, clocks, resets, scan
+     - partition north edge
+   * - partition ``phy_*``
+     - partition south edge, on the top's south edge, where the top's
+       ``phy<c>_*`` pins take the same shapes
+
+The partition routes on M1 to M6 and the top on M1 to M7. The top crosses
+the partitions on M7 only and routes horizontally only in the strip, so the
+channels between partitions carry no top logic. The partition's supply pins
+are M6 straps, which the top joins from its M7 straps. The top's supply
+pins are its M7 straps, where the chip grid lands.
+
+Clock Trees, Scan and Clock Gating
+==================================
+
+``dfi_clk`` spans the whole leg. Its mux sits at the middle of the north
+edge and drives a horizontal trunk in the strip with one tap per
+subchannel, which feeds that subchannel's port registers, its five SRAMs'
+``wclk`` pins and the partition's ``dfi_clk`` pin. ``u_ring_clk_mux`` sits
+beside it, so that ``scan_clk`` reaches both over one route from the notch
+corner, and ``ring_clk`` is distributed along the strip in the same way.
+The four PHY muxes sit at the notch corner, and each drives one trunk
+westward in the strip to its subchannel's tap, which feeds the five
+``rclk`` pins and the partition's ``phy_clk`` pin. The trunks use wide
+buffers on M6 with double-width, double-spaced routing. This is the
+multi-source tree of "Optimization in physical design of 3200 Mbps DDR4
+PHY", section 3.2, reduced to one level of taps, which keeps the common
+path long and the OCV between taps small. The top's trees are balanced
+against the partition's clock-pin latency from its abstract.
+
+Full scan uses the kit's ``SDFH`` flops, swapped in after floorplan and
+stitched by location after global placement. The partition has 8 chains and
+the top 4, none longer than 1,000 flops. A chain stays on one clock tree,
+and where it must cross trees it passes a lockup latch. The select
+synchronizers of the muxes and the reset synchronizers are not scanned.
+Clock gates are instantiated in the RTL through ``clock_gate`` (ICG cells
+with the test enable on ``scan_en``) on the crossing entries, the delay
+pipes, the shifter and aligner lanes, the read FIFO entries and output, and
+the ring registers.
+
+Sizes and Margins
+=================
+
+The figures of this section are the first estimates. The first synthesis
+replaces every cell count and area in them, and the derivations are then
+repeated with its figures.
+
+Outline
+-------
+
+The outline follows from the two utilization targets, which the project's
+floorplan check script measures: partition cells over the partition core
+(54%), and the top's cells and SRAMs over the L less the partition
+footprints (52%). The derivation is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - Figure
+   * - Partition cell area (27,000 cells)
+     - 4,100 um2
+   * - Partition core at 54%
+     - 7,593 um2, made 111.0 x 68.6 um (254 rows), 53.9%
+   * - Top cell area (14,000 cells) and SRAMs (20 x 234 um2)
+     - 2,300 + 4,680 = 6,980 um2
+   * - Top's own area at 52%
+     - 13,423 um2
+   * - Long leg width, four partitions and three channels
+     - 4 x 111.0 + 3 x 2.5 = 451.4 um
+   * - Notch, 30 um wide and as tall as the partitions
+     - 30 x 68.6 um, so the outline is 481.4 um wide
+   * - Outline height H, from L area = own area + partition footprints
+     - (13,423 + 4 x 7,612 + 30 x 68.6) / 481.4 = 95.4 um, made 95.6 um
+       (354 rows)
+   * - Strip height, H less the partition height
+     - 27.0 um, which gives 51.7% after rounding to whole rows
+   * - Long leg and short leg
+     - 451.4 x 95.6 um (aspect 4.7 to 1), short leg 30 x 27.0 um
+
+The strip holds the two rows of turned SRAMs (2 x 8.36 um), a 2 um routing
+gap below each row, and logic rows above them and beside the macros. After
+the macros and their 1 um halos, about 6,800 um2 of the strip remains for
+2,300 um2 of top logic, so the 52% target is set by the strip height rather
+than by the logic. Upright SRAMs would need 2 x 28 um and could not fit a
+strip of this height, which is why the macros are turned.
+
+Channels
+--------
+
+The channels between partitions carry only the partitions' boundary spacing,
+because the top routes horizontally only in the strip and crosses the
+partitions on M7. The partitions step on a 0.576 um pitch common to the M3,
+M5 and M7 tracks, so that their pins land on the top's tracks, and a channel
+of at least 2.4 um rounded up to that pitch gives 2.5 um. The limit is 12
+um, which leaves room to widen the channels if the router needs it.
+
+Clock Insertion and Skew
+------------------------
+
+The insertion delay limit is 600 ps from port to sink in every mode. The
+planned allocation for the longest route of each clock is given in the
+following table (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Segment
+     - ``dfi_clk`` (``high``, ``low``)
+     - ``scan_clk`` through the DFI mux
+     - PHY clock to subchannel 0
+     - ``ring_clk``
+   * - Port to mux
+     - 20
+     - 110 (notch corner to north middle)
+     - 20
+     - 100 (west end to north middle)
+   * - Mux cells
+     - 80
+     - 30
+     - 80
+     - 30
+   * - Trunk to the farthest tap
+     - 120
+     - 120
+     - 180
+     - 120
+   * - Tap to partition pin or SRAM clock pin
+     - 40
+     - 40
+     - 40
+     - 40
+   * - Partition tree (from its abstract)
+     - 200
+     - 200
+     - 200
+     - 200
+   * - Total
+     - 460
+     - 500
+     - 520
+     - 490
+
+``scan_clk`` through the DFI mux is the longest route and leaves 100 ps of
+the 600 ps limit. The skew limit is 80 ps within a domain. The taps of
+``dfi_clk`` lie symmetrically about the mux, so the trunk is balanced by
+construction. The port registers hang on balanced leaves within 30 ps of
+the mean arrival, because the port budgets are counted from that mean. The
+limit between a partition and its own SRAMs is 100 ps, taken from the
+SRAM-to-partition path below.
+
+SRAM to Partition
+-----------------
+
+Each 320-bit word leaves the SRAMs at a PHY edge and is captured by the
+partition's input register at the next edge. The budget of that path in
+HIGH is given in the following table.
+
+===============================================  =========
+Item                                             ps
+===============================================  =========
+Period                                           1,000
+SRAM clock to output (218 typical, +10% derate)  −240
+Top wire, SRAM pin to partition pin              −60
+Partition wire to the input register             −40
+Setup                                            −25
+Skew between partition and SRAMs                 −100
+Setup uncertainty (3% of the period)             −30
+Spare                                            505
+===============================================  =========
+
+In LOW the spare is 755 ps. The figure rests on the typical macro model and
+is an estimate.
+
+Port Budgets
+------------
+
+The top's port budgets are 40% of the period outside the block for the DFI
+ports, 35% for the PHY-edge ports and 50% for the ring ports, counted from
+the mean clock arrival at the port registers, so the clock latency is not
+charged. In HIGH that leaves 600 ps inside for a DFI port, 650 ps for a PHY
+port and 2,500 ps for a ring port, of which a register beside its pin uses
+about 150 ps (clock to output or setup, pin wire, 30 ps of leaf spread and
+the uncertainty). Inputs with a minimum delay of 0 need a little hold delay.
+
+The partition's own budgets follow from the top's and from the floorplan,
+since every partition port other than the PHY-edge ports meets a top
+register or an SRAM in the strip above. They are listed in the following
+table as the share of the period outside the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 10 36
+
+   * - Partition ports
+     - Other end
+     - Outside
+     - Derivation (ps, HIGH)
+   * - ``dfi_address_p*``, ``dfi_cs_p*``, ``dfi_wrdata_en_p*``,
+       ``dfi_rddata_en_p*``, ``dfi_wrdata_cs``, ``dfi_rddata_cs``,
+       ``dfi_ratio_low``, ``dfi_restart`` (in)
+     - top port registers, ``freq_switch``
+     - 20%
+     - 60 clock to output, 60 top wire, 80 skew
+   * - ``dfi_rddata``, ``dfi_rddata_valid``, ``dfi_ready``, ``dfi_idle``
+       (out)
+     - top port registers, ``freq_switch``
+     - 30%
+     - 60 top wire, 120 ``freq_switch`` logic, 25 setup, 80 skew
+   * - ``wrfifo_data`` (in)
+     - SRAM read data
+     - 40%
+     - 240 clock to output, 60 top wire, 100 skew
+   * - ``wrfifo_pop`` (out)
+     - SRAM ``ren``, read pointer
+     - 35%
+     - 60 top wire, 150 pointer logic, 25 setup, 100 skew
+   * - ``phy_*``
+     - top PHY pins
+     - 35%
+     - passes straight through to the top's 35%
+   * - ``ring_*``
+     - ``ring_decoder``
+     - 40%
+     - up to 450 um of buffered wire and skew, 2,000 of 5,000
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - top scan ports
+     - 40%
+     - as the top's scan budget
+
+SLVT Share
+----------
+
+At most 35% of the standard cells of each level may be SLVT, counted by the
+project's own script over the kit cells of the level's netlist, leaving out
+tap, fill and decap cells. The paths that need SLVT at SS and 0.63 V are the
+per-lane beat select, the CA parity and the SRAM-to-partition path. The rest
+of each level is expected to close on the higher threshold voltages.
+
+IR Drop
+-------
+
+Static IR drop is limited to 2% per rail, 12.6 mV of 0.63 V. The limit is
+shared, because the drops of the two levels add along one supply path. The
+partition takes 0.8% (5.0 mV) from its M6 supply pins to its cells, and
+the top takes 1.2% (7.6 mV) from its M7 straps to the partition pins, its
+own cells and the SRAMs. The top's analysis counts 3 mW for each SRAM
+(60 mW for the 20 macros) and applies each partition's own power, taken
+from its workload run, at that partition's supply pins, which the sign-off
+configuration of a hardened block does by default. The M7 straps are sized
+for that total current.
