@@ -68,8 +68,11 @@ module delay_pipe
   // ==========================================================================
   logic [STAGES:0][PHASES-1:0] tap;
 
+  // The working copy changes in the same cycle as clear, so the new tap can
+  // still see a stale stage for that one cycle. Hold the tap at zero then;
+  // the partition is quiet whenever clear is raised, so nothing is lost.
   assign tap     = {stage, en_in};
-  assign en_next = tap[delay];
+  assign en_next = clear ? '0 : tap[delay];
 
   always_ff @(posedge clk) begin
     if (rst) begin
