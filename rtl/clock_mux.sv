@@ -18,8 +18,6 @@ module clock_mux (
   logic request_l;
   logic enable_h;
   logic enable_l;
-  logic claim_h;
-  logic claim_l;
   logic gated_h;
   logic gated_l;
   logic mission_clk;
@@ -30,10 +28,12 @@ module clock_mux (
   // --------------------------------------------------------------------------
 
   // select = 1 asks for clk_l. Each side turns on only after its own
-  // synchronizer has seen the other side off with no request in flight, so
-  // a select that turns back halfway still breaks before it makes.
-  assign request_h = ~select & ~claim_l;
-  assign request_l =  select & ~claim_h;
+  // synchronizer has seen the other side's enable off. The select must not
+  // turn back before the new side is on, or both sides can be enabled at
+  // once; the frequency-change sequencer holds it until the switch is seen
+  // complete, and only a reset, which forces clk_h, can cut a switch short.
+  assign request_h = ~select & ~enable_l;
+  assign request_l =  select & ~enable_h;
 
   // A raw reset forces clk_h at once, without waiting for either clock. A
   // runt pulse can reach clk_out only while that reset is asserted.
@@ -43,8 +43,7 @@ module clock_mux (
     .clk   (clk_h),
     .rst_n (rst_n),
     .d     (request_h),
-    .q     (enable_h),
-    .claim (claim_h)
+    .q     (enable_h)
   );
 
   select_sync #(
@@ -53,8 +52,7 @@ module clock_mux (
     .clk   (clk_l),
     .rst_n (rst_n),
     .d     (request_l),
-    .q     (enable_l),
-    .claim (claim_l)
+    .q     (enable_l)
   );
 
   assign sel_h_active = enable_h;

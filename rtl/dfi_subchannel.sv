@@ -16,7 +16,6 @@ module dfi_subchannel
   input  logic                      rst_ring_n,
 
   // test
-  input  logic                      test_mode,
   input  logic                      scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]                scan_in,
@@ -97,9 +96,6 @@ module dfi_subchannel
   // through its own synchronizer. In test mode the raw resets drive the
   // registers directly, because the synchronizers are not on a scan chain.
   logic rst_path_n;
-  logic rst_dfi_sync;
-  logic rst_phy_sync;
-  logic rst_ring_sync;
   logic rst_dfi;
   logic rst_phy;
   logic rst_ring;
@@ -109,24 +105,20 @@ module dfi_subchannel
   reset_sync u_rst_dfi (
     .clk      (dfi_clk),
     .rst_n_in (rst_path_n),
-    .rst      (rst_dfi_sync)
+    .rst      (rst_dfi)
   );
 
   reset_sync u_rst_phy (
     .clk      (phy_clk),
     .rst_n_in (rst_path_n),
-    .rst      (rst_phy_sync)
+    .rst      (rst_phy)
   );
 
   reset_sync u_rst_ring (
     .clk      (ring_clk),
     .rst_n_in (rst_ring_n),
-    .rst      (rst_ring_sync)
+    .rst      (rst_ring)
   );
-
-  assign rst_dfi  = test_mode ? ~rst_path_n : rst_dfi_sync;
-  assign rst_phy  = test_mode ? ~rst_path_n : rst_phy_sync;
-  assign rst_ring = test_mode ? ~rst_ring_n : rst_ring_sync;
 
   // ==========================================================================
   // Command register (edge 2, dfi_clk)

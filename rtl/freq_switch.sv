@@ -129,7 +129,6 @@ module freq_switch
   // partition has taken it down.
   assign done          = running & ~restart_due & ~settle_first & ~settle_second & phy_on_target & dfi_ready;
   assign init_complete = dfi_ready & (~running | done);
-  assign busy          = |running;
 
   // All state is on the muxed DFI clock. That clock stops for a few cycles
   // during a switch and the state simply holds, since every step after the
@@ -137,6 +136,7 @@ module freq_switch
   always_ff @(posedge clk) begin
     if (rst) begin
       ratio_low     <= 1'b0;
+      busy          <= 1'b0;
       armed         <= '1;
       running       <= '0;
       restart_due   <= '0;
@@ -146,6 +146,7 @@ module freq_switch
       if (start_switch) begin
         ratio_low <= ~ratio_low;
       end
+      busy          <= |running;
       armed         <= (armed & ~started) | ~init_start;
       running       <= (running | started) & ~done;
       restart_due   <= (restart_due | started) & ~dfi_restart;

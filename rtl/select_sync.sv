@@ -8,23 +8,18 @@ module select_sync #(
   input  logic clk,
   input  logic rst_n,
   input  logic d,
-  output logic q,
-  output logic claim
+  output logic q
 );
 
   logic first;
 
-  // claim equals first | q, kept in its own flop so that the other side
-  // samples it without a gate hazard
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first <= RESET_VALUE;
       q     <= RESET_VALUE;
-      claim <= RESET_VALUE;
     end else begin
       first <= d;
       q     <= first;
-      claim <= d | first;
     end
   end
 
