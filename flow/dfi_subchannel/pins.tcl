@@ -106,7 +106,7 @@ place_row $command_north {*}$slice(command) $north M5
 set ring_north [concat ring_clk rst_ring_n ring_in_valid ring_in_write \
   [port_bits ring_in_addr] [port_bits ring_in_wdata] \
   ring_out_valid [port_bits ring_out_rdata] \
-  test_mode scan_en [interleave {scan_in scan_out} 0 8]]
+  scan_en [interleave {scan_in scan_out} 0 8]]
 place_row $ring_north {*}$slice(lane0) $north M3
 
 # ----------------------------------------------------------------------------
