@@ -1,0 +1,137 @@
+# ============================================================================
+# config.mk : flow settings of the dfi_gearbox top
+# ============================================================================
+
+export DESIGN_NAME  = dfi_gearbox
+export PLATFORM     = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export NUM_CORES   ?= 4
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+# The first threshold gives the taps, fillers and tie cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+include $(PLATFORM_DIR)/config.mk
+
+export MAKE_TRACKS  = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL   = $(PLATFORM_DIR)/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+export SRAM_CELL      = fakeregfile_64x64
+export SRAM_LEF       = $(PLATFORM_DIR)/lef/$(SRAM_CELL).lef
+export SRAM_LIB       = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_CELL).lib
+
+export PARTITION_CELL = dfi_subchannel
+export PARTITION_DIR ?= $(BUILD_DIR)/$(PARTITION_CELL)
+export PARTITION_LEF ?= $(PARTITION_DIR)/$(PARTITION_CELL).lef
+export PARTITION_LIB ?= $(PARTITION_DIR)/$(PARTITION_CELL)_ss.lib
+
+export ADDITIONAL_LEFS += $(SRAM_LEF) $(PARTITION_LEF)
+export ADDITIONAL_LIBS += $(SRAM_LIB) $(PARTITION_LIB)
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+# The partition and the SRAM stay out of the sources: their Liberty views
+# stand for them.
+export VERILOG_FILES = $(addprefix rtl/,dfi_pkg.sv dfi_gearbox.sv dfi_port_regs.sv write_fifo.sv \
+                         sram_64x64.sv clock_mux.sv select_sync.sv test_clock_mux.sv \
+                         freq_switch.sv ring_decoder.sv reset_sync.sv sync_cell.sv clock_gate.sv)
+
+export SDC_DIR        = constraints/dfi_gearbox
+export MODES          = high low scan
+export SDC_FILE       = $(SDC_DIR)/high.sdc
+export SDC_HELPER_DIR = /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SYNTH_DONT_USE    = $(DONT_USE_CELLS) DFFHQx4_* DFFHQNx2_* DFFHQNx3_* \
+                           DFFLQx4_* DFFLQNx2_* DFFLQNx3_*
+export SYNTH_PARAMETERS ?=
+export SYNTH_EFFORT      = medium
+export SLVT_LIMIT_PCT    = 35
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The partitions stand along the south edge and the strip runs above them.
+# The notch at the south-east corner is left to the PHY's PLL and master.
+export TOP_UTILIZATION    = 52
+export CHANNEL_MIN        = 2.4
+export PARTITION_GRID     = 0.576
+export NOTCH_WIDTH        = 30
+export PARTITION_ROW_HALO = 0.5
+
+#   SRAMs (um)
+# Upright, because the router found no legal way into the pins of SRAMs
+# turned R90: their M4 pins then stand 0.096 um apart along one edge, closer
+# than a landing of the least M4 area and the end-to-end rule allow.
+export SRAM_ORIENT        = R0
+export STRIP_MIN          = 30
+export SRAM_GAP_SOUTH     = 1.0
+export SRAM_GAP_ROWS      = 2.0
+export SRAM_Y_GRID        = 0.27
+export SRAM_SPACING       = 2.2
+export SRAM_HALO          = 1.0
+export SRAM_CLEARANCE     = 1.0
+
+#   power grid (um), core M6 straps as a VDD and VSS pair per pitch
+export PDN_M6_PITCH       = 5.400
+export PDN_M6_OFFSET      = 3.213
+export PDN_M6_SPAN        = 0.672
+export PDN_SRAM_M5_PITCH  = 1.728
+
+export TAP_DISTANCE       = 25
+export TAP_CELL           = $(TAP_CELL_NAME)
+export ROW_MIN_WIDTH      = 3.0
+
+#   pins
+export NOTCH_PIN_TRACKS   = 6
+export NOTCH_PIN_SETBACK  = 4.0
+export NOTCH_GROUP_PITCH  = 7.0
+export RING_PIN_SPAN      = 12
+
+#   clock muxes
+export CLOCK_MUX_PORTS    = dfi_clk_* phy_clk_* ring_clk
+export CLOCK_MUX_CELLS    = u_*_clk_mux*
+export CLOCK_MUX_BOX      = 6.0 2.16
+export CLOCK_MUX_SETBACK  = 1.0
+
+#   routing, with the layers below M7 closed over the partitions
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export BLOCKED_LAYERS     = M1 M2 M3 M4 M5 M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export SCAN_FLOP_PAIRS   = DFFHQNx1:SDFHx1 DFFLQNx1:SDFLx1
+export SCAN_EXCLUDE      = u_rst_* *.u_sync_h.* *.u_sync_l.*
+export SCAN_ENABLE       = scan_en
+export SCAN_IN           = scan_in
+export SCAN_OUT          = scan_out
+export SCAN_CHAINS       = 4
+export SCAN_MAX_LENGTH   = 1000
+export SCAN_COLUMN       = 5
+export SCAN_LOCKUP_CELL  = DLLx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY     = 0.60
+export TIE_SEPARATION    = 5
+export SETUP_MARGIN      = 0
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+export CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW      = 80
+export HOLD_MARGIN       = 10

@@ -1,0 +1,487 @@
+# ==============================================================================
+# top_floorplan.tcl : dfi_gearbox outline, macros, pins and power grid
+# ==============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+source $::env(SCRIPTS_DIR)/read_libraries.tcl
+read_verilog $::env(RESULTS_DIR)/1_synth.v
+link_design $::env(DESIGN_NAME)
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} { return [expr {round($value * $::dbu)}] }
+proc to_um {value} { return [expr {double($value) / $::dbu}] }
+proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
+proc port_names {patterns} { return [lsort -dictionary [lmap port [get_ports $patterns] {get_name $port}]] }
+
+# ------------------------------------------------------------------------------
+# Objects by master
+# ------------------------------------------------------------------------------
+
+set partitions {}
+set srams      {}
+set cell_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $::env(PARTITION_CELL)} {
+    lappend partitions $inst
+  } elseif {[string match $::env(SRAM_CELL) [$master getName]]} {
+    lappend srams $inst
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  }
+}
+set partitions [lmap pair [lsort -dictionary -index 0 [lmap inst $partitions {list [$inst getName] $inst}]] {lindex $pair 1}]
+
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width  [to_um [$partition_master getWidth]]
+set partition_height [to_um [$partition_master getHeight]]
+set sram_master      [[lindex $srams 0] getMaster]
+set sram_area        [expr {[llength $srams] * [to_um [$sram_master getWidth]] * [to_um [$sram_master getHeight]]}]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $::env(PLACE_SITE)]
+  if {$found ne "NULL"} {
+    set site_width [to_um [$found getWidth]]
+    set row_height [to_um [$found getHeight]]
+  }
+}
+
+# Partitions step on a pitch common to the M3, M5 and M7 tracks, so that their
+# pins land on the top's own tracks.
+set partition_step [snap_up [expr {$partition_width + $::env(CHANNEL_MIN)}] $::env(PARTITION_GRID)]
+set channel        [expr {$partition_step - $partition_width}]
+set count          [llength $partitions]
+set leg_width      [expr {$count * $partition_width + ($count - 1) * $channel}]
+set die_width      [snap_up [expr {$leg_width + $::env(NOTCH_WIDTH)}] $site_width]
+set notch_width    [expr {$die_width - $leg_width}]
+set notch_height   [snap_up $partition_height $row_height]
+
+set own_area       [expr {($cell_area + $sram_area) / ($::env(TOP_UTILIZATION) / 100.0)}]
+set footprints     [expr {$count * $partition_width * $partition_height}]
+set die_height     [expr {($own_area + $footprints + $notch_width * $notch_height) / $die_width}]
+set die_height     [snap_up [expr {max($die_height, $partition_height + $::env(STRIP_MIN))}] $row_height]
+set strip_height   [expr {$die_height - $partition_height}]
+set l_area         [expr {$die_width * $die_height - $notch_width * $notch_height}]
+
+set outline [list \
+  0           0 \
+  $leg_width  0 \
+  $leg_width  $notch_height \
+  $die_width  $notch_height \
+  $die_width  $die_height \
+  0           $die_height]
+
+initialize_floorplan -die_area $outline -core_area $outline -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# ------------------------------------------------------------------------------
+# Partitions along the south edge
+# ------------------------------------------------------------------------------
+
+set index 0
+foreach inst $partitions {
+  place_macro -macro_name [$inst getName] -location [list [expr {$index * $partition_step}] 0] \
+    -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  incr index
+}
+
+# Cell rows stay in the strip only, a row clear of the partitions.
+set strip_floor [expr {$partition_height + $::env(PARTITION_ROW_HALO)}]
+foreach row [$block getRows] {
+  if {[to_um [[$row getBBox] yMin]] < $strip_floor} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Write-FIFO SRAMs over their lanes
+# ------------------------------------------------------------------------------
+
+proc track_offset {layer_name direction} {
+  set layer [$::tech findLayer $layer_name]
+  set grid  [$::block findTrackGrid $layer]
+  if {$direction eq "x"} {
+    set origin [lindex [$grid getGridPatternX 0] 0]
+    set step   [lindex [$grid getGridPatternX 0] 2]
+  } else {
+    set origin [lindex [$grid getGridPatternY 0] 0]
+    set step   [lindex [$grid getGridPatternY 0] 2]
+  }
+  return [list [to_um $origin] [to_um $step]]
+}
+
+# Target of each SRAM: the mean x of the partition pins that its read data feeds.
+set targets {}
+foreach sram $srams {
+  set fed_block ""
+  set xs {}
+  foreach iterm [$sram getITerms] {
+    if {![string match rdata_out* [[$iterm getMTerm] getName]]} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    foreach sink [$net getITerms] {
+      if {[lsearch -exact $partitions [$sink getInst]] >= 0} {
+        set fed_block [$sink getInst]
+        lappend xs [to_um [expr {([[$sink getBBox] xMin] + [[$sink getBBox] xMax]) / 2}]]
+      }
+    }
+  }
+  set x_mean [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  lappend targets [list $sram $fed_block $x_mean]
+}
+
+# Place one SRAM at the origin to read where its read-data pins land.
+set orient $::env(SRAM_ORIENT)
+set probe  [lindex $srams 0]
+$probe setOrient $orient
+$probe setLocation 0 0
+set pin_xs {}
+foreach iterm [$probe getITerms] {
+  if {[string match rdata_out* [[$iterm getMTerm] getName]]} {
+    set box [$iterm getBBox]
+    lappend pin_xs [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_x0 [lindex $pin_xs end]
+    set pin_y0 [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set read_centre [expr {[tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs]}]
+set sram_width  [to_um [[$probe getBBox] dx]]
+set sram_height [to_um [[$probe getBBox] dy]]
+lassign [track_offset M5 x] m5_origin m5_step
+lassign [track_offset M4 y] m4_origin m4_step
+
+# Turned R90, the SRAMs stand in two rows whose pin edges stay clear of the M6
+# straps, since stacked vias onto the SRAM rails would crowd the pins. Upright,
+# they stand in one row as tall as the strip allows.
+proc clear_row {y} {
+  while 1 {
+    set phase [expr {fmod($y - $::env(PDN_M6_OFFSET), $::env(PDN_M6_PITCH))}]
+    if {$phase > $::env(PDN_M6_SPAN) + $::env(SRAM_CLEARANCE) &&
+        $phase < $::env(PDN_M6_PITCH) - $::env(SRAM_CLEARANCE)} {
+      return $y
+    }
+    set y [expr {$y + $::env(SRAM_Y_GRID)}]
+  }
+}
+set lower_y [snap_up [expr {$partition_height + $::env(SRAM_GAP_SOUTH)}] $::env(SRAM_Y_GRID)]
+if {$orient in {R90 R270 MXR90 MYR90}} {
+  set lower_y [clear_row $lower_y]
+  set upper_y [clear_row [snap_up [expr {$lower_y + $sram_height + $::env(SRAM_GAP_ROWS)}] $::env(SRAM_Y_GRID)]]
+  set rows    2
+} else {
+  set upper_y $lower_y
+  set rows    1
+}
+
+# Pushes {inst x} entries apart from the west end, then back from the east end
+proc legal_row {entries spacing width west east} {
+  set entries [lsort -real -index 1 $entries]
+  set placed {}
+  set edge $west
+  foreach entry $entries {
+    set x [expr {max([lindex $entry 1], $edge)}]
+    lappend placed [list [lindex $entry 0] $x]
+    set edge [expr {$x + $width + $spacing}]
+  }
+  set result {}
+  set edge $east
+  foreach entry [lreverse $placed] {
+    set x [expr {min([lindex $entry 1], $edge - $width)}]
+    set result [linsert $result 0 [list [lindex $entry 0] $x]]
+    set edge [expr {$x - $spacing}]
+  }
+  return $result
+}
+
+foreach inst $partitions {
+  set group {}
+  foreach target $targets {
+    lassign $target sram fed x_mean
+    if {$fed eq $inst} { lappend group [list $sram [expr {$x_mean - $read_centre}]] }
+  }
+  set group [lsort -real -index 1 $group]
+
+  # With two rows, the SRAMs take turns west to east, three below, two above.
+  set lower {}
+  set upper {}
+  set k 0
+  foreach entry $group {
+    if {$k % $rows == 0} { lappend lower $entry } else { lappend upper $entry }
+    incr k
+  }
+
+  # Each group stays within its partition's width.
+  set west [to_um [[$inst getBBox] xMin]]
+  set east [to_um [[$inst getBBox] xMax]]
+  foreach {row y} [list $lower $lower_y $upper $upper_y] {
+    foreach entry [legal_row $row $::env(SRAM_SPACING) $sram_width $west $east] {
+      lassign $entry sram x
+      # Pins on the M5 tracks in x and the M4 tracks in y
+      set pin_abs [expr {$x + $pin_x0}]
+      set x [expr {$x + round(($pin_abs - $m5_origin) / $m5_step) * $m5_step + $m5_origin - $pin_abs}]
+      set pin_abs [expr {$y + $pin_y0}]
+      set y [expr {$y + round(($pin_abs - $m4_origin) / $m4_step) * $m4_step + $m4_origin - $pin_abs}]
+      $sram setOrient $orient
+      $sram setLocation [um $x] [um $y]
+      $sram setPlacementStatus FIRM
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+tapcell \
+  -distance       $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL) \
+  -endcap_master  $::env(TAP_CELL) \
+  -halo_width_x   $::env(SRAM_HALO) \
+  -halo_width_y   $::env(SRAM_HALO) \
+  -row_min_width  $::env(ROW_MIN_WIDTH)
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# PHY ports take the shape of the partition pin that they feed, so that the
+# partition's own PHY pins stand on the die edge.
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+    set box [$iterm getBBox]
+    if {[$box yMin] != 0} { continue }
+    foreach bterm [$net getBTerms] {
+      set mpin  [lindex [[$iterm getMTerm] getMPins] 0]
+      set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+      place_pin -pin_name [$bterm getName] -layer [$layer getName] \
+        -location [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+        -pin_size [list [to_um [$box dx]] [to_um [$box dy]]]
+    }
+  }
+}
+
+# PHY clocks and resets along the notch's top edge, one group per subchannel
+# from the inner corner eastward, each under its clock mux. Scan and test
+# ports go up the short leg's east edge from the outer corner.
+set pin_pitch [expr {$m5_step * $::env(NOTCH_PIN_TRACKS)}]
+set group_x   [expr {$leg_width + $::env(NOTCH_PIN_SETBACK)}]
+for {set index 0} {$index < $count} {incr index} {
+  set x [expr {[snap_up [expr {$group_x - $m5_origin}] $m5_step] + $m5_origin}]
+  foreach port [list phy_clk_h$index phy_clk_l$index rst_phy_n$index] {
+    place_pin -pin_name $port -layer M5 -location [list $x [expr {$notch_height + 0.096}]] -pin_size {0.024 0.192}
+    set x [expr {$x + $pin_pitch}]
+  }
+  set group_x [expr {$group_x + $::env(NOTCH_GROUP_PITCH)}]
+}
+
+set pin_pitch [expr {$m4_step * $::env(NOTCH_PIN_TRACKS)}]
+set y [expr {[snap_up [expr {$notch_height + $::env(NOTCH_PIN_SETBACK) - $m4_origin}] $m4_step] + $m4_origin}]
+foreach port [concat scan_clk test_mode scan_en [port_names {scan_in* scan_out*}]] {
+  place_pin -pin_name $port -layer M4 -location [list [expr {$die_width - 0.096}] $y] -pin_size {0.192 0.024}
+  set y [expr {$y + $pin_pitch}]
+}
+
+# North edge: each subchannel's DFI ports above its partition, ring ports at
+# the west end, DFI clocks and reset above the middle channel.
+set ring_ports [port_names {ring_* rst_ring_n}]
+set ring_end   $::env(RING_PIN_SPAN)
+set_io_pin_constraint -pin_names $ring_ports -region top:0-$ring_end
+
+set index 0
+foreach inst $partitions {
+  set west [to_um [[$inst getBBox] xMin]]
+  set east [to_um [[$inst getBBox] xMax]]
+  if {$index == 0} { set west [expr {$ring_end + 0.5}] }
+  set_io_pin_constraint -pin_names [port_names dfi${index}_*] \
+    -region top:[format %.3f $west]-[format %.3f $east]
+  incr index
+}
+
+set middle [expr {[tcl::mathop::+ {*}[lmap inst $partitions {to_um [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]}]] / $count}]
+set_io_pin_constraint -pin_names {dfi_clk_h dfi_clk_l rst_dfi_n} \
+  -region top:[format %.3f [expr {$middle - 1.0}]]-[format %.3f [expr {$middle + 1.0}]]
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+  -exclude left:* -exclude right:* -exclude bottom:*
+
+# ------------------------------------------------------------------------------
+# Clock muxes beside their clock ports
+# ------------------------------------------------------------------------------
+
+# Each mux's cells are held in a small region at the mean place of the clock
+# ports that reach it, below them on the north edge and above them elsewhere.
+set mux_ports {}
+foreach port [port_names $::env(CLOCK_MUX_PORTS)] {
+  set bterm [$block findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set prefix [lindex [split [[$iterm getInst] getName] .] 0]
+    if {[string match $::env(CLOCK_MUX_CELLS) $prefix]} {
+      dict set mux_ports $prefix $port 1
+    }
+  }
+}
+
+# Nearest place for a box, sideways from x, that keeps clear of the SRAMs
+proc free_box {x y width height} {
+  set halo $::env(SRAM_HALO)
+  for {set step 0} {$step < 400} {incr step} {
+    set candidate [expr {$x + ($step % 2 ? 1 : -1) * ($step + 1) / 2 * 0.5}]
+    set clear 1
+    foreach sram $::srams {
+      set box [$sram getBBox]
+      if {$candidate < [to_um [$box xMax]] + $halo && $candidate + $width > [to_um [$box xMin]] - $halo &&
+          $y < [to_um [$box yMax]] + $halo && $y + $height > [to_um [$box yMin]] - $halo} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && $candidate >= 0 && $candidate + $width <= $::die_width} { return $candidate }
+  }
+  error "no room for a clock mux near x = $x"
+}
+
+lassign $::env(CLOCK_MUX_BOX) box_width box_height
+dict for {prefix ports} $mux_ports {
+  set xs {}
+  set ys {}
+  foreach port [dict keys $ports] {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    lappend xs [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    lappend ys [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $box_width / 2}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set x [expr {min(max($x, 0.0), $die_width - $box_width)}]
+  if {$y > $die_height - $box_height} {
+    set y [expr {$y - $box_height - $::env(CLOCK_MUX_SETBACK)}]
+  } else {
+    set y [expr {$y + $::env(CLOCK_MUX_SETBACK)}]
+  }
+  set x [free_box $x $y $box_width $box_height]
+
+  set region [odb::dbRegion_create $block $prefix]
+  odb::dbBox_create $region [um $x] [um $y] [um [expr {$x + $box_width}]] [um [expr {$y + $box_height}]]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $prefix]
+  foreach inst [$block getInsts] {
+    if {[string match $prefix.* [$inst getName]]} { $group addInst $inst }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/top_pdn.tcl
+pdngen
+
+# ------------------------------------------------------------------------------
+# Routing blockages over the partitions
+# ------------------------------------------------------------------------------
+
+# Set after pdngen, which leaves out vias under a routing obstruction. Below
+# M7 only the pin layers stay open, and only in the pin bands.
+set pin_layers {}
+set band_north 0
+set band_south 0
+foreach mterm [$partition_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} { continue }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      if {[lsearch $pin_layers $layer] < 0} { lappend pin_layers $layer }
+      if {[$box yMin] == 0} {
+        set band_south [expr {max($band_south, [$box yMax])}]
+      } else {
+        set band_north [expr {max($band_north, [$partition_master getHeight] - [$box yMin])}]
+      }
+    }
+  }
+}
+set margin [um 0.1]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  foreach layer_name $::env(BLOCKED_LAYERS) {
+    set layer [$tech findLayer $layer_name]
+    if {[lsearch $pin_layers $layer_name] >= 0} {
+      odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] + $band_south + $margin}] \
+        [$box xMax] [expr {[$box yMax] - $band_north - $margin}]
+    } else {
+      odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/scan_swap.tcl
+
+# Each partition chain ends on the top scan output numbered as its scan
+# input. The tie cell that held that output low goes.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PARTITION_CELL)} { continue }
+  foreach iterm [$inst getITerms] {
+    if {![regexp "^$::env(SCAN_OUT)\\\[(\[0-9\]+)\\\]\$" [[$iterm getMTerm] getName] -> bit]} { continue }
+    set source_net [[$inst findITerm [format "%s\[%d\]" $::env(SCAN_IN) $bit]] getNet]
+    regexp "\\\[(\[0-9\]+)\\\]\$" [[lindex [$source_net getBTerms] 0] getName] -> chain
+    set port [$block findBTerm [format "%s\[%d\]" $::env(SCAN_OUT) $chain]]
+    set tied [$port getNet]
+    $port disconnect
+    foreach tie [$tied getITerms] {
+      if {[$tie isOutputSignal] && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$tie getInst]
+      }
+    }
+    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+      odb::dbNet_destroy $tied
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect [odb::dbNet_create $block [$port getName]]
+    }
+    $port connect [$iterm getNet]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+set report [open $::env(REPORTS_DIR)/floorplan.txt w]
+puts $report [format "%-28s %10.3f um" "partition width"   $partition_width]
+puts $report [format "%-28s %10.3f um" "partition height"  $partition_height]
+puts $report [format "%-28s %10.3f um" "channel"           $channel]
+puts $report [format "%-28s %10.3f um" "long leg width"    $leg_width]
+puts $report [format "%-28s %10.3f um" "die width"         $die_width]
+puts $report [format "%-28s %10.3f um" "die height"        $die_height]
+puts $report [format "%-28s %10.3f um" "strip height"      $strip_height]
+puts $report [format "%-28s %10.3f um" "notch width"       $notch_width]
+puts $report [format "%-28s %10.3f um" "notch height"      $notch_height]
+puts $report [format "%-28s %10s"    "SRAM orientation"  $orient]
+puts $report [format "%-28s %10.3f um" "SRAM lower row y"  $lower_y]
+puts $report [format "%-28s %10.3f um" "SRAM upper row y"  $upper_y]
+puts $report [format "%-28s %10.1f um2" "L area"           $l_area]
+puts $report [format "%-28s %10.1f um2" "partition footprints" $footprints]
+puts $report [format "%-28s %10.1f um2" "top cell area"    $cell_area]
+puts $report [format "%-28s %10.1f um2" "SRAM area"        $sram_area]
+puts $report [format "%-28s %10.1f %%"  "top utilization" \
+  [expr {100.0 * ($cell_area + $sram_area) / ($l_area - $footprints)}]]
+puts $report [format "%-28s %10.2f"     "aspect (die width / height)" [expr {$die_width / $die_height}]]
+close $report
+
+write_db  $::env(RESULTS_DIR)/2_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_floorplan.def
