@@ -1,3 +1,6 @@
 run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 01,2026-12-20,dfi_subchannel,synthesis,,,,,,2711.4,15268,RD_FIFO_DEPTH 6 (4: 14237 cells; 5: 14583)
 02,2026-12-20,dfi_subchannel,placement,327.4,0,,,,,17389,"high; low +540.2, scan +350.2; ideal clocks"
+03,2026-12-20,dfi_gearbox,SRAM route trial (R90),,,,,3942,,,"subchannel 0's five SRAMs turned R90: markers on the M4 pin rows; R90 rejected"
+04,2026-12-20,dfi_gearbox,SRAM route trial (R0),,,,,0,,,"same trial upright: 1786 nets clean; R0 adopted, strip 30.24 um"
+05,2026-12-20,dfi_gearbox,placement,302.7,0,,,,28710,20666,"high; low +304.6, scan +304.6; top utilization 49.2% (target 52%)"
