@@ -527,6 +527,8 @@ moved by the rank's write offset.
 spends one credit for every DFI cycle with a ``wrdata_en`` bit set, and
 gets one back in every cycle in which ``dfi<c>_wrdata_credit`` is 1. A
 credit returns after its word has been read from the write FIFO.
+``dfi<c>_wrdata_credit`` is 0 in every cycle in which
+``dfi<c>_init_complete`` is 0.
 
 **Reads.** Read words arrive on ``dfi<c>_rddata`` in the order of the
 read enables, with ``dfi<c>_rddata_valid`` set to the phase enables of the
