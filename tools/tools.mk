@@ -28,8 +28,11 @@ run_synth = $(SYNTH_TOOL) tools/synth.tcl > $(LOG_DIR)/$(1).log 2>&1 \
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-# Steps that need options of the tool's own
+# Steps that need commands or options of the tool's own
 export REPAIR_DESIGN_TCL = tools/repair_design.tcl
+export CLOCK_TREE_TCL    = tools/clock_tree.tcl
+export REPAIR_ROUTED_TCL = tools/repair_routed.tcl
+export CHECK_ROUTED_TCL  = tools/check_routed.tcl
 
 pnr_command = $(PNR_TOOL) -exit -no_splash -threads $(NUM_CORES)
 
