@@ -19,7 +19,8 @@ ifeq ($(LEVEL),)
 # ============================================================================
 # Each level runs in a make of its own, so that the ORFS variables of its
 # config.mk never meet those of another level.
-LEVEL_STEPS := synth floorplan gpl place timing abstract equiv ci-flow ci-equiv
+LEVEL_STEPS := synth floorplan gpl place timing cts grt route final gds timing-final image \
+               abstract equiv ci-flow ci-equiv
 
 .PHONY: $(LEVEL_STEPS) ci clean-level
 $(LEVEL_STEPS):
@@ -38,7 +39,9 @@ else
 # One level
 # ============================================================================
 LEVEL_CONFIG ?= flow/$(LEVEL)/config.mk
+ROUTE_CONFIG ?= flow/$(LEVEL)/route.mk
 include $(LEVEL_CONFIG)
+-include $(ROUTE_CONFIG)
 
 export RESULTS_DIR := $(BUILD_DIR)/$(LEVEL)
 export REPORTS_DIR := $(RESULTS_DIR)/reports
@@ -137,17 +140,130 @@ endef
 $(foreach mode,$(MODES),$(eval $(call mode_report,$(mode))))
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# From here on every session holds all modes at SS and FF.
+SCENE_FILES := $(SCRIPTS_DIR)/read_corners.tcl $(SCRIPTS_DIR)/read_modes.tcl $(SDC_FILES) \
+               $(LEVEL_FILES) $(ROUTE_CONFIG)
+
+$(eval $(call stage_hash,4_1_cts,$(SCRIPTS_DIR)/clock_tree.tcl $(CLOCK_TREE_TCL) $(SCENE_FILES), \
+  $(TOOL_VERSIONS),3_place))
+
+$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/4_1_cts.hash | $(RESULTS_DIR)/3_place.odb
+	$(call run_pnr,$(SCRIPTS_DIR)/clock_tree.tcl,4_1_cts)
+	grep -E '^balance' $(LOG_DIR)/4_1_cts.log
+
+$(eval $(call stage_hash,4_cts,$(SCRIPTS_DIR)/repair_after_cts.tcl $(REPAIR_DESIGN_TCL) \
+  $(SCENE_FILES),$(TOOL_VERSIONS),4_1_cts))
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.hash | $(RESULTS_DIR)/4_1_cts.odb
+	$(call run_pnr,$(SCRIPTS_DIR)/repair_after_cts.tcl,4_cts)
+	grep -E '^scene' $(LOG_DIR)/4_cts.log
+	python3 scripts/cell_share.py $(RESULTS_DIR)/4_cts.v --top $(DESIGN_NAME) \
+	  --limit SLVT=$(SLVT_LIMIT_PCT) > $(REPORTS_DIR)/cts_vt.txt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global routing stops the flow on overflow or on a setup miss beyond
+# ROUTE_MAX_WNS_LOSS, so that detailed routing starts only from a sound plan.
+$(eval $(call stage_hash,5_1_grt,$(SCRIPTS_DIR)/global_route.tcl $(SCENE_FILES),$(TOOL_VERSIONS),4_cts))
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/5_1_grt.hash | $(RESULTS_DIR)/4_cts.odb
+	$(call run_pnr,$(SCRIPTS_DIR)/global_route.tcl,5_1_grt)
+	cat $(REPORTS_DIR)/5_1_grt.txt
+
+$(eval $(call stage_hash,5_route,$(SCRIPTS_DIR)/detail_route.tcl $(REPAIR_ROUTED_TCL) $(SCENE_FILES), \
+  $(TOOL_VERSIONS),5_1_grt))
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.hash | $(RESULTS_DIR)/5_1_grt.odb
+	$(call run_pnr,$(SCRIPTS_DIR)/detail_route.tcl,5_route)
+	grep -E '^scene' $(LOG_DIR)/5_route.log
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+$(eval $(call stage_hash,6_final,$(SCRIPTS_DIR)/finish.tcl $(SCRIPTS_DIR)/read_libraries.tcl \
+  $(CHECK_ROUTED_TCL) $(LEVEL_FILES) $(ROUTE_CONFIG),$(TOOL_VERSIONS),5_route))
+
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/6_final.hash | $(RESULTS_DIR)/5_route.odb
+	$(call run_pnr,$(SCRIPTS_DIR)/finish.tcl,6_final)
+	cat $(REPORTS_DIR)/6_final.txt
+	python3 scripts/cell_share.py $(RESULTS_DIR)/final.v --top $(DESIGN_NAME) \
+	  --limit SLVT=$(SLVT_LIMIT_PCT) > $(REPORTS_DIR)/final_vt.txt
+	cat $(REPORTS_DIR)/final_vt.txt
+
+$(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v: $(RESULTS_DIR)/final.odb
+
+# The technology file names the LEFs from the DEF's folder, or the merged
+# GDS would lose its vias with no more than a warning.
+$(RESULTS_DIR)/klayout.lyt: $(KLAYOUT_TECH_FILE) $(LEVEL_FILES)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	  --output $@ --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(RESULTS_DIR)
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(RESULTS_DIR)/klayout.lyt
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+	grep -E 'ERROR|WARN' $(LOG_DIR)/6_gds.log | head -20 || true
+
+# OpenROAD draws the picture, from the DEF, since it cannot read the database
+LAYOUT_IMAGE := runs/layout_$(DESIGN_NAME).png
+
+$(LAYOUT_IMAGE): $(RESULTS_DIR)/final.def $(SCRIPTS_DIR)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/final.def IMAGE_WIDTH=800 IMAGE_FILE=$@ \
+	  openroad -exit -no_splash -threads $(NUM_CORES) $(SCRIPTS_DIR)/layout_image.tcl \
+	  > $(LOG_DIR)/6_image.log 2>&1 || { tail -20 $(LOG_DIR)/6_image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Timing of the routed layout
+# ----------------------------------------------------------------------------
+# One session for each mode and corner, on extracted wires, as sign-off
+# times it.
+$(foreach mode,$(MODES),$(foreach corner,ss ff,$(eval $(call stage_hash,timing_final_$(mode)_$(corner), \
+  $(SCRIPTS_DIR)/report_modes.tcl $(SCRIPTS_DIR)/read_libraries.tcl $(SDC_FILES) $(LEVEL_FILES) \
+  $(ROUTE_CONFIG),$(TOOL_VERSIONS),6_final))))
+
+# $(call final_report,MODE,CORNER,LIBRARIES)
+define final_report
+$(REPORTS_DIR)/final_$(1)_$(2).rpt: $(RESULTS_DIR)/timing_final_$(1)_$(2).hash | $(RESULTS_DIR)/final.odb
+	MODE=$(1) CORNER_NAME=$(2) LIB_FILES="$(3)" MODE_SDC=$(SDC_DIR)/$(1).sdc \
+	  TIMING_DB=$(RESULTS_DIR)/final.odb TIMING_WIRES=extracted TIMING_REPORT=$$@ \
+	  $$(call run_pnr,$(SCRIPTS_DIR)/report_modes.tcl,timing_final_$(1)_$(2))
+	sed -n '1,/^$$$$/p' $$@
+endef
+
+$(foreach mode,$(MODES),$(eval $(call final_report,$(mode),ss,$(WC_NLDM_LIB_FILES))))
+$(foreach mode,$(MODES),$(eval $(call final_report,$(mode),ff,$(BC_NLDM_LIB_FILES))))
+
+# ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 # Timing views are written one corner a session, so that no view takes
-# another corner's delays.
+# another corner's delays. They come from the routed layout, or from the
+# placement with ABSTRACT_SOURCE=3_place for an early start at the top.
+ABSTRACT_SOURCE ?= final
+ifeq ($(ABSTRACT_SOURCE),final)
+ABSTRACT_UPSTREAM := 6_final
+ABSTRACT_FILES    := $(ROUTE_CONFIG)
+ABSTRACT_WIRES    := extracted
+else
+ABSTRACT_UPSTREAM := $(ABSTRACT_SOURCE)
+ABSTRACT_FILES    :=
+ABSTRACT_WIRES    := placement
+endif
+
 $(eval $(call stage_hash,abstract,$(SCRIPTS_DIR)/abstract.tcl $(SCRIPTS_DIR)/read_libraries.tcl \
-  $(SDC_FILES) $(LEVEL_FILES),$(TOOL_VERSIONS),3_place))
+  $(SDC_FILES) $(LEVEL_FILES) $(ABSTRACT_FILES),$(ABSTRACT_SOURCE) $(TOOL_VERSIONS),$(ABSTRACT_UPSTREAM)))
 
 # $(call abstract_view,CORNER,LIBRARIES)
 define abstract_view
-$(RESULTS_DIR)/$(DESIGN_NAME)_$(1).lib: $(RESULTS_DIR)/abstract.hash | $(RESULTS_DIR)/3_place.odb
-	CORNER_NAME=$(1) LIB_FILES="$(2)" \
+$(RESULTS_DIR)/$(DESIGN_NAME)_$(1).lib: $(RESULTS_DIR)/abstract.hash | $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb
+	CORNER_NAME=$(1) LIB_FILES="$(2)" ABSTRACT_DB=$(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb \
+	  ABSTRACT_WIRES=$(ABSTRACT_WIRES) \
 	  $$(call run_pnr,$(SCRIPTS_DIR)/abstract.tcl,abstract_$(1))
 endef
 
@@ -187,14 +303,23 @@ $(RESULTS_DIR)/equiv_gp.pass: $(RESULTS_DIR)/equiv_gp.hash | $(RESULTS_DIR)/3_1_
 # ----------------------------------------------------------------------------
 # Steps of this level
 # ----------------------------------------------------------------------------
-.PHONY: level-synth level-floorplan level-gpl level-place level-timing level-abstract \
-        level-equiv level-ci-flow level-ci-equiv
+.PHONY: level-synth level-floorplan level-gpl level-place level-timing level-cts level-grt \
+        level-route level-final level-gds level-timing-final level-image level-abstract \
+        level-equiv \
+        level-ci-flow level-ci-equiv
 
 level-synth:     $(RESULTS_DIR)/1_synth.v
 level-floorplan: $(RESULTS_DIR)/2_floorplan.odb
 level-gpl:       $(RESULTS_DIR)/3_1_place_gp.odb
 level-place:     $(RESULTS_DIR)/3_place.odb
 level-timing:    $(foreach mode,$(MODES),$(REPORTS_DIR)/3_place_$(mode).rpt)
+level-cts:       $(RESULTS_DIR)/4_cts.odb
+level-grt:       $(RESULTS_DIR)/5_1_grt.odb
+level-route:     $(RESULTS_DIR)/5_route.odb
+level-final:     $(RESULTS_DIR)/final.odb
+level-gds:       $(RESULTS_DIR)/final.gds
+level-image:     $(LAYOUT_IMAGE)
+level-timing-final: $(foreach mode,$(MODES),$(foreach corner,ss ff,$(REPORTS_DIR)/final_$(mode)_$(corner).rpt))
 level-abstract:  $(foreach corner,ss tt ff,$(RESULTS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
                  $(RESULTS_DIR)/$(DESIGN_NAME).lef
 level-ci-flow:   $(REPORTS_DIR)/check_gp.rpt

@@ -4,3 +4,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 03,2026-12-20,dfi_gearbox,SRAM route trial (R90),,,,,3942,,,"subchannel 0's five SRAMs turned R90: markers on the M4 pin rows; R90 rejected"
 04,2026-12-20,dfi_gearbox,SRAM route trial (R0),,,,,0,,,"same trial upright: 1786 nets clean; R0 adopted, strip 30.24 um"
 05,2026-12-20,dfi_gearbox,placement,302.7,0,,,,28710,20666,"high; low +304.6, scan +304.6; top utilization 49.2% (target 52%)"
+06,2026-12-20,dfi_subchannel,clock tree,346.6,0,9.8,,,3488,18770,"high SS on estimated wires; one root buffer each on dfi_clk and ring_clk brings the trees to the PHY tree for scan; 1083 hold buffers"
+07,2026-12-20,dfi_subchannel,routed and signed off,345.0,0,10.0,0,0,3500.4,19193,"sign-off FAIL: gatesim (random start state, synth too), structure (ring word bits), record; setup +353.0 and hold +8.9 ps at sign-off; all layout checks pass"

@@ -6,7 +6,7 @@ include = "signoff/dfi_subchannel.limits.toml"
 design  = "designs/dfi_subchannel.json"
 
 [files]
-synth = "build/dfi_subchannel/synth.v"
+synth = "build/dfi_subchannel/1_synth.v"
 def   = "build/dfi_subchannel/final.def"
 gds   = "build/dfi_subchannel/final.gds"
 

@@ -3,14 +3,26 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/read_libraries.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(ABSTRACT_DB)
+source $::env(SET_RC_TCL)
+
+# A routed layout is timed on its extracted wires and built trees
+set routed [expr {$::env(ABSTRACT_WIRES) eq "extracted"}]
+if {$routed} {
+  set ::clock_tree_built 1
+  set spef $::env(LOG_DIR)/abstract_$::env(CORNER_NAME).spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef  $spef
+}
 
 # The port drivers stay out of the constraints, or their delay would be
 # counted into every arc of the view.
 set ::port_drivers 0
 read_sdc $::env(SDC_FILE)
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {!$routed} {
+  estimate_parasitics -placement
+}
 
 set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$::env(CORNER_NAME) -cell_name $name \

@@ -1,0 +1,20 @@
+# ============================================================================
+# read_modes.tcl : every mode at the slow and fast corners
+# ============================================================================
+
+# Each mode gets a scene at SS for setup and one at FF for hold, so that
+# repairs see all six at once. Scenes stand before the constraints are read,
+# because the port budgets measure the tree at every corner of their mode.
+foreach mode $::env(MODES) {
+  set_mode $mode
+}
+foreach mode $::env(MODES) {
+  define_scene ${mode}_ss -mode $mode -liberty $::env(SLOW_LIB_FILES)
+  define_scene ${mode}_ff -mode $mode -liberty $::env(FAST_LIB_FILES)
+}
+foreach mode $::env(MODES) {
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+}
+set_mode [lindex $::env(MODES) 0]
+
+source $::env(SET_RC_TCL)
