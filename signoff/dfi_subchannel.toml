@@ -93,6 +93,20 @@ name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["ring_out_rdata[15]", "ring_out_rdata[16]", "ring_out_rdata[17]", "ring_out_rdata[19]", "ring_out_rdata[20]", "ring_out_rdata[21]", "ring_out_rdata[23]", "ring_out_rdata[25]", "ring_out_rdata[26]", "ring_out_rdata[29]", "ring_out_rdata[31]"]
+reason = "the segment's registers have no field above bit 14 of the ring word, and the ID constant is 0 in these bits, so they read 0 from every register"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ring_in_wdata[15]", "ring_in_wdata[16]", "ring_in_wdata[17]", "ring_in_wdata[18]", "ring_in_wdata[19]", "ring_in_wdata[20]", "ring_in_wdata[21]", "ring_in_wdata[22]", "ring_in_wdata[23]", "ring_in_wdata[24]", "ring_in_wdata[25]", "ring_in_wdata[26]", "ring_in_wdata[27]", "ring_in_wdata[28]", "ring_in_wdata[29]", "ring_in_wdata[30]", "ring_in_wdata[31]"]
+reason = "no segment register has a field above bit 14, so a ring write ignores the upper bits of its word, as the register map states"
+
+# ---------------------------------------------------------------------------
 # Clock domain crossings
 # ---------------------------------------------------------------------------
 
