@@ -28,6 +28,13 @@ $(LEVEL_STEPS):
 
 ci: ci-flow ci-equiv
 
+# ----------------------------------------------------------------------------
+# Test suite of every landing
+# ----------------------------------------------------------------------------
+.PHONY: test
+test:
+	bash scripts/ci_test.sh
+
 clean-level:
 	rm -rf $(BUILD_DIR)/$(DESIGN)
 

@@ -336,9 +336,9 @@ following table. The DFI side connects to the top's port registers and
      - 1 each
      - async
      - raw resets, synchronized inside the partition
-   * - ``test_mode``, ``scan_en``
+   * - ``scan_en``
      - in
-     - 1 each
+     - 1
      - static, scan
      - as at the top
    * - ``scan_in``, ``scan_out``

@@ -468,7 +468,11 @@ asynchronously reset to the HIGH side by ``rst_dfi_n``) on each input clock,
 an ICG cell on each input clock enabled by its synchronizer, an OR cell
 joining the two gated clocks, and an AO22 cell that passes ``scan_clk`` when
 ``test_mode`` is 1. A side is enabled only after its own synchronizer has
-seen the other side off, so the switch breaks before it makes. Each
+seen the other side off, so the switch breaks before it makes. The select
+must not turn back before the new side is on, or both sides could be
+enabled at once. ``freq_switch`` holds it until the switch is complete,
+and only ``rst_dfi_n``, which forces the HIGH side at once, can cut a
+switch short. Each
 partition receives three clocks on its ports ``dfi_clk``, ``phy_clk`` and
 ``ring_clk``.
 
@@ -722,8 +726,10 @@ read 0 until software writes them again, and an ``UPDATE.apply`` after that
 loads what was written. A transfer that was already requested completes
 with the values copied at its start.
 
-In test mode the partition's registers take the raw resets directly,
-because its reset synchronizers are not on a scan chain.
+The registers of both levels take their reset from the synchronizers in
+every mode, test mode included. A scan flop's synchronous reset acts
+through its functional input, so it does not disturb shift, and in capture
+the tester controls the resets through the same synchronizers.
 
 Floorplan
 =========
