@@ -20,7 +20,7 @@ ifeq ($(LEVEL),)
 # Each level runs in a make of its own, so that the ORFS variables of its
 # config.mk never meet those of another level.
 LEVEL_STEPS := synth floorplan gpl place timing cts grt route final gds timing-final image \
-               abstract equiv ci-flow ci-equiv
+               abstract equiv ci-flow ci-equiv check-floorplan
 
 .PHONY: $(LEVEL_STEPS) ci clean-level
 $(LEVEL_STEPS):
@@ -330,6 +330,13 @@ level-timing-final: $(foreach mode,$(MODES),$(foreach corner,ss ff,$(REPORTS_DIR
 level-abstract:  $(foreach corner,ss tt ff,$(RESULTS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
                  $(RESULTS_DIR)/$(DESIGN_NAME).lef
 level-ci-flow:   $(REPORTS_DIR)/check_gp.rpt
+
+# Floorplan and scan targets, held on the database that CI places
+.PHONY: level-check-floorplan
+level-check-floorplan: $(RESULTS_DIR)/3_1_place_gp.odb
+	python3 scripts/check_floorplan.py --level $(DESIGN_NAME) --stage place \
+	  --def $(RESULTS_DIR)/3_1_place_gp.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
 level-ci-equiv:  $(RESULTS_DIR)/equiv_gp.pass
 level-equiv:     level-ci-equiv
 

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_test.sh : the test suite that every landing runs
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local log="$out/$name.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        printf 'PASS  %-22s %4d s\n' "$name" $((SECONDS - start))
+    else
+        failed=$((failed + 1))
+        printf 'FAIL  %-22s %4d s  (log %s)\n' "$name" $((SECONDS - start)) "$log"
+        tail -25 "$log" | sed 's/^/      /'
+    fi
+}
+
+# A sign-off run fails on FAIL or ERROR; OPEN and PARTIAL stand for items
+# that the pending list holds or that the run left out on purpose.
+signoff_step() {
+    local config=$1
+    local folder=$2
+    shift 2
+    signoff run "$config" --out "$folder" "$@" || return 1
+}
+
+# ----------------------------------------------------------------------------
+# Function: bench, coverage and mutants on the RTL
+# ----------------------------------------------------------------------------
+step function signoff_step signoff/dfi_gearbox.toml "$out/function" \
+    --only lock,design,bench,coverage,mutants
+
+# ----------------------------------------------------------------------------
+# Partition through global placement, and its equivalence with the RTL
+# ----------------------------------------------------------------------------
+step partition_flow  make ci-flow DESIGN=dfi_subchannel
+step partition_equiv make ci-equiv DESIGN=dfi_subchannel
+
+# ----------------------------------------------------------------------------
+# Early sign-off of every level
+# ----------------------------------------------------------------------------
+step partition_early signoff_step signoff/dfi_subchannel.toml "$out/early_partition" \
+    --early build/dfi_subchannel/3_1_place_gp.def
+step top_synthesis   make synth-top
+step top_early       signoff_step signoff/dfi_gearbox.toml "$out/early_top" \
+    --early build/dfi_gearbox/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets, and the check's own bad-input test
+# ----------------------------------------------------------------------------
+step floorplan_check  make check-floorplan DESIGN=dfi_subchannel
+step floorplan_fault  bash scripts/test_check_floorplan.sh
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
