@@ -14,9 +14,16 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# The flops take their scan twins before the core is sized, so that the
+# starting utilization holds for the netlist that placement starts from.
+source $::env(SCRIPTS_DIR)/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core is sized from the synthesized cell area at the starting
+# The core is sized from the cell area with scan flops at the starting
 # utilization, with the aspect ratio of the plan, in whole rows and sites.
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -46,7 +53,7 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(MAKE_TRACKS)
 
 set report [open $::env(REPORTS_DIR)/floorplan.txt w]
-puts $report [format "synthesized cell area  %9.1f um2" $cell_area]
+puts $report [format "cell area, scan flops  %9.1f um2" $cell_area]
 puts $report [format "core                   %9.3f x %.3f um, %d rows of %d sites" \
   $core_width $core_height $rows $sites]
 puts $report [format "die                    %9.3f x %.3f um" \
@@ -55,9 +62,8 @@ puts $report [format "utilization            %9.1f %% of the core" \
   [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------------
-# Scan flops, pins, taps and grid
+# Pins, taps and grid
 # ----------------------------------------------------------------------------
-source $::env(SCRIPTS_DIR)/scan_swap.tcl
 source $::env(IO_PLACEMENT_TCL)
 
 tapcell -distance $::env(TAPCELL_DISTANCE) \
@@ -69,13 +75,13 @@ source $::env(PDN_TCL)
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-# Utilization once the scan flops and taps are in
+# Utilization once the taps are in
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-puts $report [format "with scan flops, taps  %9.1f um2, %.1f %% of the core" \
+puts $report [format "with taps              %9.1f um2, %.1f %% of the core" \
   $placed_area [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 close $report
 
