@@ -579,7 +579,8 @@ WROFF and RDOFF are the values in force in the PHY working copy.
      - All four ``init_start`` are raised in the same DFI cycle, each with
        ``freq_ratio`` set to the target, no earlier than
        W = 22 + max(WRDLY[0], WRDLY[1], RDDLY[0], RDDLY[1]) DFI cycles
-       after the last cycle with a command or an enable. By then all 64
+       after the last cycle with a command or an enable, and only while all
+       four ``init_complete`` are 1. By then all 64
        credits are back and every read word has arrived. No command or
        enable is issued from the raising of ``init_start`` until
        ``init_complete`` rises. ``init_start`` is held until
