@@ -6,3 +6,7 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 05,2026-12-20,dfi_gearbox,placement,302.7,0,,,,28710,20666,"high; low +304.6, scan +304.6; top utilization 49.2% (target 52%)"
 06,2026-12-20,dfi_subchannel,clock tree,346.6,0,9.8,,,3488,18770,"high SS on estimated wires; one root buffer each on dfi_clk and ring_clk brings the trees to the PHY tree for scan; 1083 hold buffers"
 07,2026-12-20,dfi_subchannel,routed and signed off,345.0,0,10.0,0,0,3500.4,19193,"sign-off FAIL: gatesim (random start state, synth too), structure (ring word bits), record; setup +353.0 and hold +8.9 ps at sign-off; all layout checks pass"
+20,2026-12-20,dfi_gearbox,clock trees,200.7,0,-35.5,,,,,"trunks of BUFx16f every 180 um; PHY partition pins on their taps, DFI and ring one hop up; SRAM clocks on leaf copies; scan branches in step at 597 ps at SS"
+21,2026-12-20,dfi_gearbox,global route,175.2,0,-15.4,0,,,,"strip 30 -> 45 um after 10,568 congested gcell edges (M6 at 90%); top utilization 33.1%"
+22,2026-12-20,dfi_gearbox,final,215.1,0,-11.1,0,59,29429,28782,"high SS setup, scan FF hold; router markers 443 -> 162 -> 100 -> 24; hold misses only at PHY ports"
+23,2026-12-20,dfi_gearbox,sign-off (whole run still going at report),215.1,0,-11.5,0,0,29429,28782,"FAIL so far: structure (5 lockup latches), crossings, ir 1.27%, parasitics and electrical (3,024 unbuffered PHY ports, test_mode slew 0.94 ns), slack (PHY input hold), gatesim final test=errors; routing, lvs, equiv, rtl pass"

@@ -6,7 +6,7 @@ include = "signoff/dfi_gearbox.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/dfi_gearbox/synth.v"
+synth = "build/dfi_gearbox/1_synth.v"
 def   = "build/dfi_gearbox/final.def"
 gds   = "build/dfi_gearbox/final.gds"
 
@@ -40,7 +40,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 [[macro]]
 name = "dfi_subchannel"
 lef  = "build/dfi_subchannel/dfi_subchannel.lef"
-gds  = "build/dfi_subchannel/dfi_subchannel.gds"
+gds  = "build/dfi_subchannel/final.gds"
 lib  = { slow = "build/dfi_subchannel/dfi_subchannel_ss.lib", typical = "build/dfi_subchannel/dfi_subchannel_tt.lib", fast = "build/dfi_subchannel/dfi_subchannel_ff.lib" }
 
 # ---------------------------------------------------------------------------
@@ -52,6 +52,15 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's four chains are stitched by location after global placement"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a top scan chain passes from one clock tree to the next, stitched after global placement"
 
 # ---------------------------------------------------------------------------
 # Clock domain crossings

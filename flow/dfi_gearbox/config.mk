@@ -72,8 +72,11 @@ export PARTITION_ROW_HALO = 0.5
 # Upright, because the router found no legal way into the pins of SRAMs
 # turned R90: their M4 pins then stand 0.096 um apart along one edge, closer
 # than a landing of the least M4 area and the end-to-end rule allow.
+# The strip is 45 um tall, not the 30 that the upright SRAMs alone need:
+# at 30 um the SRAMs closed M2 to M4 over nearly its full height, and global
+# routing overflowed on some 10,000 gcell edges, with M6 at 90%.
 export SRAM_ORIENT        = R0
-export STRIP_MIN          = 30
+export STRIP_MIN          = 45
 export SRAM_GAP_SOUTH     = 1.0
 export SRAM_GAP_ROWS      = 2.0
 export SRAM_Y_GRID        = 0.27
@@ -81,9 +84,17 @@ export SRAM_SPACING       = 2.2
 export SRAM_HALO          = 1.0
 export SRAM_CLEARANCE     = 1.0
 
-#   power grid (um), core M6 straps as a VDD and VSS pair per pitch
+#   power grid (um), core M5 and M6 straps as a VDD and VSS pair per pitch
+export PDN_M5_WIDTH       = 0.120
+export PDN_M5_SPACING     = 0.072
+export PDN_M5_PITCH       = 5.400
+export PDN_M5_OFFSET      = 0.300
 export PDN_M6_PITCH       = 5.400
-export PDN_M6_OFFSET      = 3.213
+# The M6 pairs lie on the partition's own M6 supply pins (VSS below VDD),
+# so that none crosses a partition's north pin band, where signal wires
+# meet its pins. Off that pattern, a VSS strap at y = 57.45 shorted 76 of
+# those wires at detailed routing.
+export PDN_M6_OFFSET      = 1.449
 export PDN_M6_SPAN        = 0.672
 export PDN_SRAM_M5_PITCH  = 1.728
 
@@ -96,6 +107,7 @@ export NOTCH_PIN_TRACKS   = 6
 export NOTCH_PIN_SETBACK  = 4.0
 export NOTCH_GROUP_PITCH  = 7.0
 export RING_PIN_SPAN      = 12
+export PIN_STRAP_CLEARANCE = 0.1
 
 #   clock muxes
 export CLOCK_MUX_PORTS    = dfi_clk_* phy_clk_* ring_clk

@@ -1,5 +1,5 @@
 # ============================================================================
-# rules.mk : synthesis, floorplan, placement and timing of the top
+# rules.mk : make rules of the dfi_gearbox top, synthesis to GDS
 # ============================================================================
 
 TOP_DESIGN := dfi_gearbox
@@ -11,7 +11,8 @@ ifeq ($(LEVEL),)
 # Entry points
 # ============================================================================
 # The top runs in a make of its own, with its config.mk and these rules.
-TOP_STEPS := synth-top floorplan-top place-top timing-top sram-trial-top cts-top
+TOP_STEPS := synth-top floorplan-top place-top timing-top sram-trial-top cts-top grt-top \
+             route-top final-top gds-top timing-final-top image-top
 
 .PHONY: $(TOP_STEPS)
 $(TOP_STEPS):
@@ -26,6 +27,7 @@ BUILD_DIR ?= build
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
+include flow/$(LEVEL)/route.mk
 
 export RESULTS_DIR := $(BUILD_DIR)/$(LEVEL)
 export REPORTS_DIR := $(RESULTS_DIR)/reports
@@ -118,13 +120,106 @@ $(foreach mode,$(MODES),$(eval $(call mode_report,$(mode))))
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-CTS_FILES := $(SCRIPTS_DIR)/top_cts.tcl $(SCRIPTS_DIR)/read_libraries.tcl \
-             $(wildcard $(SDC_DIR)/*.sdc) $(VIEW_FILES) $(LEVEL_FILES)
+# From here on every session holds all three modes at SS and FF.
+ROUTE_FILES := flow/$(LEVEL)/route.mk $(PARTITION_DIR)/$(PARTITION_CELL)_ff.lib \
+               $(TOP_TRUNK_ROUTING_TCL) $(TOP_ROUTED_REPAIR_TCL)
+SCENE_FILES := $(SCRIPTS_DIR)/top_scenes.tcl $(SCRIPTS_DIR)/top_modes.tcl \
+               $(wildcard $(SDC_DIR)/*.sdc) $(VIEW_FILES) $(ROUTE_FILES) $(LEVEL_FILES)
 
-$(eval $(call stage_hash,4_cts,$(CTS_FILES),$(TOOL_VERSIONS),3_place))
+$(eval $(call stage_hash,4_1_cts,$(SCRIPTS_DIR)/top_cts.tcl $(SCENE_FILES),$(TOOL_VERSIONS),3_place))
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.hash | $(RESULTS_DIR)/3_place.odb
-	$(call run_pnr,$(SCRIPTS_DIR)/top_cts.tcl,4_cts)
+$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/4_1_cts.hash | $(RESULTS_DIR)/3_place.odb
+	$(call run_pnr,$(SCRIPTS_DIR)/top_cts.tcl,4_1_cts)
+	grep -E '^cts:' $(LOG_DIR)/4_1_cts.log
+
+$(eval $(call stage_hash,4_cts,$(SCRIPTS_DIR)/top_cts_repair.tcl $(REPAIR_DESIGN_TCL) \
+  $(SCENE_FILES),$(TOOL_VERSIONS),4_1_cts))
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.hash | $(RESULTS_DIR)/4_1_cts.odb
+	$(call run_pnr,$(SCRIPTS_DIR)/top_cts_repair.tcl,4_cts)
+	grep -E '^scene' $(LOG_DIR)/4_cts.log
+	python3 scripts/cell_share.py $(RESULTS_DIR)/4_cts.v --top $(DESIGN_NAME) \
+	  --limit SLVT=$(SLVT_LIMIT_PCT) > $(REPORTS_DIR)/cts_vt.txt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global routing stops the flow on overflow or on a setup miss beyond
+# ROUTE_MAX_WNS_LOSS, so that detailed routing starts only from a sound plan.
+$(eval $(call stage_hash,5_1_grt,$(SCRIPTS_DIR)/top_global_route.tcl $(SCENE_FILES),$(TOOL_VERSIONS),4_cts))
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/5_1_grt.hash | $(RESULTS_DIR)/4_cts.odb
+	$(call run_pnr,$(SCRIPTS_DIR)/top_global_route.tcl,5_1_grt)
+	cat $(REPORTS_DIR)/5_1_grt.txt
+
+$(eval $(call stage_hash,5_route,$(SCRIPTS_DIR)/top_detail_route.tcl $(SCENE_FILES),$(TOOL_VERSIONS),5_1_grt))
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.hash | $(RESULTS_DIR)/5_1_grt.odb
+	$(call run_pnr,$(SCRIPTS_DIR)/top_detail_route.tcl,5_route)
+	grep -E '^scene' $(LOG_DIR)/5_route.log
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+$(eval $(call stage_hash,6_final,$(SCRIPTS_DIR)/top_finish.tcl $(SCRIPTS_DIR)/read_libraries.tcl \
+  $(VIEW_FILES) $(ROUTE_FILES) $(LEVEL_FILES),$(TOOL_VERSIONS),5_route))
+
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/6_final.hash | $(RESULTS_DIR)/5_route.odb
+	$(call run_pnr,$(SCRIPTS_DIR)/top_finish.tcl,6_final)
+	cat $(REPORTS_DIR)/6_final.txt
+	python3 scripts/cell_share.py $(RESULTS_DIR)/final.v --top $(DESIGN_NAME) \
+	  --limit SLVT=$(SLVT_LIMIT_PCT) > $(REPORTS_DIR)/final_vt.txt
+	cat $(REPORTS_DIR)/final_vt.txt
+
+$(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v: $(RESULTS_DIR)/final.odb
+
+# The technology file names the LEFs from the DEF's folder, or the merged
+# GDS would lose its vias with no more than a warning.
+$(RESULTS_DIR)/klayout.lyt: $(KLAYOUT_TECH_FILE) $(LEVEL_FILES) $(ROUTE_FILES)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	  --output $@ --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(RESULTS_DIR)
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(RESULTS_DIR)/klayout.lyt $(PARTITION_GDS)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/final.def \
+	  -rd in_files="$(GDS_FILES) $(PARTITION_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+	grep -E 'ERROR|WARN' $(LOG_DIR)/6_gds.log | head -20 || true
+
+# ----------------------------------------------------------------------------
+# Timing of the routed layout
+# ----------------------------------------------------------------------------
+# One session for each mode and corner, on extracted wires, as sign-off
+# times it, with the partitions by their Liberty views.
+TIMING_FINAL_FILES := $(SCRIPTS_DIR)/report_modes.tcl $(SCRIPTS_DIR)/read_libraries.tcl \
+                      $(wildcard $(SDC_DIR)/*.sdc) $(VIEW_FILES) $(ROUTE_FILES) $(LEVEL_FILES)
+
+$(foreach mode,$(MODES),$(foreach corner,ss ff,$(eval $(call stage_hash,timing_final_$(mode)_$(corner), \
+  $(TIMING_FINAL_FILES),$(TOOL_VERSIONS),6_final))))
+
+# $(call final_report,MODE,CORNER,LIBRARIES)
+define final_report
+$(REPORTS_DIR)/final_$(1)_$(2).rpt: $(RESULTS_DIR)/timing_final_$(1)_$(2).hash | $(RESULTS_DIR)/final.odb
+	MODE=$(1) CORNER_NAME=$(2) LIB_FILES="$(3)" MODE_SDC=$(SDC_DIR)/$(1).sdc \
+	  TIMING_DB=$(RESULTS_DIR)/final.odb TIMING_WIRES=extracted TIMING_REPORT=$$@ \
+	  $$(call run_pnr,$(SCRIPTS_DIR)/report_modes.tcl,timing_final_$(1)_$(2))
+	sed -n '1,/^$$$$/p' $$@
+endef
+
+$(foreach mode,$(MODES),$(eval $(call final_report,$(mode),ss,$(SLOW_LIB_FILES))))
+$(foreach mode,$(MODES),$(eval $(call final_report,$(mode),ff,$(FAST_LIB_FILES))))
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+LAYOUT_IMAGE := runs/layout_$(DESIGN_NAME).png
+
+$(LAYOUT_IMAGE): $(RESULTS_DIR)/final.def $(SCRIPTS_DIR)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 \
+	  openroad -exit -no_splash $(SCRIPTS_DIR)/layout_image.tcl > $(LOG_DIR)/image.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/image.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # SRAM pin-access trial
@@ -143,13 +238,20 @@ $(REPORTS_DIR)/sram_trial.rpt: $(RESULTS_DIR)/sram_trial.hash | $(RESULTS_DIR)/3
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-timing top-sram-trial top-cts
+.PHONY: top-synth top-floorplan top-place top-timing top-sram-trial top-cts top-grt top-route \
+        top-final top-gds top-timing-final top-image
 
-top-synth:      $(RESULTS_DIR)/1_synth.v
-top-floorplan:  $(RESULTS_DIR)/2_floorplan.odb
-top-place:      $(RESULTS_DIR)/3_place.odb
-top-timing:     $(foreach mode,$(MODES),$(REPORTS_DIR)/3_place_$(mode).rpt)
-top-sram-trial: $(REPORTS_DIR)/sram_trial.rpt
-top-cts:        $(RESULTS_DIR)/4_cts.odb
+top-synth:        $(RESULTS_DIR)/1_synth.v
+top-floorplan:    $(RESULTS_DIR)/2_floorplan.odb
+top-place:        $(RESULTS_DIR)/3_place.odb
+top-timing:       $(foreach mode,$(MODES),$(REPORTS_DIR)/3_place_$(mode).rpt)
+top-sram-trial:   $(REPORTS_DIR)/sram_trial.rpt
+top-cts:          $(RESULTS_DIR)/4_cts.odb
+top-grt:          $(RESULTS_DIR)/5_1_grt.odb
+top-route:        $(RESULTS_DIR)/5_route.odb
+top-final:        $(RESULTS_DIR)/final.odb
+top-gds:          $(RESULTS_DIR)/final.gds
+top-timing-final: $(foreach mode,$(MODES),$(foreach corner,ss ff,$(REPORTS_DIR)/final_$(mode)_$(corner).rpt))
+top-image:        $(LAYOUT_IMAGE)
 
 endif

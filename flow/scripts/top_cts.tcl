@@ -1,60 +1,525 @@
 # ==============================================================================
-# top_cts.tcl : dfi_gearbox clock trees
+# top_cts.tcl : dfi_gearbox clock trunks and leaf trees
 # ==============================================================================
 
-# Planned structure, of which this script so far builds the stock trees:
-#
-#   dfi_clk      u_dfi_clk_mux above the middle channel drives one trunk along
-#                the strip, with a tap over each partition for that
-#                subchannel's port registers, its five SRAM wclk pins and its
-#                partition's dfi_clk pin.
-#   phy_clk<c>   u_phy_clk_mux<c> at the notch corner drives one trunk west to
-#                the tap over partition c, for the five rclk pins, the FIFO
-#                read side and the partition's phy_clk pin.
-#   ring_clk     u_ring_clk_mux at the west end feeds one small tree.
-#
-# Trunks use wide buffers on M6 at twice the width and spacing. Each tap is
-# balanced against its partition's clock-pin latency from the Liberty view.
-# The SRAM clock pins come off before the trees are built and go onto the
-# register leaves after, since the tree builder would else give them a macro
-# tree of their own, clocked well ahead of the registers.
-
-source $::env(SCRIPTS_DIR)/read_libraries.tcl
+source $::env(SCRIPTS_DIR)/top_scenes.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(SDC_FILE)
-source $::env(SET_RC_TCL)
+source $::env(SCRIPTS_DIR)/top_modes.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
 
 # The platform prices clock wires at 51 ohm/um, where M5 has 19
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set dbu    [$block getDbUnitsPerMicron]
+set buffer [$db findMaster $::env(TRUNK_BUFFER)]
+
+proc um {value} { return [expr {round($value * $::dbu)}] }
+proc to_um {value} { return [expr {double($value) / $::dbu}] }
+
+proc output_net {inst_name} {
+  set inst [$::block findInst $inst_name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  error "no output net on $inst_name"
+}
+
+proc pin_x {iterm} {
+  set box [$iterm getBBox]
+  return [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# Loads of a net, driver left out
+proc loads {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend result $iterm }
+  }
+  return $result
+}
 
 # ------------------------------------------------------------------------------
-# Trees
+# Partitions and taps
 # ------------------------------------------------------------------------------
 
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PARTITION_CELL)} {
+    lappend partitions [list [$inst getName] $inst]
+  }
+}
+set partitions [lmap pair [lsort -dictionary -index 0 $partitions] {lindex $pair 1}]
+
+# One tap above the middle of each partition
+set tap_xs [lmap inst $partitions {
+  to_um [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+}]
+
+proc nearest_tap {x} {
+  set best 0
+  for {set index 1} {$index < [llength $::tap_xs]} {incr index} {
+    if {abs($x - [lindex $::tap_xs $index]) < abs($x - [lindex $::tap_xs $best])} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the nets
+# ------------------------------------------------------------------------------
+
+# They go back onto the register leaves once the trees stand. Left on, the
+# builder would give them a macro tree of their own, clocked well ahead of
+# the registers.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![string match $::env(SRAM_CELL) [[$inst getMaster] getName]]} { continue }
+  foreach pin $::env(SRAM_CLOCK_PINS) {
+    set iterm [$inst findITerm $pin]
+    set net   [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Trunk cells
+# ------------------------------------------------------------------------------
+
+set trunk_cells {}
+set trunk_nets  {}
+
+# Cell and net take different names, since a netlist reader refuses a
+# cell named as a net
+proc add_buffer {name x y input} {
+  set inst [odb::dbInst_create $::block $::buffer $name]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::trunk_cells $name
+  lappend ::trunk_nets  ${name}_net
+  return $net
+}
+
+# Repeaters from x_from to x_to at height y, none further apart than
+# TRUNK_REPEAT; returns the net at the far end
+proc run_trunk {prefix input x_from x_to y} {
+  set span  [expr {abs($x_to - $x_from)}]
+  set steps [expr {max(1, int(ceil($span / $::env(TRUNK_REPEAT))))}]
+  set net   $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x_from + ($x_to - $x_from) * $step / double($steps)}]
+    set net [add_buffer ${prefix}_$step $x $y $net]
+  }
+  return $net
+}
+
+# Net one hop up the trunk from the given one
+proc upstream {net} {
+  set driver [[$net getFirstOutput] getInst]
+  return [[$driver findITerm A] getNet]
+}
+
+# DFI and ring partition pins hang one hop above the tap that feeds their
+# register neighbours. Their own tree then takes the place of the top's leaf
+# tree, which the builder would otherwise pad to match it. PHY partition
+# pins stay on their taps: their PHY ports are wired straight to the die
+# edge and can take no hold cell, so the builder has to bring the top's PHY
+# registers, whose mean arrival times those ports, into line with the
+# partition's own tree.
+proc hang {iterm tap} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    $iterm connect [upstream $tap]
+  } else {
+    $iterm connect $tap
+  }
+}
+
+set sram_top 0
+foreach inst [$block getInsts] {
+  if {[string match $::env(SRAM_CELL) [[$inst getMaster] getName]]} {
+    set sram_top [expr {max($sram_top, [to_um [[$inst getBBox] yMax]])}]
+  }
+}
+set trunk_y [expr {$sram_top + $::env(TRUNK_CLEARANCE)}]
+set row     [to_um [[[lindex [$block getRows] 0] getBBox] dy]]
+set count   [llength $partitions]
+
+# ------------------------------------------------------------------------------
+# DFI trunk
+# ------------------------------------------------------------------------------
+
+# The mux drives a root cell above it, which splits west and east to a cell
+# midway between each pair of taps, each feeding two taps. Both halves are
+# mirror images, so the four taps see equal trunks.
+set mux_net  [output_net $::env(DFI_CLOCK_MUX)]
+set mux_x    [to_um [lindex [[$block findInst $::env(DFI_CLOCK_MUX)] getLocation] 0]]
+set dfi_load [loads $mux_net]
+foreach iterm $dfi_load { $iterm disconnect }
+
+set root [add_buffer dfi_trunk_root $mux_x $trunk_y $mux_net]
+set tap_nets(dfi) {}
+set half [expr {$count / 2}]
+foreach side {west east} first [list 0 $half] {
+  set pair_x [expr {([lindex $tap_xs $first] + [lindex $tap_xs [expr {$first + 1}]]) / 2.0}]
+  set middle [run_trunk dfi_trunk_$side $root $mux_x $pair_x $trunk_y]
+  foreach index [list $first [expr {$first + 1}]] {
+    lappend tap_nets(dfi) [run_trunk dfi_tap$index $middle $pair_x [lindex $tap_xs $index] $trunk_y]
+  }
+}
+
+# Registers go to the nearest tap, and each partition's clock pin to the
+# cell above its own
+foreach iterm $dfi_load {
+  hang $iterm [lindex $tap_nets(dfi) [nearest_tap [pin_x $iterm]]]
+}
+set dfi_root_x $mux_x
+
+# ------------------------------------------------------------------------------
+# PHY trunks
+# ------------------------------------------------------------------------------
+
+# Each runs west from its mux at the notch corner to its partition's tap,
+# two rows above the last, so that the repeaters of the four trunks do not
+# fight for the same sites.
+set tap_nets(phy) {}
+set index 0
+foreach mux $::env(PHY_CLOCK_MUXES) {
+  set net   [output_net $mux]
+  set x     [to_um [lindex [[$block findInst $mux] getLocation] 0]]
+  set y     [expr {$trunk_y + ($index + 1) * 2 * $row}]
+  set load  [loads $net]
+  foreach iterm $load { $iterm disconnect }
+  set root  [add_buffer phy_trunk${index}_root $x $y $net]
+  set tap   [run_trunk phy_trunk$index $root $x [lindex $tap_xs $index] $y]
+  foreach iterm $load { $iterm connect $tap }
+  lappend tap_nets(phy) $tap
+  incr index
+}
+
+# ------------------------------------------------------------------------------
+# Ring trunk
+# ------------------------------------------------------------------------------
+
+# The ring registers stand in groups along the strip, with a partition pin
+# at each partition's west edge. The mux at the west end drives a cell at the
+# middle of the taps, which feeds every tap over a hop of its own.
+set net   [output_net $::env(RING_CLOCK_MUX)]
+set x     [to_um [lindex [[$block findInst $::env(RING_CLOCK_MUX)] getLocation] 0]]
+set y     [expr {$trunk_y + ($count + 1) * 2 * $row}]
+set load  [loads $net]
+foreach iterm $load { $iterm disconnect }
+set root   [add_buffer ring_trunk_root $x $y $net]
+set centre [expr {([lindex $tap_xs 0] + [lindex $tap_xs end]) / 2.0}]
+set middle [run_trunk ring_trunk $root $x $centre $y]
+set tap_nets(ring) {}
+for {set index 0} {$index < $count} {incr index} {
+  lappend tap_nets(ring) [run_trunk ring_tap$index $middle $centre [lindex $tap_xs $index] $y]
+}
+foreach iterm $load {
+  hang $iterm [lindex $tap_nets(ring) [nearest_tap [pin_x $iterm]]]
+}
+
+# ------------------------------------------------------------------------------
+# Scan trunk
+# ------------------------------------------------------------------------------
+
+# scan_clk enters at the notch corner and reaches the six test muxes: the
+# four PHY muxes beside the port, then the DFI mux and the ring mux along
+# the strip.
+set scan_net  [[$block findBTerm $::env(SCAN_CLOCK_PORT)] getNet]
+set scan_load [loads $scan_net]
+foreach iterm $scan_load { $iterm disconnect }
+set scan_x    [to_um [[$block getDieArea] xMax]]
+set scan_y    [expr {$trunk_y + ($count + 2) * 2 * $row}]
+set scan_root [add_buffer scan_trunk_root [expr {$scan_x - 6.0}] $scan_y $scan_net]
+set ring_x    [to_um [lindex [[$block findInst $::env(RING_CLOCK_MUX)] getLocation] 0]]
+set scan_dfi  [run_trunk scan_trunk_dfi $scan_root [expr {$scan_x - 6.0}] $dfi_root_x $scan_y]
+set scan_ring [run_trunk scan_trunk_ring $scan_dfi $dfi_root_x $ring_x $scan_y]
+foreach iterm $scan_load {
+  set name [[$iterm getInst] getName]
+  if {[string match $::env(DFI_CLOCK_MUX) $name]} {
+    $iterm connect $scan_dfi
+  } elseif {[string match $::env(RING_CLOCK_MUX) $name]} {
+    $iterm connect $scan_ring
+  } else {
+    $iterm connect $scan_root
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Legal places for the trunk cells
+# ------------------------------------------------------------------------------
+
+detailed_placement
+foreach name $trunk_cells {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells $trunk_cells]
+
+# ------------------------------------------------------------------------------
+# Leaf trees
+# ------------------------------------------------------------------------------
+
+# Only the tap nets get trees.
+set tree_nets [lmap net [concat $tap_nets(dfi) $tap_nets(phy) $tap_nets(ring)] {$net getName}]
 clock_tree_synthesis \
-  -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -clk_nets  $tree_nets \
+  -root_buf  $::env(CTS_ROOT_BUFFER) \
+  -buf_list  $::env(CTS_BUFFERS) \
+  -max_skew  $::env(CTS_LEAF_SKEW)
+
+# Each clock port feeds its select synchronizer and clock gate through one
+# cell. Given to the builder, these nets were padded with 16 cells to meet
+# the latency behind the gate, which no check asks for.
+set port_cells {}
+foreach clock [lsort [array names ::clock_period]] {
+  if {$clock eq $::env(SCAN_CLOCK_PORT)} { continue }
+  set net [[$block findBTerm $clock] getNet]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [$net getName] \
+    -buffer_name ${clock}_root -net_name ${clock}_root_net
+  lappend port_cells [[[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst] getName]
+}
 
 # ------------------------------------------------------------------------------
-# Repair behind the trees
+# SRAM clock pins onto the register leaves
 # ------------------------------------------------------------------------------
 
-# Port budgets count from the clock arrival at the port registers, which the
-# SDC reads only once the tree stands.
+# Each pin gets a copy of the nearest leaf cell under its own tap, fed from
+# that leaf's input and placed beside the pin, so that the SRAM is clocked
+# with the registers that it talks to. Hung on the leaf net itself, five
+# SRAM pins and their wire sharpened no edge of the leaf's registers.
+proc leaf_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} { continue }
+      if {[$inst findITerm CLK] ne "NULL"} {
+        incr registers
+      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$registers} { lappend found $net }
+  }
+  return $found
+}
+
+proc driver_location {net} {
+  set box [[[$net getFirstOutput] getInst] getBBox]
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set sram_cells {}
+foreach iterm $sram_pins {
+  set sram  [$iterm getInst]
+  set box   [$iterm getBBox]
+  set px    [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set py    [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set kind  [expr {[[$iterm getMTerm] getName] eq "wclk" ? "dfi" : "phy"}]
+  set best  ""
+  set best_distance 1e9
+  foreach net [leaf_nets [lindex $tap_nets($kind) [nearest_tap $px]]] {
+    lassign [driver_location $net] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no register leaf for [$sram getName]/[[$iterm getMTerm] getName]" }
+
+  set leaf  [[$best getFirstOutput] getInst]
+  set name  sram_clock_[llength $sram_cells]
+  set inst  [odb::dbInst_create $block [$leaf getMaster] $name]
+  $inst setLocation [um [expr {$px - 1.5}]] [um $py]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [[$leaf findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+  lappend sram_cells $name
+}
+detailed_placement
+set_dont_touch [get_cells $sram_cells]
+puts "cts: [llength $sram_cells] SRAM clock pins on copies of register leaf cells"
+
+# ------------------------------------------------------------------------------
+# PHY partitions against their registers
+# ------------------------------------------------------------------------------
+
+# The PHY ports of a partition are wired straight to the die edge, so their
+# hold at FF is met only by where the partition's clock lands between its
+# inputs, which want it early, and its outputs, which want it late. That
+# window is about 25 ps wide at FF, and the builder balances at SS. Where
+# the outputs miss, delay cells ahead of the partition's clock pin move it
+# later, one at a time. The port budgets follow the tree only once the
+# constraints are read again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+foreach mode $::env(MODES) {
+  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+}
+set_mode [lindex $::env(MODES) 0]
+
+proc phy_window {channel scene} {
+  set inputs  [lindex [find_timing_paths -path_delay min -scenes $scene \
+                 -from [get_ports phy${channel}_rddata*]] 0]
+  set outputs [lindex [find_timing_paths -path_delay min -scenes $scene \
+                 -to [get_ports -filter "direction == output" phy${channel}_*]] 0]
+  return [list [expr {[$inputs slack] * 1e12}] [expr {[$outputs slack] * 1e12}]]
+}
+
+proc driver_cell {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+
+set skew_cells {}
+set phy_scene "[lindex $::env(MODES) 0]_ff"
+for {set channel 0} {$channel < $count} {incr channel} {
+  set partition [lindex $partitions $channel]
+  set clock_pin [get_pins [$partition getName]/phy_clk]
+  lassign [phy_window $channel $phy_scene] before_in before_out
+  set added 0
+  while {$added < 6} {
+    lassign [phy_window $channel $phy_scene] in out
+    if {$in - $out <= $::env(PHY_WINDOW_STEP)} { break }
+    set name phy_skew_[llength $skew_cells]
+    insert_buffer -buffer_cell $::env(SCAN_BALANCE_BUFFER) -load_pins $clock_pin \
+      -buffer_name $name -net_name ${name}_net
+    lappend skew_cells [driver_cell $clock_pin]
+    estimate_parasitics -placement
+    incr added
+  }
+  lassign [phy_window $channel $phy_scene] in out
+  puts [format "phy window: %-14s %d cells, hold in %6.1f out %6.1f -> in %6.1f out %6.1f ps at %s" \
+    [$partition getName] $added $before_in $before_out $in $out $phy_scene]
+}
+
+# ------------------------------------------------------------------------------
+# Trees in step for scan
+# ------------------------------------------------------------------------------
+
+# In the scan mode one clock reaches every tree, and the partitions' PHY
+# ports are held against the mean arrival over all trees. Each scan branch
+# into a test mux gets delay cells until its registers' mean arrival at SS
+# is within half a cell of the latest tree's. Only the scan path changes, so
+# the mission latencies stay as built.
+
+proc register_pins {root} {
+  set pins {}
+  foreach net [leaf_nets $root] {
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins scene} {
+  set clock $::env(SCAN_CLOCK_PORT)
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      set total [expr {$total + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+set scan_scene "scan_ss"
+set groups [list $::env(DFI_CLOCK_MUX) [register_pins [lindex $tap_nets(dfi) 0]]]
+foreach net [lrange $tap_nets(dfi) 1 end] {
+  lset groups 1 [concat [lindex $groups 1] [register_pins $net]]
+}
+foreach mux $::env(PHY_CLOCK_MUXES) net $tap_nets(phy) {
+  lappend groups $mux [register_pins $net]
+}
+lappend groups $::env(RING_CLOCK_MUX) [concat {*}[lmap net $tap_nets(ring) {register_pins $net}]]
+
+set target 0.0
+foreach {mux pins} $groups {
+  set target [expr {max($target, [mean_arrival $pins $scan_scene])}]
+}
+set balance_cells {}
+proc scan_branch_cell {mux} {
+  set name scan_balance_[llength $::balance_cells]
+  insert_buffer -buffer_cell $::env(SCAN_BALANCE_BUFFER) -load_pins [get_pins $mux/B1] \
+    -buffer_name $name -net_name ${name}_net
+  lappend ::balance_cells [driver_cell [get_pins $mux/B1]]
+  estimate_parasitics -placement
+}
+
+foreach {mux pins} $groups {
+  set before [mean_arrival $pins $scan_scene]
+  set added  0
+  while {$target - [mean_arrival $pins $scan_scene] > $::env(SCAN_BALANCE_STEP) / 2.0 && $added < 16} {
+    scan_branch_cell $mux
+    incr added
+  }
+  puts [format "balance: %-28s %2d cells, scan mean arrival %6.1f -> %6.1f ps, target %6.1f ps" \
+    $mux $added $before [mean_arrival $pins $scan_scene] $target]
+}
+set_dont_touch [get_cells [concat $balance_cells $skew_cells $port_cells]]
+
+# ------------------------------------------------------------------------------
+# Trunk wiring rules
+# ------------------------------------------------------------------------------
+
+create_ndr -name $::env(TRUNK_NDR) \
+  -width   [list $::env(TRUNK_NDR_LAYERS) *2] \
+  -spacing [list $::env(TRUNK_NDR_LAYERS) *2]
+set trunk_nets [concat [list [$mux_net getName] [$scan_net getName]] $trunk_nets]
+foreach mux [concat $::env(PHY_CLOCK_MUXES) $::env(RING_CLOCK_MUX)] {
+  lappend trunk_nets [[output_net $mux] getName]
+}
+foreach name $trunk_nets {
+  assign_ndr -ndr $::env(TRUNK_NDR) -net $name
+}
+source $::env(TOP_TRUNK_ROUTING_TCL)
+
 detailed_placement
 check_placement
 
-estimate_parasitics -placement
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
 
-write_db  $::env(RESULTS_DIR)/4_cts.odb
-write_def $::env(RESULTS_DIR)/4_cts.def
+estimate_parasitics -placement
+foreach scene [sta::scenes] {
+  report_clock_skew -scenes [$scene name]
+}
+report_clock_latency
+
+set report [open $::env(REPORTS_DIR)/4_1_cts_trunks.txt w]
+foreach name $trunk_cells {
+  lassign [[$block findInst $name] getLocation] x y
+  puts $report [format "%-24s %8.2f %8.2f" $name [to_um $x] [to_um $y]]
+}
+close $report
+
+write_db $::env(RESULTS_DIR)/4_1_cts.odb

@@ -314,8 +314,18 @@ set middle [expr {[tcl::mathop::+ {*}[lmap inst $partitions {to_um [expr {([[$in
 set_io_pin_constraint -pin_names {dfi_clk_h dfi_clk_l rst_dfi_n} \
   -region top:[format %.3f [expr {$middle - 1.0}]]-[format %.3f [expr {$middle + 1.0}]]
 
+# The core's M5 straps run up to the north edge, so the M5 ports keep clear
+# of each VDD and VSS pair; ports placed on them were shorts at routing.
+set strap_span [expr {2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING)}]
+set strap_gaps {}
+for {set x $::env(PDN_M5_OFFSET)} {$x < $die_width} {set x [expr {$x + $::env(PDN_M5_PITCH)}]} {
+  set west [expr {max(0.0, $x - $::env(PIN_STRAP_CLEARANCE))}]
+  set east [expr {min($die_width, $x + $strap_span + $::env(PIN_STRAP_CLEARANCE))}]
+  lappend strap_gaps -exclude top:[format %.3f $west]-[format %.3f $east]
+}
+
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
-  -exclude left:* -exclude right:* -exclude bottom:*
+  -exclude left:* -exclude right:* -exclude bottom:* {*}$strap_gaps
 
 # ------------------------------------------------------------------------------
 # Clock muxes beside their clock ports
@@ -411,12 +421,22 @@ foreach mterm [$partition_master getMTerms] {
     }
   }
 }
+# The layer above each pin layer stays open in the bands too: the router
+# lands its vias onto the pins there, and those pads shorted the closed M6.
+set band_layers $pin_layers
+foreach layer_name $pin_layers {
+  set above [[$tech findLayer $layer_name] getUpperLayer]
+  if {$above ne "NULL" && [$above getType] eq "CUT"} { set above [$above getUpperLayer] }
+  if {$above ne "NULL" && [lsearch $band_layers [$above getName]] < 0} {
+    lappend band_layers [$above getName]
+  }
+}
 set margin [um 0.1]
 foreach inst $partitions {
   set box [$inst getBBox]
   foreach layer_name $::env(BLOCKED_LAYERS) {
     set layer [$tech findLayer $layer_name]
-    if {[lsearch $pin_layers $layer_name] >= 0} {
+    if {[lsearch $band_layers $layer_name] >= 0} {
       odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] + $band_south + $margin}] \
         [$box xMax] [expr {[$box yMax] - $band_north - $margin}]
     } else {

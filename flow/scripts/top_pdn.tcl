@@ -16,11 +16,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid, M7 straps as the top's supply pins
 # ------------------------------------------------------------------------------
 
-define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
+define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with GROUND
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+  -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -offset 2.000
 

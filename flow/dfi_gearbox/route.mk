@@ -1,0 +1,74 @@
+# ============================================================================
+# route.mk : clock trees, routing and finishing of the top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Steps that need the router's own commands
+# ----------------------------------------------------------------------------
+export TOP_TRUNK_ROUTING_TCL = tools/top_trunk_routing.tcl
+export TOP_ROUTED_REPAIR_TCL = tools/top_routed_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Setup at SS and hold at FF, every mode at both. The register file has one
+# view, which serves both corners under the SDC's 10% derate.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_DIR)/$(PARTITION_CELL)_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_DIR)/$(PARTITION_CELL)_ff.lib
+
+# ----------------------------------------------------------------------------
+# Clock trunks
+# ----------------------------------------------------------------------------
+# Trunk cells stand in the band above the SRAMs, TRUNK_CLEARANCE over their
+# top edge, one repeater at most every TRUNK_REPEAT um. On M6 at twice the
+# width a hop of 180 um costs less than two hops of 90 um.
+export TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
+export TRUNK_REPEAT       = 180
+export TRUNK_CLEARANCE    = 2.0
+export TRUNK_LAYERS       = M5-M7
+export TRUNK_NDR          = clock_trunk
+export TRUNK_NDR_LAYERS   = M2:M7
+
+export DFI_CLOCK_MUX      = u_dfi_clk_mux.u_test_mux
+export PHY_CLOCK_MUXES    = u_phy_clk_mux0.u_test_mux u_phy_clk_mux1.u_test_mux \
+                            u_phy_clk_mux2.u_test_mux u_phy_clk_mux3.u_test_mux
+export RING_CLOCK_MUX     = u_ring_clk_mux.u_test_mux
+export SCAN_CLOCK_PORT    = scan_clk
+export SRAM_CLOCK_PINS    = wclk rclk
+
+#   scan branches brought into step, one delay cell at a time
+export SCAN_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_BALANCE_STEP   = 20
+
+#   PHY partitions centred in their hold window at FF
+export PHY_WINDOW_STEP     = 8
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+export CTS_LEAF_SKEW      = 40
+export CTS_WIRE_LAYER     = M5
+
+# ----------------------------------------------------------------------------
+# Repair after the trees
+# ----------------------------------------------------------------------------
+export HOLD_BUFFER_PERCENT = 50
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_CLK_ROUTING_LAYER = M7
+export ROUTE_MAX_WNS_LOSS    = 50
+# At 0.25 and 0.15 global routing left 43 and 22 gcell edges one or two
+# tracks over the reduced capacity, every one of them with free tracks.
+export GRT_LAYER_ADJUSTMENT  = 0.10
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+export FINISH_FILL_CELLS = $(filter FILLER%,$(FILL_CELLS))
+export PARTITION_GDS    ?= $(PARTITION_DIR)/final.gds
+
+# The register file ships no layout
+export GDS_ALLOW_EMPTY   = fakeregfile.*
