@@ -35,6 +35,13 @@ ci: ci-flow ci-equiv
 test:
 	bash scripts/ci_test.sh
 
+# ----------------------------------------------------------------------------
+# Every level to GDS, the sign-off command and the project's own checks
+# ----------------------------------------------------------------------------
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
+
 clean-level:
 	rm -rf $(BUILD_DIR)/$(DESIGN)
 

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff_all.sh : every level to GDS, sign-off and own checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/release
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local log="$out/$name.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        printf 'PASS  %-22s %5d s\n' "$name" $((SECONDS - start))
+    else
+        failed=$((failed + 1))
+        printf 'FAIL  %-22s %5d s  (log %s)\n' "$name" $((SECONDS - start)) "$log"
+    fi
+    grep -E '^SIGNOFF|passed, [0-9]+ failed$' "$log" | tail -1 | sed 's/^/      /'
+}
+
+# ----------------------------------------------------------------------------
+# Partition, then the top on the partition's routed abstract
+# ----------------------------------------------------------------------------
+step partition_layout  make gds abstract timing-final image DESIGN=dfi_subchannel
+step partition_signoff signoff run signoff/dfi_subchannel.toml -j 6
+step top_layout        make gds-top timing-final-top image-top
+step top_signoff       signoff run signoff/dfi_gearbox.toml -j 6
+
+# ----------------------------------------------------------------------------
+# Checks that the sign-off command does not make
+# ----------------------------------------------------------------------------
+netlists=(build/dfi_gearbox/final.v build/dfi_subchannel/final.v)
+step partition_floorplan make check-floorplan DESIGN=dfi_subchannel
+step top_floorplan       make check-floorplan-top
+step reset_xcheck        bash scripts/xcheck_reset.sh --netlist "${netlists[@]}"
+step netlist_switch      bash scripts/sim_netlist.sh "${netlists[@]}" --test freq_switch
+step scan_shift          bash scripts/sim_scan_shift.sh "${netlists[@]}"
+step flat_timing         env FLAT_ALSO=gating_checks,clock_budget \
+                             bash scripts/flat_timing.sh high low scan capture
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
