@@ -38,7 +38,7 @@ set_tie_cells -per_port
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
 # Clock gates whose enable is constant would otherwise be removed.
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]
