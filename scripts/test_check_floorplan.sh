@@ -17,7 +17,7 @@ cell_lefs=("$lef_dir/asap7_tech_1x_201209.lef" "$lef_dir"/asap7sc7p5t_28_{L,R,SL
 failures=0
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Common steps
 # ----------------------------------------------------------------------------
 # run_check CASE INPUT LEVEL STAGE [LEF ...] prints the exit code of the check
 # and keeps its output in INPUT.log.

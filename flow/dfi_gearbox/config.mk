@@ -45,7 +45,7 @@ export VERILOG_FILES = $(addprefix rtl/,dfi_pkg.sv dfi_gearbox.sv dfi_port_regs.
 export SDC_DIR        = constraints/dfi_gearbox
 export MODES          = high low scan
 export SDC_FILE       = $(SDC_DIR)/high.sdc
-export SDC_HELPER_DIR = /opt/signoff
+export SIGNOFF_SDC_DIR = /opt/signoff
 
 # ----------------------------------------------------------------------------
 # Synthesis

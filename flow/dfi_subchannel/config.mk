@@ -27,7 +27,7 @@ export VERILOG_FILES = $(addprefix rtl/,dfi_pkg.sv dfi_subchannel.sv reset_sync.
 export SDC_DIR        = constraints/dfi_subchannel
 export MODES          = high low scan
 export SDC_FILE       = $(SDC_DIR)/high.sdc
-export SDC_HELPER_DIR = /opt/signoff
+export SIGNOFF_SDC_DIR = /opt/signoff
 
 # ----------------------------------------------------------------------------
 # Synthesis
