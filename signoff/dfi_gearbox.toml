@@ -122,8 +122,8 @@ reason = "Gray-coded write FIFO pointers, of which one bit changes per push or p
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_port_regs*.pin_init_complete", "u_freq_switch.running", "u_write_fifo*.empty_pop", "u_write_fifo*.clear_ack", "u_ring_decoder.clear_request"]
-reason = "status levels and sticky error flags read over the ring, and the request and acknowledge of their clear"
+from   = ["u_port_regs*.pin_init_complete", "u_freq_switch.busy", "u_write_fifo*.empty_pop", "u_write_fifo*.clear_ack", "u_ring_decoder.clear_request"]
+reason = "status levels (init_complete, the registered switch-in-progress flag) and sticky error flags read over the ring, and the request and acknowledge of their clear"
 
 # ---------------------------------------------------------------------------
 # Power
