@@ -15,11 +15,10 @@ the netlist reader refused a cell and a net of one name (run 22).
 
 Every check that failed is listed below with its figure.
 
-The run had not ended when this record was written: ``clocks``, ``sdc``,
+The run was stopped after about 55 minutes, before ``clocks``, ``sdc``,
 ``constrained``, ``exceptions``, ``drc``, ``mutants``, ``levels`` and the
-goals were still running, so they stand unchecked here, and the verdict is
-in ``build/signoff_top/report.json`` once the run ends. The checks that had
-ended are given below.
+goals had ended, so it gave no verdict and those checks stand unchecked
+here. The checks that had ended are given below.
 
 ============ ====== ==============================================================
 Check        Result Figure

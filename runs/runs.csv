@@ -9,5 +9,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 20,2026-12-20,dfi_gearbox,clock trees,200.7,0,-35.5,,,,,"trunks of BUFx16f every 180 um; PHY partition pins on their taps, DFI and ring one hop up; SRAM clocks on leaf copies; scan branches in step at 597 ps at SS"
 21,2026-12-20,dfi_gearbox,global route,175.2,0,-15.4,0,,,,"strip 30 -> 45 um after 10,568 congested gcell edges (M6 at 90%); top utilization 33.1%"
 22,2026-12-20,dfi_gearbox,final,215.1,0,-11.1,0,59,29429,28782,"high SS setup, scan FF hold; router markers 443 -> 162 -> 100 -> 24; hold misses only at PHY ports"
-23,2026-12-20,dfi_gearbox,sign-off (whole run still going at report),215.1,0,-11.5,0,0,29429,28782,"FAIL so far: structure (5 lockup latches), crossings, ir 1.27%, parasitics and electrical (3,024 unbuffered PHY ports, test_mode slew 0.94 ns), slack (PHY input hold), gatesim final test=errors; routing, lvs, equiv, rtl pass"
+23,2026-12-20,dfi_gearbox,sign-off (whole run stopped before its end),215.1,0,-11.5,0,0,29429,28782,"FAIL so far: structure (5 lockup latches), crossings, ir 1.27%, parasitics and electrical (3,024 unbuffered PHY ports, test_mode slew 0.94 ns), slack (PHY input hold), gatesim final test=errors; routing, lvs, equiv, rtl pass"
 09,2026-12-20,dfi_subchannel,GDS,330.2,0,10.1,0,,,,"core sized after the scan swap: 96.6 x 59.9 um, 54.0% at placement start (was 62.3%); low +524.6, scan +964.3"
