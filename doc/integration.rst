@@ -124,21 +124,27 @@ The block uses full scan with the kit's ``SDFH`` flops, shifted at
      - Use
    * - ``test_mode``
      - 1 for the whole scan test. It switches every internal clock to
-       ``scan_clk`` and takes the partitions' resets from the raw reset
-       pins.
+       ``scan_clk``. The resets still reach the registers through their
+       synchronizers, which run on ``scan_clk`` too.
    * - ``scan_en``
      - 1 for shift, 0 for capture. Every clock gate is open while it is 1.
    * - ``scan_in[35:0]``, ``scan_out[35:0]``
      - 36 chains of at most 1,000 flops. Chains 0 to 3 belong to the top,
        and chains 4+8c to 11+8c to partition c.
 
+While ``test_mode`` is 1 the DFI, PHY and ring outputs follow the scan
+flops behind them and carry no protocol meaning, so the controller and
+the PHY must ignore them until a reset has been applied with
+``test_mode`` back at 0.
+
 Each chain stays on one clock tree and passes a lockup latch where it must
 cross trees. The clock-mux select synchronizers and the reset synchronizers
 are not scanned. The chains are stitched by location after placement, so
 their order is fixed only in the hand-off netlist and its scan definition.
-Shift is timed in sign-off. The capture cycle is planned to be timed on the
-routed design by the project's flat timing script, with ``test_mode`` at 1
-and ``scan_en`` at 0. The run records state whether it has been made.
+Shift is timed in sign-off. The capture cycle is timed by the project's
+flat timing script with ``test_mode`` at 1 and ``scan_en`` at 0
+(``constraints/dfi_gearbox/capture.sdc``). Its hold between the trees is
+not yet repaired in the top's flow, and the pending list carries it.
 
 Hand-off Views
 ==============
