@@ -31,7 +31,7 @@ signoff_step() {
     local config=$1
     local folder=$2
     shift 2
-    signoff run "$config" --out "$folder" "$@" || return 1
+    signoff run "$config" --out "$folder" -j 6 "$@" || return 1
 }
 
 # ----------------------------------------------------------------------------
