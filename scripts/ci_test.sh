@@ -51,6 +51,9 @@ step partition_equiv make ci-equiv DESIGN=dfi_subchannel
 # ----------------------------------------------------------------------------
 step partition_early signoff_step signoff/dfi_subchannel.toml "$out/early_partition" \
     --early build/dfi_subchannel/3_1_place_gp.def
+# The top is synthesized against the partition's abstract, which CI takes
+# from the placed partition rather than the routed one.
+step partition_abstract make abstract DESIGN=dfi_subchannel ABSTRACT_SOURCE=3_place
 step top_synthesis   make synth-top
 step top_early       signoff_step signoff/dfi_gearbox.toml "$out/early_top" \
     --early build/dfi_gearbox/1_synth.v
