@@ -68,6 +68,13 @@ export PARTITION_GRID     = 0.576
 export NOTCH_WIDTH        = 30
 export PARTITION_ROW_HALO = 0.5
 
+#   PHY band, rows of the top's own under the partitions (rows of 0.27 um)
+# Six rows hold a buffer for each of the 756 PHY ports of a partition and
+# the hold cells of its read data at about 60% of the sites. The empty rows
+# above keep the band out of the taps' macro halo (SRAM_HALO).
+export PHY_BAND_ROWS      = 6
+export PHY_BAND_GAP_ROWS  = 4
+
 #   SRAMs (um)
 # Upright, because the router found no legal way into the pins of SRAMs
 # turned R90: their M4 pins then stand 0.096 um apart along one edge, closer
@@ -85,18 +92,20 @@ export SRAM_HALO          = 1.0
 export SRAM_CLEARANCE     = 1.0
 
 #   power grid (um), core M5 and M6 straps as a VDD and VSS pair per pitch
+# The floorplan sets the M5 pitch and offset from the partition step, at or
+# below PDN_M5_PITCH, and the M6 offset from the partitions' own M6 pins.
 export PDN_M5_WIDTH       = 0.120
 export PDN_M5_SPACING     = 0.072
 export PDN_M5_PITCH       = 5.400
-export PDN_M5_OFFSET      = 0.300
 export PDN_M6_PITCH       = 5.400
 # The M6 pairs lie on the partition's own M6 supply pins (VSS below VDD),
 # so that none crosses a partition's north pin band, where signal wires
 # meet its pins. Off that pattern, a VSS strap at y = 57.45 shorted 76 of
 # those wires at detailed routing.
-export PDN_M6_OFFSET      = 1.449
 export PDN_M6_SPAN        = 0.672
 export PDN_SRAM_M5_PITCH  = 1.728
+# At 0.120 the drop at the SRAMs was 1.27% against 1.2%.
+export PDN_SRAM_M5_WIDTH  = 0.216
 
 export TAP_DISTANCE       = 25
 export TAP_CELL           = $(TAP_CELL_NAME)
@@ -105,6 +114,7 @@ export ROW_MIN_WIDTH      = 3.0
 #   pins
 export NOTCH_PIN_TRACKS   = 6
 export NOTCH_PIN_SETBACK  = 4.0
+export NOTCH_PIN_WIDTH    = 0.120
 export NOTCH_GROUP_PITCH  = 7.0
 export RING_PIN_SPAN      = 12
 export PIN_STRAP_CLEARANCE = 0.1
@@ -114,6 +124,10 @@ export CLOCK_MUX_PORTS    = dfi_clk_* phy_clk_* ring_clk
 export CLOCK_MUX_CELLS    = u_*_clk_mux*
 export CLOCK_MUX_BOX      = 6.0 2.16
 export CLOCK_MUX_SETBACK  = 1.0
+
+#   mission select of the clock muxes, one repeater chain per mux
+export SELECT_BUFFER      = BUFx4_ASAP7_75t_R
+export SELECT_REPEAT      = 40
 
 #   routing, with the layers below M7 closed over the partitions
 export MIN_ROUTING_LAYER  = M2

@@ -52,7 +52,9 @@ export CTS_WIRE_LAYER     = M5
 # ----------------------------------------------------------------------------
 # Repair after the trees
 # ----------------------------------------------------------------------------
-export HOLD_BUFFER_PERCENT = 50
+# With the PHY ports buffered and the scan trees in step, hold repair took
+# 14,000 cells and stopped at 50% with 1.4 ns of hold TNS left.
+export HOLD_BUFFER_PERCENT = 65
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -132,9 +132,8 @@ proc upstream {net} {
 # DFI and ring partition pins hang one hop above the tap that feeds their
 # register neighbours. Their own tree then takes the place of the top's leaf
 # tree, which the builder would otherwise pad to match it. PHY partition
-# pins stay on their taps: their PHY ports are wired straight to the die
-# edge and can take no hold cell, so the builder has to bring the top's PHY
-# registers, whose mean arrival times those ports, into line with the
+# pins stay on their taps, so that the builder brings the top's PHY
+# registers, whose mean arrival times the PHY ports, into line with the
 # partition's own tree.
 proc hang {iterm tap} {
   if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -363,13 +362,12 @@ puts "cts: [llength $sram_cells] SRAM clock pins on copies of register leaf cell
 # PHY partitions against their registers
 # ------------------------------------------------------------------------------
 
-# The PHY ports of a partition are wired straight to the die edge, so their
-# hold at FF is met only by where the partition's clock lands between its
-# inputs, which want it early, and its outputs, which want it late. That
-# window is about 25 ps wide at FF, and the builder balances at SS. Where
-# the outputs miss, delay cells ahead of the partition's clock pin move it
-# later, one at a time. The port budgets follow the tree only once the
-# constraints are read again.
+# Hold at the PHY ports of a partition at FF depends on where its clock
+# lands between its inputs, which want it early, and its outputs, which want
+# it late. The builder balances at SS, so where the outputs miss, delay
+# cells ahead of the partition's clock pin move it later, one at a time, and
+# hold repair pads the inputs in the band. The port budgets follow the tree
+# only once the constraints are read again.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 foreach mode $::env(MODES) {
@@ -452,6 +450,41 @@ proc mean_arrival {pins scene} {
 }
 
 set scan_scene "scan_ss"
+
+# The taps of the DFI and ring trunks stand at different distances from the
+# trunk's middle and carry trees of different depth, so their registers
+# arrived up to 150 ps apart. Each early tap first gets delay cells ahead of
+# its tree until it is within half a cell of the latest tap of its trunk.
+proc tap_cell {net} {
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  set name  tap_balance_[llength $::balance_cells]
+  insert_buffer -buffer_cell $::env(SCAN_BALANCE_BUFFER) -load_pins $loads \
+    -buffer_name $name -net_name ${name}_net
+  lappend ::balance_cells [driver_cell [lindex $loads 0]]
+  estimate_parasitics -placement
+}
+
+set balance_cells {}
+foreach kind {dfi ring} {
+  set means {}
+  foreach net $tap_nets($kind) {
+    lappend means [mean_arrival [register_pins $net] $scan_scene]
+  }
+  set latest [lindex [lsort -real $means] end]
+  foreach net $tap_nets($kind) before $means {
+    set pins  [register_pins $net]
+    if {![llength $pins]} { continue }
+    set added 0
+    while {$latest - [mean_arrival $pins $scan_scene] > $::env(SCAN_BALANCE_STEP) / 2.0 && $added < 12} {
+      tap_cell $net
+      set pins [register_pins $net]
+      incr added
+    }
+    puts [format "balance: tap %-24s %2d cells, scan mean arrival %6.1f -> %6.1f ps, target %6.1f ps" \
+      [$net getName] $added $before [mean_arrival $pins $scan_scene] $latest]
+  }
+}
+
 set groups [list $::env(DFI_CLOCK_MUX) [register_pins [lindex $tap_nets(dfi) 0]]]
 foreach net [lrange $tap_nets(dfi) 1 end] {
   lset groups 1 [concat [lindex $groups 1] [register_pins $net]]
@@ -465,7 +498,6 @@ set target 0.0
 foreach {mux pins} $groups {
   set target [expr {max($target, [mean_arrival $pins $scan_scene])}]
 }
-set balance_cells {}
 proc scan_branch_cell {mux} {
   set name scan_balance_[llength $::balance_cells]
   insert_buffer -buffer_cell $::env(SCAN_BALANCE_BUFFER) -load_pins [get_pins $mux/B1] \

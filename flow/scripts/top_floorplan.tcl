@@ -64,13 +64,19 @@ set count          [llength $partitions]
 set leg_width      [expr {$count * $partition_width + ($count - 1) * $channel}]
 set die_width      [snap_up [expr {$leg_width + $::env(NOTCH_WIDTH)}] $site_width]
 set notch_width    [expr {$die_width - $leg_width}]
-set notch_height   [snap_up $partition_height $row_height]
+
+# The PHY band: rows of the top's own under the partitions, with one empty
+# row between the band and the partitions' south edge.
+set band_height    [expr {$::env(PHY_BAND_ROWS) * $row_height}]
+set partition_y    [expr {($::env(PHY_BAND_ROWS) + $::env(PHY_BAND_GAP_ROWS)) * $row_height}]
+set partition_top  [expr {$partition_y + $partition_height}]
+set notch_height   [snap_up $partition_top $row_height]
 
 set own_area       [expr {($cell_area + $sram_area) / ($::env(TOP_UTILIZATION) / 100.0)}]
 set footprints     [expr {$count * $partition_width * $partition_height}]
 set die_height     [expr {($own_area + $footprints + $notch_width * $notch_height) / $die_width}]
-set die_height     [snap_up [expr {max($die_height, $partition_height + $::env(STRIP_MIN))}] $row_height]
-set strip_height   [expr {$die_height - $partition_height}]
+set die_height     [snap_up [expr {max($die_height, $partition_top + $::env(STRIP_MIN))}] $row_height]
+set strip_height   [expr {$die_height - $partition_top}]
 set l_area         [expr {$die_width * $die_height - $notch_width * $notch_height}]
 
 set outline [list \
@@ -90,16 +96,31 @@ source $::env(MAKE_TRACKS)
 
 set index 0
 foreach inst $partitions {
-  place_macro -macro_name [$inst getName] -location [list [expr {$index * $partition_step}] 0] \
+  place_macro -macro_name [$inst getName] -location [list [expr {$index * $partition_step}] $partition_y] \
     -orientation R0 -exact
   $inst setPlacementStatus FIRM
   incr index
 }
 
-# Cell rows stay in the strip only, a row clear of the partitions.
-set strip_floor [expr {$partition_height + $::env(PARTITION_ROW_HALO)}]
+# The M6 pairs keep to the partitions' own M6 supply pins, which stand a
+# band higher than the partition's own offset.
+set ground_y {}
+foreach mterm [$partition_master getMTerms] {
+  if {[$mterm getSigType] ne "GROUND"} { continue }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} { lappend ground_y [to_um [$box yMin]] }
+    }
+  }
+}
+set ::env(PDN_M6_OFFSET) [format %.3f [expr {fmod($partition_y + [lindex [lsort -real $ground_y] 0], $::env(PDN_M6_PITCH))}]]
+
+# Cell rows stand in the PHY band and in the strip, a row clear of the
+# partitions.
+set strip_floor [expr {$partition_top + $::env(PARTITION_ROW_HALO)}]
 foreach row [$block getRows] {
-  if {[to_um [[$row getBBox] yMin]] < $strip_floor} {
+  set row_y [to_um [[$row getBBox] yMin]]
+  if {$row_y >= $band_height - 1e-6 && $row_y < $strip_floor} {
     odb::dbRow_destroy $row
   }
 }
@@ -174,7 +195,7 @@ proc clear_row {y} {
     set y [expr {$y + $::env(SRAM_Y_GRID)}]
   }
 }
-set lower_y [snap_up [expr {$partition_height + $::env(SRAM_GAP_SOUTH)}] $::env(SRAM_Y_GRID)]
+set lower_y [snap_up [expr {$partition_top + $::env(SRAM_GAP_SOUTH)}] $::env(SRAM_Y_GRID)]
 if {$orient in {R90 R270 MXR90 MYR90}} {
   set lower_y [clear_row $lower_y]
   set upper_y [clear_row [snap_up [expr {$lower_y + $sram_height + $::env(SRAM_GAP_ROWS)}] $::env(SRAM_Y_GRID)]]
@@ -252,23 +273,59 @@ tapcell \
   -row_min_width  $::env(ROW_MIN_WIDTH)
 
 # ------------------------------------------------------------------------------
+# Core M5 straps
+# ------------------------------------------------------------------------------
+
+# The band's rails meet the grid only in the channels, since M5 straps under
+# a partition would cross its PHY pins. The pitch is therefore the partition
+# step over a whole number of pairs, on the M5 tracks, at or below
+# PDN_M5_PITCH, and the first pair stands in the middle of the first channel.
+set step_tracks [expr {round($partition_step / $m5_step)}]
+set pairs       [expr {int(ceil($partition_step / $::env(PDN_M5_PITCH) - 1e-9))}]
+while {$step_tracks % $pairs} { incr pairs }
+set m5_pitch    [expr {$step_tracks / $pairs * $m5_step}]
+set pair_span   [expr {2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING)}]
+set pair_west   [expr {$partition_width + ($channel - $pair_span) / 2.0 + $::env(PDN_M5_WIDTH) / 2.0}]
+set pair_west   [expr {$m5_origin + round(($pair_west - $m5_origin) / $m5_step) * $m5_step}]
+set ::env(PDN_M5_PITCH)  [format %.3f $m5_pitch]
+set ::env(PDN_M5_OFFSET) [format %.3f [expr {fmod($pair_west, $m5_pitch)}]]
+
+# x moved east by tracks until a pin of the given width keeps clear of every
+# M5 pair
+proc clear_of_straps {x width} {
+  set span [expr {2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING)}]
+  set gap  $::env(PIN_STRAP_CLEARANCE)
+  while 1 {
+    set phase [expr {fmod($x - $::env(PDN_M5_OFFSET) + $::env(PDN_M5_WIDTH) / 2.0, $::env(PDN_M5_PITCH))}]
+    if {$phase < 0} { set phase [expr {$phase + $::env(PDN_M5_PITCH)}] }
+    set west [expr {$phase - $width / 2.0}]
+    set east [expr {$phase + $width / 2.0}]
+    if {$west > $span + $gap && $east < $::env(PDN_M5_PITCH) - $gap} { return $x }
+    set x [expr {$x + $::m5_step}]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
-# PHY ports take the shape of the partition pin that they feed, so that the
-# partition's own PHY pins stand on the die edge.
+# Each PHY port stands on the die's south edge right under the partition pin
+# that it serves, on that pin's layer, so that its buffer in the band reaches
+# both on one track.
+set phy_pin_height 0.192
 foreach inst $partitions {
+  set partition_south [[$inst getBBox] yMin]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
     set box [$iterm getBBox]
-    if {[$box yMin] != 0} { continue }
+    if {[$box yMin] != $partition_south} { continue }
     foreach bterm [$net getBTerms] {
       set mpin  [lindex [[$iterm getMTerm] getMPins] 0]
       set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
       place_pin -pin_name [$bterm getName] -layer [$layer getName] \
-        -location [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-        -pin_size [list [to_um [$box dx]] [to_um [$box dy]]]
+        -location [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {$phy_pin_height / 2}]] \
+        -pin_size [list [to_um [$box dx]] $phy_pin_height]
     }
   }
 }
@@ -276,12 +333,17 @@ foreach inst $partitions {
 # PHY clocks and resets along the notch's top edge, one group per subchannel
 # from the inner corner eastward, each under its clock mux. Scan and test
 # ports go up the short leg's east edge from the outer corner.
+# These pins are NOTCH_PIN_WIDTH wide: at the M5 minimum width their ends
+# broke the end-of-line rule against the notch below them.
 set pin_pitch [expr {$m5_step * $::env(NOTCH_PIN_TRACKS)}]
+set pin_width $::env(NOTCH_PIN_WIDTH)
 set group_x   [expr {$leg_width + $::env(NOTCH_PIN_SETBACK)}]
 for {set index 0} {$index < $count} {incr index} {
   set x [expr {[snap_up [expr {$group_x - $m5_origin}] $m5_step] + $m5_origin}]
   foreach port [list phy_clk_h$index phy_clk_l$index rst_phy_n$index] {
-    place_pin -pin_name $port -layer M5 -location [list $x [expr {$notch_height + 0.096}]] -pin_size {0.024 0.192}
+    set x [clear_of_straps $x $pin_width]
+    place_pin -pin_name $port -layer M5 -location [list $x [expr {$notch_height + 0.096}]] \
+      -pin_size [list $pin_width 0.192]
     set x [expr {$x + $pin_pitch}]
   }
   set group_x [expr {$group_x + $::env(NOTCH_GROUP_PITCH)}]
@@ -399,6 +461,101 @@ source $::env(SCRIPTS_DIR)/top_pdn.tcl
 pdngen
 
 # ------------------------------------------------------------------------------
+# Supply wires clear of the partitions
+# ------------------------------------------------------------------------------
+
+# pdngen leaves some channel straps reaching a few tenths of a micron over a
+# partition edge, into its obstructions, and puts M5 straps and their via
+# stacks under each partition in the band, across the PHY pins. Both are cut
+# back to the partition's outline extended down to the die edge. The rails
+# on M1 and M2 stay, and so do the M6 to M7 vias onto the partitions' pins.
+# Those under a partition in the band lose their M6 and go too.
+set clear_areas [lmap inst $partitions {
+  set box [$inst getBBox]
+  list [$box xMin] 0 [$box xMax] [$box yMax]
+}]
+
+proc overlaps {rect area} {
+  lassign $rect x0 y0 x1 y1
+  lassign $area a0 b0 a1 b1
+  return [expr {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0}]
+}
+
+# Parts of a rectangle outside an area, along its long side
+proc cut_rect {rect area} {
+  if {![overlaps $rect $area]} { return [list $rect] }
+  lassign $rect x0 y0 x1 y1
+  lassign $area a0 b0 a1 b1
+  set pieces {}
+  if {$x1 - $x0 >= $y1 - $y0} {
+    if {$x0 < $a0} { lappend pieces [list $x0 $y0 $a0 $y1] }
+    if {$x1 > $a1} { lappend pieces [list $a1 $y0 $x1 $y1] }
+  } else {
+    if {$y0 < $b0} { lappend pieces [list $x0 $y0 $x1 $b0] }
+    if {$y1 > $b1} { lappend pieces [list $x0 $b1 $x1 $y1] }
+  }
+  return $pieces
+}
+
+set cut_layers {M3 M4 M5 M6}
+set removed 0
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set hit 0
+      foreach area $clear_areas {
+        if {[overlaps $rect $area]} { set hit 1 }
+      }
+      if {!$hit} { continue }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom in {M2 M3 M4 M5} || ($bottom eq "M6" && [$box yMax] <= [um $partition_y])} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getName] ni $cut_layers} { continue }
+      set pieces [list $rect]
+      foreach area $clear_areas {
+        set pieces [concat {*}[lmap piece $pieces {cut_rect $piece $area}]]
+      }
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr trimmed
+      foreach piece $pieces {
+        lassign $piece x0 y0 x1 y1
+        if {min($x1 - $x0, $y1 - $y0) > 0 && max($x1 - $x0, $y1 - $y0) >= [um 0.2]} {
+          odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+        }
+      }
+    }
+  }
+}
+
+# pdngen also made supply pin shapes where the band's M6 pieces met the west
+# die edge. With those pieces gone they float, and the grid check finds the
+# supplies in more than one piece. The band's rail pins on M1 and M2 stay.
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMax] <= [um $partition_y] && [[$box getTechLayer] getName] in $cut_layers} {
+          odb::dbBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+}
+puts "floorplan: $trimmed supply wires cut back and $removed vias and pin shapes removed at the partitions"
+
+# ------------------------------------------------------------------------------
 # Routing blockages over the partitions
 # ------------------------------------------------------------------------------
 
@@ -485,6 +642,11 @@ set report [open $::env(REPORTS_DIR)/floorplan.txt w]
 puts $report [format "%-28s %10.3f um" "partition width"   $partition_width]
 puts $report [format "%-28s %10.3f um" "partition height"  $partition_height]
 puts $report [format "%-28s %10.3f um" "channel"           $channel]
+puts $report [format "%-28s %10.3f um" "PHY band height"   $band_height]
+puts $report [format "%-28s %10.3f um" "partition y"       $partition_y]
+puts $report [format "%-28s %10.3f um" "core M5 pitch"     $::env(PDN_M5_PITCH)]
+puts $report [format "%-28s %10.3f um" "core M5 offset"    $::env(PDN_M5_OFFSET)]
+puts $report [format "%-28s %10.3f um" "core M6 offset"    $::env(PDN_M6_OFFSET)]
 puts $report [format "%-28s %10.3f um" "long leg width"    $leg_width]
 puts $report [format "%-28s %10.3f um" "die width"         $die_width]
 puts $report [format "%-28s %10.3f um" "die height"        $die_height]

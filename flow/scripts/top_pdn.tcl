@@ -41,7 +41,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # alongside M5, so the M6 straps join them instead.
 define_pdn_grid -name sram_upright -voltage_domains CORE -macro -cells $::env(SRAM_CELL) \
   -orient {R0 R180 MX MY} -halo $::env(SRAM_HALO)
-add_pdn_stripe -grid sram_upright -layer M5 -width 0.120 -spacing 0.168 -pitch $::env(PDN_SRAM_M5_PITCH) -offset 0.600
+add_pdn_stripe -grid sram_upright -layer M5 -width $::env(PDN_SRAM_M5_WIDTH) -spacing 0.168 \
+  -pitch $::env(PDN_SRAM_M5_PITCH) -offset 0.600
 add_pdn_connect -grid sram_upright -layers {M4 M5}
 add_pdn_connect -grid sram_upright -layers {M5 M6}
 

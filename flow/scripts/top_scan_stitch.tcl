@@ -79,6 +79,62 @@ if {$length > $::env(SCAN_MAX_LENGTH)} {
 }
 
 # ------------------------------------------------------------------------------
+# Segment ends
+# ------------------------------------------------------------------------------
+
+# A flop whose data comes from another tree within a few gates, such as a
+# synchronizer's first stage, must not end a segment: the lockup latch or
+# scan output behind it would be a second load on that stage. The last flop
+# of the segment that is clear of this moves to its end. A macro or
+# partition output counts as another tree.
+proc crosses_trees {inst root} {
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} { continue }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] isBlock]} { return 1 }
+        set clock [$driver findITerm CLK]
+        if {$clock ne "NULL"} {
+          if {[$clock getNet] ne "NULL" && [tree_root [$clock getNet]] ne $root} { return 1 }
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+proc clear_segment_end {segment} {
+  set last [expr {[llength $segment] - 1}]
+  set index $last
+  while {$index >= 0 && [crosses_trees {*}[lindex $segment $index]]} {
+    incr index -1
+  }
+  if {$index < 0 || $index == $last} { return $segment }
+  return [concat [lreplace $segment $index $index] [list [lindex $segment $index]]]
+}
+
+proc clear_chain_ends {members} {
+  set segments {}
+  foreach member $members {
+    if {[llength $segments] && [lindex $segments end 0 1] eq [lindex $member 1]} {
+      lset segments end [concat [lindex $segments end] [list $member]]
+    } else {
+      lappend segments [list $member]
+    }
+  }
+  return [concat {*}[lmap segment $segments {clear_segment_end $segment}]]
+}
+
+# ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
 
@@ -103,7 +159,7 @@ set latch_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set report  [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set members  [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set members  [clear_chain_ends [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
   set previous [port_net [format "%s\[%d\]" $::env(SCAN_IN) $chain]]
   set tree     ""
   set last     ""
