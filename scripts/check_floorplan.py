@@ -47,6 +47,7 @@ TOP_TARGETS = {
     "partitions":            4,
     "partition_orient":      "N",                 # R0
     "channel_max":           12.0,                # um
+    "phy_band_max":          3.0,                 # um of PHY port buffer rows under the partitions
     "sram_cell":             "fakeregfile_64x64",
     "srams_per_partition":   5,
     "sram_rows":             2,
@@ -1277,7 +1278,9 @@ def check_top(report, level, settings, synchronizers, stage, targets):
         wrong = [p for p in partitions if design.components[p].orient != targets["partition_orient"]]
         report.line(not wrong, "partition_orient", f"{count - len(wrong)}/{count}:R0", f"{count}/{count}:R0",
                     ", ".join(f"{p} {ORIENT_NAMES.get(design.components[p].orient)}" for p in wrong))
-        south = [p for p in partitions if level.rect(p)[1] != y_min]
+        base = min(level.rect(p)[1] for p in partitions)
+        south = [p for p in partitions
+                 if level.rect(p)[1] != base or level.um(base - y_min) > targets["phy_band_max"]]
         order = ",".join(p.replace("u_subchannel", "") for p in partitions)
         report.line(not south and partitions == expected, "partition_order", order,
                     ",".join(str(c) for c in range(count)),

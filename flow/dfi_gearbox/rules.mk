@@ -12,7 +12,7 @@ ifeq ($(LEVEL),)
 # ============================================================================
 # The top runs in a make of its own, with its config.mk and these rules.
 TOP_STEPS := synth-top floorplan-top place-top timing-top sram-trial-top cts-top grt-top \
-             route-top final-top gds-top timing-final-top image-top
+             route-top final-top gds-top timing-final-top image-top check-floorplan-top
 
 .PHONY: $(TOP_STEPS)
 $(TOP_STEPS):
@@ -253,5 +253,11 @@ top-final:        $(RESULTS_DIR)/final.odb
 top-gds:          $(RESULTS_DIR)/final.gds
 top-timing-final: $(foreach mode,$(MODES),$(foreach corner,ss ff,$(REPORTS_DIR)/final_$(mode)_$(corner).rpt))
 top-image:        $(LAYOUT_IMAGE)
+
+# Floorplan and scan targets, held on the placed top
+.PHONY: top-check-floorplan
+top-check-floorplan: $(RESULTS_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --level $(DESIGN_NAME) --stage place \
+	  --def $(RESULTS_DIR)/3_place.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 endif
