@@ -178,10 +178,11 @@ The findings and their fixes are listed in the following table.
        drives six unbalanced trees.
      - moderate
      - A capture timing run with ``test_mode`` 1 and ``scan_en`` 0, with
-       hold repaired on the paths between trees. This is planned work for
-       the routed design and is done by the flat timing script in a
-       capture setting.
-     - flat timing script (capture setting) on the routed design
+       hold repaired on the paths between trees. The flat timing script
+       times the capture setting and confirmed the case (hold -138.6 ps
+       from the ring tree to a PHY-tree synchronizer). Hold repair in
+       that setting is still open.
+     - flat timing script (capture setting); open in the pending list
    * - S6
      - The top's IR-drop budget leaves out the current drawn by the
        partitions through the top's grid.

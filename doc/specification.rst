@@ -864,6 +864,46 @@ the macros and their 1 um halos, about 6,800 um2 of the strip remains for
 than by the logic. Upright SRAMs would need 2 x 28 um and could not fit a
 strip of this height, which is why the macros are turned.
 
+As Built
+--------
+
+The first synthesis and the layout runs replaced the estimates above, and
+two of the plan's floorplan choices failed their trials. The figures of
+the layout that the runs reached are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - As built
+   * - Partition cell area with scan flops (15,214 cells synthesized)
+     - 3,125 um2
+   * - Partition core at 54%
+     - 96.6 x 59.9 um, die 98.8 x 62.1 um
+   * - Top cell area and SRAMs
+     - 1,558 + 4,682 um2 at synthesis
+   * - SRAM orientation
+     - R0, one row of five per partition, because turned R90 the macro's
+       M4 pins stand 0.096 um apart and the route trial left 3,942
+       markers
+   * - Strip height
+     - 45 um, because at 30.24 um global route overflowed on 10,568 edges
+       with the upright SRAMs closing M1 to M4 over most of the strip
+   * - PHY port band
+     - six rows (and four of spacing) under the partitions, one buffer for
+       every PHY port, so the partitions start 2.7 um above the south edge
+   * - Outline
+     - L of 432.9 x 109.9 um with a 30.0 x 64.8 um notch
+   * - Top utilization
+     - 35.2% placed, against the starting target of 52%
+   * - Long leg
+     - 402.9 x 109.9 um, aspect 3.67
+
+The top's utilization and the leg's aspect therefore miss their targets.
+The miss follows from the SRAM macro's pin access and from the routing
+demand of upright SRAMs in the strip, and it stays listed as open.
+
 Channels
 --------
 
