@@ -1,0 +1,97 @@
+# Yambol-DFI
+
+Yambol-DFI is a DDR5 DFI gearbox and command-slot scheduler for four PHY
+subchannels, built in ASAP7 and closed at 1.0 GHz at SS (0.63 V, 100 C)
+with 5% OCV, in three modes: `high` (DDR5-8000, DFI 1:4), `low`
+(DDR5-3200, DFI 1:2) and `scan`. The top level, `dfi_gearbox`, holds the
+DFI port registers, four write FIFOs of five 64x64 SRAMs each, five
+glitch-free clock muxes, the frequency-change sequencer and the ring
+decoder, and places the hardened partition `dfi_subchannel` four times.
+Each partition maps DFI phases onto DRAM-clock slots with chip-select
+placement and CA parity, delays write enables and read valids per rank,
+and shifts each byte lane by its leveling offset on write and read.
+
+![Routed top dfi_gearbox: the strip with the SRAMs and top logic above the four partitions, the notch at the south-east](runs/layout_dfi_gearbox.png)
+
+**Status: not signed off.** The partition `dfi_subchannel` gives SIGNOFF
+PASS. The top `dfi_gearbox` does not yet: its open items stand in
+`signoff/pending` with their figures and causes. Its last whole sign-off
+(run 23) stopped before its verdict, and the layout of run 25 was judged
+only by a partial run. The top's floorplan misses its utilization and
+aspect targets, because the SRAMs could not be turned (run 03) and the
+strip had to grow for routing (run 21). RTL freeze is declared
+at commit `84d6714`; later RTL changes need a reason from a report, a
+review or a failing test.
+
+## Targets and measured results
+
+Each figure names the run (a record in `runs/`) and the commit that made
+it. Figures that rest on the SRAM's typical-only timing view are
+estimates.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 10, `e8ba110` |
+| Sign-off, top | SIGNOFF PASS | not signed off: slack, routing, ir, drc, clocks, levels and record open (`signoff/pending`) | 23, 25, `003fcff` |
+| Write throughput, HIGH, lowest subchannel | at least 320 Gb/s | 320 Gb/s | 10, `e8ba110` |
+| Read throughput, HIGH, lowest subchannel | at least 320 Gb/s | 320 Gb/s | 10, `e8ba110` |
+| Command and write-data latency, pipes at zero | equal, at most 10 PHY cycles | equal, 9 + phase (8.1 to 9.0 from the capturing edge) | bench, every write, `cefddb4` |
+| Frequency switch, each subchannel | at most 16 slow cycles (20 ns) | 14.6 to 15.4 ns on RTL; 8.0 to 16.1 ns on the synthesized and clock-tree netlists | bench `test=freq_switch`, `cefddb4`; netlist run, `1312141` |
+| Setup slack at SS, partition | at least 0 | +335 ps (high), +554 (low), +964 (scan) | 10, `e8ba110` |
+| Hold slack at FF, partition | at least 0 | +9.6 ps | 10, `e8ba110` |
+| Setup slack at SS, top (partitions by their views) | at least 0 | +54.7 ps (high, flow's report on extracted wires) | 25, `003fcff` |
+| Hold slack at FF, top | at least 0 | -2.0 ps at `phy0_rddata` (sign-off, low) | 25, `003fcff` |
+| Clock skew per domain | at most 80 ps | 15.6 ps (partition); 381 ps for `scan_clk` over all top trees | 10; 25 |
+| Insertion delay, port to sink | at most 600 ps | 176 ps (partition); up to 751 ps for `scan_clk` at the top | 10; 25 |
+| Static IR drop | 0.8% partition, 1.2% top | 0.12% (partition); top not judged, 1.11% at the SRAMs on a copy | 10; 25 |
+| Partition cells | about 27,000 (estimate) | 15,214 synthesized at `RD_FIFO_DEPTH` 6 | 01, 10 |
+| Top's own cells | about 14,000 (estimate) | 10,854 synthesized, 38,980 placed and repaired | 05; 25 |
+| Partition starting utilization | 54% | 54.0% (cells with scan flops over the core) | 09, `539c8c8` |
+| Top starting utilization | 52% | 29.6% at the floorplan, 35.2% placed (upright SRAMs, 45 um strip) | floorplan check, `7c26b62` |
+| Long leg aspect | about 5:1 | 3.67:1 | floorplan check, `7c26b62` |
+| Channels between partitions | at most 12 um | 2.61 um | floorplan check, `7c26b62` |
+| SLVT share | at most 35% of cells | 0.1% (partition), 3 cells (top) | 07; 22 |
+| Coverage, lines and branches | at least 90% | 100%, 99.0% | 10, `e8ba110` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 in each level's draw | 10; sign-off `mutants`, `57fdd56` |
+| Clock-gating checks, five muxes | pass in every mode at SS and FF | all 20 reported and positive (top before route, no top parasitics) | flat script, `0ee24f9` |
+
+## Building and testing
+
+The test command is `make test`. It runs the bench, coverage and mutants
+on the RTL through the sign-off command, the partition's flow through
+global placement with its equivalence proof, the early sign-off of both
+levels, and the floorplan and scan check with its bad-input test. CI runs
+`.ci/run`, which calls it.
+
+| Command | Result |
+|---|---|
+| `make test` | the CI suite above |
+| `make synth`, `make place`, `make route`, `make gds`, `make abstract` | one stage of the partition |
+| `make synth-top`, `make place-top`, `make route-top`, `make gds-top` | one stage of the top |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on each, and the project's own checks |
+
+Stages save their databases under `build/`, and a stage is redone only
+when the content of its inputs changes. `build/` is not committed; the
+flow needs `FLOW_HOME` to point at OpenROAD-flow-scripts' `flow` folder.
+
+## Tools
+
+The project needs the machine's sign-off command, `signoff`, which is the
+project's sign-off: only its SIGNOFF PASS counts as signed off. It also
+needs OpenROAD, KLayout, Verilator and the ASAP7 platform of
+OpenROAD-flow-scripts. The synthesis, layout, simulation and equivalence
+tools that the flow calls, with their versions and the step that each
+runs, are listed in `tools/README.rst`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, and the SRAM model |
+| `tb/`, `model/`, `tests/` | testbench, reference model, directed cases and the own checks' benches |
+| `constraints/` | SDC by level and mode |
+| `flow/`, `tools/` | layout scripts and settings, and the tool recipes |
+| `scripts/` | the project's own checks and the CI and sign-off drivers |
+| `signoff/`, `design.json`, `designs/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | run table, run records, sign-off excerpts and layout pictures |
