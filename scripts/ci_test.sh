@@ -7,23 +7,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-
-step() {
-    local name=$1
-    shift
-    local log="$out/$name.log"
-    local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        printf 'PASS  %-22s %4d s\n' "$name" $((SECONDS - start))
-    else
-        failed=$((failed + 1))
-        printf 'FAIL  %-22s %4d s  (log %s)\n' "$name" $((SECONDS - start)) "$log"
-        tail -25 "$log" | sed 's/^/      /'
-    fi
-}
+source scripts/steps.sh
 
 # A sign-off run fails on FAIL or ERROR; OPEN and PARTIAL stand for items
 # that the pending list holds or that the run left out on purpose.

@@ -7,23 +7,7 @@ cd "$(dirname "$0")/.."
 
 out=build/release
 mkdir -p "$out"
-passed=0
-failed=0
-
-step() {
-    local name=$1
-    shift
-    local log="$out/$name.log"
-    local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        printf 'PASS  %-22s %5d s\n' "$name" $((SECONDS - start))
-    else
-        failed=$((failed + 1))
-        printf 'FAIL  %-22s %5d s  (log %s)\n' "$name" $((SECONDS - start)) "$log"
-    fi
-    grep -E '^SIGNOFF|passed, [0-9]+ failed$' "$log" | tail -1 | sed 's/^/      /'
-}
+source scripts/steps.sh
 
 # ----------------------------------------------------------------------------
 # Partition, then the top on the partition's routed abstract
