@@ -1,15 +1,17 @@
 run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 01,2026-12-20,dfi_subchannel,synthesis,,,,,,2711.4,15268,RD_FIFO_DEPTH 6 (4: 14237 cells; 5: 14583)
 02,2026-12-20,dfi_subchannel,placement,327.4,0,,,,,17389,"high; low +540.2, scan +350.2; ideal clocks"
-03,2026-12-20,dfi_gearbox,SRAM route trial (R90),,,,,3942,,,"subchannel 0's five SRAMs turned R90: markers on the M4 pin rows; R90 rejected"
+03,2026-12-20,dfi_gearbox,SRAM route trial (R90),,,,,3942,,,subchannel 0's five SRAMs turned R90: markers on the M4 pin rows; R90 rejected
 04,2026-12-20,dfi_gearbox,SRAM route trial (R0),,,,,0,,,"same trial upright: 1786 nets clean; R0 adopted, strip 30.24 um"
 05,2026-12-20,dfi_gearbox,placement,302.7,0,,,,28710,20666,"high; low +304.6, scan +304.6; top utilization 49.2% (target 52%)"
-06,2026-12-20,dfi_subchannel,clock tree,346.6,0,9.8,,,3488,18770,"high SS on estimated wires; one root buffer each on dfi_clk and ring_clk brings the trees to the PHY tree for scan; 1083 hold buffers"
+06,2026-12-20,dfi_subchannel,clock tree,346.6,0,9.8,,,3488,18770,high SS on estimated wires; one root buffer each on dfi_clk and ring_clk brings the trees to the PHY tree for scan; 1083 hold buffers
 07,2026-12-20,dfi_subchannel,routed and signed off,345.0,0,10.0,0,0,3500.4,19193,"sign-off FAIL: gatesim (random start state, synth too), structure (ring word bits), record; setup +353.0 and hold +8.9 ps at sign-off; all layout checks pass"
+08,2026-12-20,dfi_subchannel,whole sign-off,353.0,0,8.9,0,0,3500.4,19193,SIGNOFF PASS after the bench judged no output before reset and the unused ring bits were listed; recorded
+09,2026-12-20,dfi_subchannel,GDS,330.2,0,10.1,0,,,,"core sized after the scan swap: 96.6 x 59.9 um, 54.0% at placement start (was 62.3%); low +524.6, scan +964.3"
+10,2026-12-20,dfi_subchannel,whole sign-off,335.1,0,9.6,0,0,3502.0,19473,SIGNOFF PASS on the core sized after the scan swap; recorded
 20,2026-12-20,dfi_gearbox,clock trees,200.7,0,-35.5,,,,,"trunks of BUFx16f every 180 um; PHY partition pins on their taps, DFI and ring one hop up; SRAM clocks on leaf copies; scan branches in step at 597 ps at SS"
 21,2026-12-20,dfi_gearbox,global route,175.2,0,-15.4,0,,,,"strip 30 -> 45 um after 10,568 congested gcell edges (M6 at 90%); top utilization 33.1%"
 22,2026-12-20,dfi_gearbox,final,215.1,0,-11.1,0,59,29429,28782,"high SS setup, scan FF hold; router markers 443 -> 162 -> 100 -> 24; hold misses only at PHY ports"
 23,2026-12-20,dfi_gearbox,sign-off (whole run stopped before its end),215.1,0,-11.5,0,0,29429,28782,"FAIL so far: structure (5 lockup latches), crossings, ir 1.27%, parasitics and electrical (3,024 unbuffered PHY ports, test_mode slew 0.94 ns), slack (PHY input hold), gatesim final test=errors; routing, lvs, equiv, rtl pass"
-09,2026-12-20,dfi_subchannel,GDS,330.2,0,10.1,0,,,,"core sized after the scan swap: 96.6 x 59.9 um, 54.0% at placement start (was 62.3%); low +524.6, scan +964.3"
 24,2026-12-20,dfi_gearbox,clock trees (repair stopped),112.8,0,-48.7,,,,,"PHY band of 6 rows, 3,024 PHY port buffers; hold repair hit the 50% cell cap at 14,018 cells (hold TNS -1.4 ns); ring taps 668/598/540 ps brought into step"
 25,2026-12-20,dfi_gearbox,final and layout checks,54.7,0,6.2,0,236,33500,38980,"HOLD_BUFFER_PERCENT 65 (14,153 hold cells); parasitics, electrical, crossings pass; slack FAIL hold -2.0 ps at phy0_rddata (low FF); routing FAIL 73 at partition pin rows (abstract M5 obstruction over pins); ir not judged (two floating M6 pin shapes)"
