@@ -32,14 +32,14 @@ estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 10, `e8ba110` |
-| Sign-off, top | SIGNOFF PASS | not signed off: grid, placement, slack, routing, ir, drc, clocks, levels and record open (`signoff/pending`) | 23, 26, `003fcff` |
+| Sign-off, top | SIGNOFF PASS | not signed off: grid, placement, slack, routing, ir, drc and record open (`signoff/pending`) | 23, 26, `003fcff` |
 | Write throughput, HIGH, lowest subchannel | at least 320 Gb/s | 320 Gb/s | 10, `e8ba110` |
 | Read throughput, HIGH, lowest subchannel | at least 320 Gb/s | 320 Gb/s | 10, `e8ba110` |
 | Command and write-data latency, pipes at zero | equal, at most 10 PHY cycles | equal, 9 + phase (8.1 to 9.0 from the capturing edge) | bench, every write, `cefddb4` |
 | Frequency switch, each subchannel | at most 16 slow cycles (20 ns) | 14.6 to 15.4 ns on RTL; 8.0 to 16.1 ns on the synthesized and clock-tree netlists | bench `test=freq_switch`, `cefddb4`; netlist run, `1312141` |
 | Setup slack at SS, partition | at least 0 | +335 ps (high), +554 (low), +964 (scan) | 10, `e8ba110` |
 | Hold slack at FF, partition | at least 0 | +9.6 ps | 10, `e8ba110` |
-| Setup slack at SS, top (partitions by their views) | at least 0 | +54.7 ps (high, flow's report on extracted wires) | 25, `003fcff` |
+| Setup slack at SS, top (partitions by their views) | at least 0 | +65.3 ps (sign-off) | 26, `003fcff` |
 | Hold slack at FF, top | at least 0 | -2.0 ps at `phy0_rddata` (sign-off, low) | 26, `003fcff` |
 | Clock skew per domain | at most 80 ps | 15.6 ps (partition); 381 ps for `scan_clk` over all top trees | 10; 25 |
 | Insertion delay, port to sink | at most 600 ps | 176 ps (partition); up to 751 ps for `scan_clk` at the top | 10; 25 |
