@@ -41,8 +41,11 @@ partition ``dfi_subchannel`` (instances ``u_subchannel0`` to
 sign-off configurations are ``signoff/dfi_gearbox.toml`` and
 ``signoff/dfi_subchannel.toml``, each including its locked limits file.
 
-The partition is planned at about 27,000 cells. Its units are listed in the
-following table with their first size estimates.
+The partition was first estimated at about 27,000 cells. Its synthesis at
+full function, with ``RD_FIFO_DEPTH`` at 6, counted 15,214 cells, and the
+estimate was corrected to that count, so the sign-off limit is twice it
+(30,400). Nothing was added to reach the first figure. The units are listed
+in the following table with their first size estimates.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +94,11 @@ following table with their first size estimates.
 
 ``RD_FIFO_DEPTH`` (default 6, accepted 4 to 6) moves the partition's size
 most. It is set once, after the first synthesis has counted cells, to the
-value that brings the partition nearest 27,000 cells. The top has about
-14,000 cells of its own in the units of the following table.
+value that brings the partition nearest 27,000 cells, which is the largest
+accepted depth. The top was first estimated at about 14,000 cells of its
+own. Its synthesis counted 10,849, and the sign-off limit is twice the
+corrected count of 10,850 (21,700). Its units are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1

@@ -48,8 +48,8 @@ estimates.
 | Clock skew per domain | at most 80 ps | 49.1 ps (partition, flow report); top trees at most 28.6 ps (ring 15.2 ps); `scan_clk` 374.1 ps over all trees | 27; 29 |
 | Insertion delay, port to sink | at most 600 ps | 196.1 ps (partition); 489.0 to 560.5 ps (top, high); 675 to 756 ps (`scan_clk`) | 27; 29 |
 | Static IR drop | 0.8% partition, 1.2% top | 0.12% (partition); 1.11% VDD, 1.04% VSS (top) | 27; 29, `784219c` |
-| Partition cells | about 27,000 (estimate) | 15,214 synthesized at `RD_FIFO_DEPTH` 6 | 01, 10 |
-| Top's own cells | about 14,000 (estimate) | 10,849 synthesized, 45,365 placed and repaired | 29 |
+| Partition cells | at most 30,400 (twice the synthesized count) | 15,214 synthesized at `RD_FIFO_DEPTH` 6 | 01, 10 |
+| Top's own cells | at most 21,700 (twice the synthesized count) | 10,849 synthesized, 45,365 placed and repaired | 29 |
 | Partition starting utilization | 54% | 54.0% (cells with scan flops over the core) | 09, `539c8c8` |
 | Top starting utilization | 52% | 29.0% at the floorplan, 34.3% placed (upright SRAMs, 45 um strip) | 28, floorplan check, `1145b25` |
 | Long leg aspect | about 5:1 | 3.63:1 | 28, floorplan check, `1145b25` |
