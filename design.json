@@ -146,7 +146,9 @@
       "+test=phases +phase_ps=250",
       "+test=phases +phase_ps=750",
       "+test=directed",
-      "+test=errors"
+      "+test=errors",
+      "+test=short_reset",
+      "+test=register_map"
     ]
   },
   "spec": "doc/specification.rst",

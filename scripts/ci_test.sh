@@ -24,6 +24,9 @@ signoff_step() {
 step function signoff_step signoff/dfi_gearbox.toml "$out/function" \
     --only lock,design,bench,coverage,mutants
 
+# The bench's register map data follows the interface specification's tables
+step regmap_data python3 scripts/gen_regmap.py --check
+
 # ----------------------------------------------------------------------------
 # Partition through global placement, and its equivalence with the RTL
 # ----------------------------------------------------------------------------
