@@ -662,10 +662,14 @@ response.
 Register Map
 ============
 
-Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Access
-types are RW (read and write), RO (read only, writes ignored), W1C (sticky,
-write 1 to clear) and W/R for ``UPDATE``, whose write requests a transfer
-and whose read returns the pending bit. The shadow registers are reset by
+Registers are 32 bits wide. The ring address of a register is its target
+in ``ring_in_addr[11:8]`` and its number in ``ring_in_addr[7:0]``, so
+``WR_DELAY`` of subchannel 2 is at 0x301. Bits not listed read 0 and
+ignore writes. Access types are RW (read and write), RO (read only, writes
+ignored), W1C (sticky, write 1 to clear) and W/R for ``UPDATE``, whose
+write requests a transfer and whose read returns the pending bit. The
+Reset column gives the value after the reset that clears the register.
+The shadow registers, ``UPDATE`` and the ring decoder are reset by
 ``rst_ring_n``. The sticky bits are held in the PHY domain and are cleared
 by ``rst_dfi_n`` or by the ``rst_phy_n<c>`` of their subchannel, not by
 ``rst_ring_n``.
@@ -697,58 +701,87 @@ following table.
      - [4:0] rank 0, [12:8] rank 1
      - RW
      - 0
-     - write enable delay WRDLY, 0 to 31 PHY cycles
+     - shadow of the write enable delay WRDLY, 0 to 31 PHY cycles, used
+       only after ``UPDATE``
    * - 0x02
      - RD_DELAY
      - [4:0] rank 0, [12:8] rank 1
      - RW
      - 0
-     - read window delay RDDLY, 0 to 31 PHY cycles
+     - shadow of the read window delay RDDLY, 0 to 31 PHY cycles, used
+       only after ``UPDATE``
    * - 0x03
      - WR_OFFSET_R0
      - [3l+2:3l] lane l, l = 0 to 4
      - RW
      - 0
-     - write offset WROFF of rank 0, 0 to 7 beats
+     - shadow of the write offset WROFF of rank 0, 0 to 7 beats per lane
+       (lane 4 is ECC), used only after ``UPDATE``
    * - 0x04
      - WR_OFFSET_R1
      - as above
      - RW
      - 0
-     - write offset of rank 1
+     - shadow of the write offset of rank 1, used only after ``UPDATE``
    * - 0x05
      - RD_OFFSET_R0
      - as above
      - RW
      - 0
-     - read offset RDOFF of rank 0, 0 to 7 beats
+     - shadow of the read offset RDOFF of rank 0, 0 to 7 beats per lane,
+       used only after ``UPDATE``
    * - 0x06
      - RD_OFFSET_R1
      - as above
      - RW
      - 0
-     - read offset of rank 1
+     - shadow of the read offset of rank 1, used only after ``UPDATE``
    * - 0x07
      - UPDATE
      - [0] apply (write), pending (read)
      - W/R
      - 0
-     - a write of 1 applies the shadows to the PHY working copy, a read
-       returns the pending bit
+     - a write with bit 0 at 1 starts a transfer of all six shadows into
+       the PHY working copy. A read returns the pending bit, which is 1
+       from that write until the transfer handshake has closed, and during
+       the reload after a PHY-side reset. A write with bit 0 at 0 has no
+       effect.
    * - 0x08
      - STATUS
      - [0] DOUBLE_POP, [1] CROSSING_SLIP, [2] RDFIFO_OVERFLOW
      - W1C
      - 0
-     - sticky error bits
+     - sticky error bits. A write of 1 clears a bit through a handshake
+       into the PHY domain, and the bit reads 0 from that write until the
+       handshake has closed.
 
-Registers 0x01 to 0x06 are shadows. They take effect only through
-``UPDATE``. A write of 1 to ``UPDATE[0]`` copies all six shadows into a
-transfer copy and sends it to the PHY side, which applies all delays and
-offsets of both ranks in one cycle once the subchannel's command and data
-path is empty. ``UPDATE[0]`` reads 1 from that write until the values are
-applied, and also while the working copy is reloaded after a PHY-side
-reset. A write of 0 to ``UPDATE[0]`` has no effect.
+Registers 0x01 to 0x06 are shadows, which read back what was written and
+take effect only through ``UPDATE``. The update handshake runs as
+follows.
+
+1. A write of 1 to ``UPDATE[0]`` raises a request in the ring domain, and
+   ``UPDATE[0]`` reads 1 from then on.
+2. As soon as no earlier transfer is in flight, the ring side copies all
+   six shadows into a transfer copy in one ring cycle and raises the
+   transfer request to the PHY side. The copy stays unchanged until the
+   PHY side has acknowledged it. A shadow written after the copy was made
+   is not taken.
+3. The PHY side applies all delays and offsets of both ranks from the copy
+   in one cycle, the first in which the subchannel's command and data path
+   is empty, and raises its acknowledge.
+4. The ring side lowers its request when the acknowledge arrives, the PHY
+   side then lowers the acknowledge, and ``UPDATE[0]`` reads 0 once the
+   lowered acknowledge has been seen in the ring domain.
+
+A write of 1 while a transfer is waiting to start merges with it. A write
+of 1 while a transfer is in flight starts a second transfer after the
+first, with the shadows as they are then. After every PHY-side reset
+(``rst_dfi_n`` or ``rst_phy_n<c>``) the working copy is 0 and the PHY side
+asks for a reload, which the ring side answers with the same transfer from
+the shadows. ``UPDATE[0]`` reads 1 during the reload, and
+``dfi<c>_init_complete`` stays 0 until it is done. If the ring domain is in
+reset as well, the reload waits for its release and loads the shadows'
+reset values.
 
 The status bits are set as follows. ``DOUBLE_POP`` is set when the delayed
 write enables of both ranks pop the write FIFO in the same cycle.
@@ -757,7 +790,11 @@ one entry away from its start offset, or has moved one entry each way, for
 31 PHY cycles in a row. A slip of a single entry is not seen.
 ``RDFIFO_OVERFLOW`` is set when the read FIFO's read side finds an entry
 written on a later pass than its own. Both of the last two happen only
-when the clock reference condition is broken.
+when the clock reference condition is broken. A write of 1 to a status bit
+is held in the ring domain until no earlier clear is in flight, and is
+then sent to the PHY side with a four-phase handshake. The PHY side clears
+the bits once, in the cycle in which the request arrives, and an event in
+that same cycle or later sets the bit again.
 
 Top
 ---
@@ -785,13 +822,18 @@ The top's registers (target 0) are listed in the following table.
      - [1:0] ratio code, [4] switch in progress
      - RO
      - 0x00000002
-     - ratio in force (2'b10 HIGH, 2'b01 LOW)
+     - ratio in force (2'b10 HIGH, 2'b01 LOW), HIGH after ``rst_dfi_n``.
+       The code takes the target ratio when a switch starts, and [4] stays
+       1 until every subchannel has restarted.
    * - 0x02
      - FIFO_STATUS
      - [c] EMPTY_POP of subchannel c
      - W1C
      - 0
-     - sticky, set when the write FIFO is popped while empty
+     - sticky, set when the write FIFO of subchannel c is popped while
+       empty. A write of 1 clears the bit through a handshake into that
+       subchannel's PHY domain, and the bit reads 0 from that write until
+       the handshake has closed.
    * - 0x03
      - INIT_STATUS
      - [c] ``init_complete`` of subchannel c
@@ -801,7 +843,9 @@ The top's registers (target 0) are listed in the following table.
 
 ``FREQ``, ``FIFO_STATUS``, ``INIT_STATUS`` and ``STATUS`` are synchronized
 into the ring clock and show a change two to three ring cycles after it
-happens.
+happens. The clear of a ``FIFO_STATUS`` bit works as that of a ``STATUS``
+bit, with the request held in the ring decoder and the flag in the write
+FIFO's PHY side.
 
 Concurrent Events
 =================
