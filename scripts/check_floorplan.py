@@ -21,8 +21,8 @@ from pathlib import Path
 # the partition, 0.60 at the top): past that the placer has no room left, so
 # the placed band ends there.
 #
-# A turned SRAM is R90 in the database and W in DEF, which the macro's LEF
-# must allow by SYMMETRY R90.
+# The SRAMs stand upright in R0 (N in DEF), which puts the macro's M4 pins
+# on its west edge.
 
 PARTITION_TARGETS = {
     # name                   value
@@ -50,11 +50,14 @@ TOP_TARGETS = {
     "phy_band_max":          3.0,                 # um of PHY port buffer rows under the partitions
     "sram_cell":             "fakeregfile_64x64",
     "srams_per_partition":   5,
-    "sram_rows":             2,
-    "sram_orient":           "W",                 # R90
+    "sram_rows":             1,
+    "sram_orient":           "N",                 # R0
     "sram_keepout":          1.0,                 # um, around every SRAM
     "partition_keepout":     0.5,                 # um, around every partition
     "max_routing_layer":     "M7",
+    "notch_corner_reach":    8.0,                 # um, clock ports from the notch's inner corner
+    "scan_pin_reach":        2.0,                 # um, top scan ports beyond the partition's own
+    "scan_pin_tolerance":    0.5,                 # um
     "scan_chains":           4,
     "scan_chain_length":     1000,                # flops, at most
     "partition_scan_base":   4,                   # scan_in[4 + 8c + k] feeds partition c chain k
@@ -1299,27 +1302,27 @@ def check_top(report, level, settings, synchronizers, stage, targets):
         if not srams:
             raise CheckError(f"no instance of {targets['sram_cell']}")
         macro = level.library.macros[targets["sram_cell"]]
-        allowed = "R90" in macro.symmetry
+        orient = ORIENT_NAMES[targets["sram_orient"]]
         wrong = [s for s in srams if design.components[s].orient != targets["sram_orient"]]
         total = len(srams)
-        report.line(allowed and not wrong, "sram_orient", f"{total - len(wrong)}/{total}:R90", f"{total}/{total}:R90",
-                    "LEF SYMMETRY lacks R90" if not allowed else
+        report.line(not wrong, "sram_orient", f"{total - len(wrong)}/{total}:{orient}", f"{total}/{total}:{orient}",
                     ", ".join(f"{s} {ORIENT_NAMES.get(design.components[s].orient)}" for s in wrong[:3]))
 
+        signals = [p for p, pin in macro.pins.items() if pin["use"] not in ("POWER", "GROUND") and pin["shapes"]]
+        if not signals:
+            raise CheckError(f"{macro.name} has no signal pin shapes in its LEF")
         facing = []
         for sram in srams:
             box = level.rect(sram)
-            for pin_name, pin in macro.pins.items():
-                if pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
-                    continue
+            for pin_name in signals:
                 rects = level.pin_rects(sram, pin_name)
-                if any(rect[1] > box[1] for rect in rects):
-                    rect = rects[0]
-                    side = ("west" if rect[0] <= box[0] else "east" if rect[2] >= box[2] else
+                if any(rect[0] > box[0] for rect in rects):
+                    rect = next(rect for rect in rects if rect[0] > box[0])
+                    side = ("south" if rect[1] <= box[1] else "east" if rect[2] >= box[2] else
                             "north" if rect[3] >= box[3] else "inside")
                     facing.append(f"{sram} {side}")
                     break
-        report.line(not facing, "sram_pins_south", f"{total - len(facing)}/{total}", f"{total}/{total}",
+        report.line(not facing, "sram_pins_west", f"{total - len(facing)}/{total}", f"{total}/{total}",
                     examples(facing))
     run(report, "sram_orient", sram_orient)
 
@@ -1421,9 +1424,11 @@ def check_top(report, level, settings, synchronizers, stage, targets):
 
     # pin sides
     def pin_sides(report, name):
+        if len(partitions) != count:
+            raise CheckError("partitions not found")
         pins = level.signal_pins()
         notch_x, notch_y = shape["notch_x"], shape["notch_y"]
-        boxes = {p: level.rect(p) for p in partitions}
+        boxes = [level.rect(f"u_subchannel{c}") for c in range(count)]
 
         def on_north(rects):
             return any(r[4] >= y_max for r in rects)
@@ -1435,32 +1440,73 @@ def check_top(report, level, settings, synchronizers, stage, targets):
             return any((r[2] <= notch_y <= r[4] and r[1] >= notch_x) or
                        (r[1] <= notch_x <= r[3] and r[2] < notch_y) for r in rects)
 
-        def within(rects, box):
-            return all(box[0] <= r[1] and r[3] <= box[2] for r in rects)
+        def on_leg_east(rects):
+            return any(r[3] >= x_max and r[2] >= notch_y for r in rects)
+
+        def within(rects, west, east):
+            return all(west <= r[1] and r[3] <= east for r in rects)
+
+        def corner_distance(rects):
+            return max(max(abs(r[1] - notch_x), abs(r[3] - notch_x), abs(r[2] - notch_y), abs(r[4] - notch_y))
+                       for r in rects)
+
+        def over_partition(rects, match):
+            c = int(match.group(1))
+            return c < count and within(rects, boxes[c][0], boxes[c][2])
+
+        # partition scan pins, placed
+        spans = []
+        for c in range(count):
+            instance = f"u_subchannel{c}"
+            xs = [x for pin_name in level.master(instance).pins if re.match(r"^scan_(in|out)\[\d+\]$", pin_name)
+                  for rect in level.pin_rects(instance, pin_name) for x in (rect[0], rect[2])]
+            if not xs:
+                raise CheckError(f"{instance} has no scan_in or scan_out pin in its LEF")
+            spans.append((min(xs), max(xs)))
+        scan_reach = round((targets["scan_pin_reach"] + targets["scan_pin_tolerance"]) * dbu)
+        scan_base = targets["partition_scan_base"]
+        scan_chains = targets["partition_scan_chains"]
+
+        def over_scan_pins(rects, match):
+            c = (int(match.group(1)) - scan_base) // scan_chains
+            if not 0 <= c < count:
+                return False
+            west, east = spans[c]
+            return on_north(rects) and within(rects, west - scan_reach, east + scan_reach)
+
+        corner_reach = round(targets["notch_corner_reach"] * dbu)
+        top_chains = "|".join(str(k) for k in range(targets["scan_chains"]))
+        dfi_x = [r[1] for p, pin in pins.items() if re.match(r"^dfi\d_", p) for r in pin["shapes"]]
+        rules = [
+            ("dfi_pins_north",            r"^dfi(\d)_",
+             lambda rects, match: on_north(rects) and over_partition(rects, match)),
+            ("phy_pins_south",            r"^phy(\d)_",
+             lambda rects, match: on_south(rects) and over_partition(rects, match)),
+            ("notch_clock_pins",          r"^(scan_clk|phy_clk_[hl]\d+)$",
+             lambda rects, match: on_notch(rects) and corner_distance(rects) <= corner_reach),
+            ("notch_test_pins",           r"^(rst_phy_n\d+|test_mode|scan_en)$",
+             lambda rects, match: on_notch(rects)),
+            ("top_scan_pins_notch",       rf"^scan_(?:in|out)\[({top_chains})\]$",
+             lambda rects, match: on_leg_east(rects) or on_notch(rects)),
+            ("partition_scan_pins_north", r"^scan_(?:in|out)\[(\d+)\]$", over_scan_pins),
+            ("ring_pins_north_west",      r"^(ring_(?!clk$)|rst_ring_n$)",
+             lambda rects, match: on_north(rects) and dfi_x and all(r[3] < min(dfi_x) for r in rects)),
+            ("dfi_clock_pins_north",      r"^(dfi_clk_|rst_dfi_n$|ring_clk$)",
+             lambda rects, match: on_north(rects)),
+        ]
 
         def edge(rects):
             for side, test in (("north", on_north), ("south", on_south), ("notch", on_notch),
                                ("east", lambda rs: any(r[3] >= x_max for r in rs)),
                                ("west", lambda rs: any(r[1] <= x_min for r in rs))):
                 if test(rects):
+                    if side == "notch":
+                        return f"notch {level.um(corner_distance(rects)):.1f}um from the corner"
+                    if side in ("north", "south"):
+                        return f"{side} x {level.um(min(r[1] for r in rects)):.1f}"
                     return side
             return "inside" if rects else "unplaced"
 
-        dfi_x = [r[1] for p, pin in pins.items() if re.match(r"^dfi\d_", p) for r in pin["shapes"]]
-        rules = [
-            ("dfi_pins_north",   r"^dfi(\d)_",
-             lambda rects, c: on_north(rects) and within(rects, boxes[f"u_subchannel{c}"])),
-            ("phy_pins_south",   r"^phy(\d)_",
-             lambda rects, c: on_south(rects) and within(rects, boxes[f"u_subchannel{c}"])),
-            ("notch_pins",       r"^(phy_clk_|rst_phy_n|scan_|test_mode$)",
-             lambda rects, c: on_notch(rects)),
-            ("ring_pins_north_west", r"^(ring_|rst_ring_n$)",
-             lambda rects, c: on_north(rects) and dfi_x and all(r[3] < min(dfi_x) for r in rects)),
-            ("dfi_clock_pins_north", r"^(dfi_clk_|rst_dfi_n$)",
-             lambda rects, c: on_north(rects)),
-        ]
-        if len(partitions) != count:
-            raise CheckError("partitions not found")
         results = {rule: [0, []] for rule, *_ in rules}
         unruled = []
         for pin_name, pin in pins.items():
@@ -1468,10 +1514,7 @@ def check_top(report, level, settings, synchronizers, stage, targets):
                 match = re.match(pattern, pin_name)
                 if match:
                     results[rule][0] += 1
-                    subchannel = match.group(1) if match.groups() and match.group(1).isdigit() else None
-                    if subchannel is not None and int(subchannel) >= count:
-                        results[rule][1].append(pin_name)
-                    elif not pin["shapes"] or not test(pin["shapes"], subchannel):
+                    if not pin["shapes"] or not test(pin["shapes"], match):
                         results[rule][1].append(pin_name)
                     break
             else:

@@ -88,6 +88,7 @@ proc spread {times} {
     expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
 }
 
+set every_sink {}
 set sink_file [open $out_dir/clock_sinks.rpt w]
 foreach {tree root} $trees {
     set clock [tree_clock $tree]
@@ -125,7 +126,10 @@ foreach {tree root} $trees {
         add_item insertion/$mode/$tree "" $budget_limit(insertion)
         continue
     }
-    add_item insertion/$mode/$tree [tcl::mathfunc::max {*}$group(all)] $budget_limit(insertion)
+    lappend every_sink {*}$group(all)
+    if {$corner eq "ss"} {
+        add_item insertion/$mode/$tree [tcl::mathfunc::max {*}$group(all)] $budget_limit(insertion)
+    }
     if {[info exists group(top)]} {
         add_item skew/$mode/$tree/top [spread $group(top)] $budget_limit(skew)
     }
@@ -145,6 +149,16 @@ foreach {tree root} $trees {
     lappend items [list spread/$mode/$tree/all [format %.1f [spread $group(all)]] - INFO]
 }
 close $sink_file
+
+# In scan and capture one clock reaches every tree, so the skew limit holds
+# over all of them together.
+if {$mode in {scan capture}} {
+    if {[llength $every_sink]} {
+        add_item skew/$mode/all_trees [spread $every_sink] $budget_limit(skew)
+    } else {
+        add_item skew/$mode/all_trees "" $budget_limit(skew)
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Table

@@ -83,7 +83,7 @@ export PARTITION_ROW_HALO = 0.5
 # which global routing could not wire (697 gcell edges over). Ten rows bring
 # that to about 60%. The empty rows above keep the band out of the taps'
 # macro halo (SRAM_HALO).
-export PHY_BAND_ROWS      = 10
+export PHY_BAND_ROWS      = 7
 export PHY_BAND_GAP_ROWS  = 4
 
 #   SRAMs (um)
@@ -94,7 +94,7 @@ export PHY_BAND_GAP_ROWS  = 4
 # at 30 um the SRAMs closed M2 to M4 over nearly its full height, and global
 # routing overflowed on some 10,000 gcell edges, with M6 at 90%.
 export SRAM_ORIENT        = R0
-export STRIP_MIN          = 45
+export STRIP_MIN          = 36
 export SRAM_GAP_SOUTH     = 1.0
 export SRAM_GAP_ROWS      = 2.0
 export SRAM_Y_GRID        = 0.27
@@ -132,7 +132,8 @@ export CHANNEL_ROW_HALO   = 0.3
 export NOTCH_PIN_TRACKS   = 6
 export NOTCH_PIN_SETBACK  = 4.0
 export NOTCH_PIN_WIDTH    = 0.120
-export NOTCH_GROUP_PITCH  = 7.0
+# Partition scan ports stand within this reach of the partition's scan pins (um)
+export SCAN_PIN_REACH     = 2.0
 export RING_PIN_SPAN      = 12
 export PIN_STRAP_CLEARANCE = 0.1
 

@@ -35,8 +35,8 @@ export PHY_CLOCK_MUXES    = u_phy_clk_mux0.u_test_mux u_phy_clk_mux1.u_test_mux 
 export RING_CLOCK_MUX     = u_ring_clk_mux.u_test_mux
 export SCAN_CLOCK_PORT    = scan_clk
 
-# DFI and ring partition pins on their taps, or one hop above them
-export PARTITION_PIN_HANG ?= tap
+# Latency inside the partition from each clock pin to its registers
+export PARTITION_LATENCY  = $(PARTITION_DIR)/$(PARTITION_CELL)_latency_ss.txt
 export SRAM_CLOCK_PINS    = wclk rclk
 
 #   scan branches brought into step, one delay cell at a time

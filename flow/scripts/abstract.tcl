@@ -28,6 +28,41 @@ set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$::env(CORNER_NAME) -cell_name $name \
   $::env(RESULTS_DIR)/${name}_$::env(CORNER_NAME).lib
 
+# Clock latency inside the level, port to register, for the top's trees
+# to balance the partition's registers against its own. The mean and the
+# extremes of the late arrivals at each clock port's registers are listed.
+if {$routed} {
+  set latency [open $::env(RESULTS_DIR)/${name}_latency_$::env(CORNER_NAME).txt w]
+  puts $latency [format "%-12s %6s %8s %8s %8s" port sinks mean min max]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_ports -quiet [get_full_name $source]] ne ""} {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+  }
+  foreach port [lsort -unique $clock_ports] {
+    set times {}
+    foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+      if {![get_property $pin is_register_clock]} { continue }
+      with_output_to_variable text {report_arrival -digits 3 $pin}
+      set late ""
+      foreach line [split $text \n] {
+        if {[regexp {\^\) r [-0-9.]+:([-0-9.]+)} $line -> time]} {
+          if {$late eq "" || $time > $late} { set late $time }
+        }
+      }
+      if {$late ne ""} { lappend times $late }
+    }
+    if {![llength $times]} { continue }
+    puts $latency [format "%-12s %6d %8.1f %8.1f %8.1f" $port [llength $times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  close $latency
+}
+
 # Exact shapes, without bloat: bloated, the shapes along the edges merged
 # over the pins. The make rule of the LEF rebuilds the obstructions from it.
 # It stays out of the results folder, where the GDS step reads every LEF

@@ -53,6 +53,7 @@ foreach inst [$block getInsts] {
   }
 }
 set partitions [lmap pair [lsort -dictionary -index 0 $partitions] {lindex $pair 1}]
+set partition_master [[lindex $partitions 0] getMaster]
 
 # One tap above the middle of each partition
 set tap_xs [lmap inst $partitions {
@@ -129,16 +130,14 @@ proc upstream {net} {
   return [[$driver findITerm A] getNet]
 }
 
-# Partition pins stay on their taps, so that the builder brings the top's
-# registers into line with the partition's own tree. Hung one hop above
-# the tap (PARTITION_PIN_HANG = upstream), the DFI and ring pins saved the
-# top's trees that padding, but the partitions' DFI flops then arrived
-# 64 ps after the top's and the ring tree's top skew was 81.7 ps; in the
-# scan mode the partitions' DFI, PHY and ring flops stood up to 180 ps
-# apart, and flat timing of the capture setting missed hold by 84.4 ps.
+# Partition clock pins stay off the leaf trees. Each is joined to its tap
+# once the trees stand, and then brought into line with the tap's own
+# sinks by delay cells of its own, counting the partition's internal
+# latency from its abstract.
+set partition_pins {}
 proc hang {iterm tap} {
-  if {[[[$iterm getInst] getMaster] isBlock] && $::env(PARTITION_PIN_HANG) eq "upstream"} {
-    $iterm connect [upstream $tap]
+  if {[[$iterm getInst] getMaster] eq $::partition_master} {
+    lappend ::partition_pins [list $iterm $tap]
   } else {
     $iterm connect $tap
   }
@@ -201,7 +200,7 @@ foreach mux $::env(PHY_CLOCK_MUXES) {
   foreach iterm $load { $iterm disconnect }
   set root  [add_buffer phy_trunk${index}_root $x $y $net]
   set tap   [run_trunk phy_trunk$index $root $x [lindex $tap_xs $index] $y]
-  foreach iterm $load { $iterm connect $tap }
+  foreach iterm $load { hang $iterm $tap }
   lappend tap_nets(phy) $tap
   incr index
 }
@@ -211,8 +210,9 @@ foreach mux $::env(PHY_CLOCK_MUXES) {
 # ------------------------------------------------------------------------------
 
 # The ring registers stand in groups along the strip, with a partition pin
-# at each partition's west edge. The mux at the west end drives a cell at the
-# middle of the taps, which feeds every tap over a hop of its own.
+# at each partition's west edge. The mux above the middle of the leg drives
+# a cell at the middle of the taps, which feeds every tap over a hop of its
+# own.
 set net   [output_net $::env(RING_CLOCK_MUX)]
 set x     [to_um [lindex [[$block findInst $::env(RING_CLOCK_MUX)] getLocation] 0]]
 set y     [expr {$trunk_y + ($count + 1) * 2 * $row}]
@@ -233,18 +233,22 @@ foreach iterm $load {
 # Scan trunk
 # ------------------------------------------------------------------------------
 
-# scan_clk enters at the notch corner and reaches the six test muxes: the
-# four PHY muxes beside the port, then the DFI mux and the ring mux along
-# the strip.
+# scan_clk enters at the notch's inner corner, beside the four PHY muxes,
+# and runs west to the DFI and ring muxes above the middle of the leg.
 set scan_net  [[$block findBTerm $::env(SCAN_CLOCK_PORT)] getNet]
 set scan_load [loads $scan_net]
 foreach iterm $scan_load { $iterm disconnect }
-set scan_x    [to_um [[$block getDieArea] xMax]]
+set port_box  [[lindex [[$block findBTerm $::env(SCAN_CLOCK_PORT)] getBPins] 0] getBBox]
+set scan_x    [to_um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set scan_y    [expr {$trunk_y + ($count + 2) * 2 * $row}]
-set scan_root [add_buffer scan_trunk_root [expr {$scan_x - 6.0}] $scan_y $scan_net]
+set scan_root [add_buffer scan_trunk_root $scan_x [expr {[to_um [$port_box yMax]] + $row}] $scan_net]
 set ring_x    [to_um [lindex [[$block findInst $::env(RING_CLOCK_MUX)] getLocation] 0]]
-set scan_dfi  [run_trunk scan_trunk_dfi $scan_root [expr {$scan_x - 6.0}] $dfi_root_x $scan_y]
-set scan_ring [run_trunk scan_trunk_ring $scan_dfi $dfi_root_x $ring_x $scan_y]
+set scan_dfi  [run_trunk scan_trunk_dfi $scan_root $scan_x $dfi_root_x $scan_y]
+if {abs($ring_x - $dfi_root_x) < $::env(TRUNK_REPEAT) / 4.0} {
+  set scan_ring $scan_dfi
+} else {
+  set scan_ring [run_trunk scan_trunk_ring $scan_dfi $dfi_root_x $ring_x $scan_y]
+}
 foreach iterm $scan_load {
   set name [[$iterm getInst] getName]
   if {[string match $::env(DFI_CLOCK_MUX) $name]} {
@@ -360,6 +364,15 @@ set_dont_touch [get_cells $sram_cells]
 puts "cts: [llength $sram_cells] SRAM clock pins on copies of register leaf cells"
 
 # ------------------------------------------------------------------------------
+# Partition clock pins onto their taps
+# ------------------------------------------------------------------------------
+
+foreach entry $partition_pins {
+  lassign $entry iterm tap
+  $iterm connect $tap
+}
+
+# ------------------------------------------------------------------------------
 # PHY partitions against their registers
 # ------------------------------------------------------------------------------
 
@@ -412,110 +425,171 @@ for {set channel 0} {$channel < $count} {incr channel} {
 }
 
 # ------------------------------------------------------------------------------
-# Trees in step for scan
+# Trees in step
 # ------------------------------------------------------------------------------
 
-# In the scan mode one clock reaches every tree, and the partitions' PHY
-# ports are held against the mean arrival over all trees. Each scan branch
-# into a test mux gets delay cells until its registers' mean arrival at SS
-# is within half a cell of the latest tree's. Only the scan path changes, so
-# the mission latencies stay as built.
+# Sinks are weighed by their window of arrivals at SS in the scan mode,
+# where one clock reaches every tree: a register or SRAM clock pin by its
+# own arrival, a partition pin by its arrival plus the partition's
+# internal latency, from the least to the greatest. Groups are brought into
+# line by the middles of their windows, one delay cell at a time, first
+# each partition pin against its tap's other sinks, then the taps of a
+# trunk, then, on the scan path alone, the trees.
+set scan_scene "scan_ss"
+set step [expr {$::env(SCAN_BALANCE_STEP) / 2.0}]
 
-proc register_pins {root} {
-  set pins {}
-  foreach net [leaf_nets $root] {
+set latency_file [open $::env(PARTITION_LATENCY)]
+foreach line [lrange [split [read $latency_file] \n] 1 end] {
+  if {[llength $line] == 5} {
+    lassign $line port sinks mean low high
+    set internal($port) [list $low $high]
+  }
+}
+close $latency_file
+
+proc late_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene $::scan_scene -digits 6 $pin}
+  set head "($::env(SCAN_CLOCK_PORT) ^) r "
+  set at [string first $head $text]
+  if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+    return $late
+  }
+  return ""
+}
+
+# Sinks under a net, through buffers: {pin internal_low internal_high}
+proc tree_sinks {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
     foreach iterm [loads $net] {
-      set inst [$iterm getInst]
-      if {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
-        lappend pins [get_pins [$inst getName]/CLK]
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      set pin    [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$master eq $::partition_master} {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![info exists ::internal($pin_name)]} { error "no internal latency for $pin_name" }
+        lappend found [list $pin {*}$::internal($pin_name)]
+      } elseif {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
+        lappend found [list $pin 0.0 0.0]
+      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm Y] getNet]
       }
     }
   }
-  return $pins
+  return $found
 }
 
-proc mean_arrival {pins scene} {
-  set clock $::env(SCAN_CLOCK_PORT)
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      set total [expr {$total + ($early + $late) / 2.0}]
-      incr count
+# Middle of the window of arrivals
+proc middle {sinks} {
+  set low ""
+  set high ""
+  foreach sink $sinks {
+    lassign $sink pin internal_low internal_high
+    set time [late_arrival $pin]
+    if {$time eq ""} {
+      # A partition pin whose clock the timer does not carry into its
+      # model is read at its driver.
+      set time [late_arrival [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
     }
+    if {$time eq ""} { continue }
+    set early [expr {$time + $internal_low}]
+    set late  [expr {$time + $internal_high}]
+    if {$low eq "" || $early < $low} { set low $early }
+    if {$high eq "" || $late > $high} { set high $late }
   }
-  return [expr {$count ? $total / $count : 0.0}]
-}
-
-set scan_scene "scan_ss"
-
-# The taps of the DFI and ring trunks stand at different distances from the
-# trunk's middle and carry trees of different depth, so their registers
-# arrived up to 150 ps apart. Each early tap first gets delay cells ahead of
-# its tree until it is within half a cell of the latest tap of its trunk.
-proc tap_cell {net} {
-  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-  set name  tap_balance_[llength $::balance_cells]
-  insert_buffer -buffer_cell $::env(SCAN_BALANCE_BUFFER) -load_pins $loads \
-    -buffer_name $name -net_name ${name}_net
-  lappend ::balance_cells [driver_cell [lindex $loads 0]]
-  estimate_parasitics -placement
+  if {$low eq ""} { return "" }
+  return [expr {($low + $high) / 2.0}]
 }
 
 set balance_cells {}
-foreach kind {dfi ring} {
-  set means {}
-  foreach net $tap_nets($kind) {
-    lappend means [mean_arrival [register_pins $net] $scan_scene]
-  }
-  set latest [lindex [lsort -real $means] end]
-  foreach net $tap_nets($kind) before $means {
-    set pins  [register_pins $net]
-    if {![llength $pins]} { continue }
-    set added 0
-    while {$latest - [mean_arrival $pins $scan_scene] > $::env(SCAN_BALANCE_STEP) / 2.0 && $added < 12} {
-      tap_cell $net
-      set pins [register_pins $net]
-      incr added
-    }
-    puts [format "balance: tap %-24s %2d cells, scan mean arrival %6.1f -> %6.1f ps, target %6.1f ps" \
-      [$net getName] $added $before [mean_arrival $pins $scan_scene] $latest]
-  }
-}
-
-set groups [list $::env(DFI_CLOCK_MUX) [register_pins [lindex $tap_nets(dfi) 0]]]
-foreach net [lrange $tap_nets(dfi) 1 end] {
-  lset groups 1 [concat [lindex $groups 1] [register_pins $net]]
-}
-foreach mux $::env(PHY_CLOCK_MUXES) net $tap_nets(phy) {
-  lappend groups $mux [register_pins $net]
-}
-lappend groups $::env(RING_CLOCK_MUX) [concat {*}[lmap net $tap_nets(ring) {register_pins $net}]]
-
-set target 0.0
-foreach {mux pins} $groups {
-  set target [expr {max($target, [mean_arrival $pins $scan_scene])}]
-}
-proc scan_branch_cell {mux} {
-  set name scan_balance_[llength $::balance_cells]
-  insert_buffer -buffer_cell $::env(SCAN_BALANCE_BUFFER) -load_pins [get_pins $mux/B1] \
+proc delay_cell {pins prefix} {
+  set name ${prefix}_[llength $::balance_cells]
+  insert_buffer -buffer_cell $::env(SCAN_BALANCE_BUFFER) -load_pins $pins \
     -buffer_name $name -net_name ${name}_net
-  lappend ::balance_cells [driver_cell [get_pins $mux/B1]]
+  lappend ::balance_cells [driver_cell [lindex $pins 0]]
   estimate_parasitics -placement
 }
 
-foreach {mux pins} $groups {
-  set before [mean_arrival $pins $scan_scene]
-  set added  0
-  while {$target - [mean_arrival $pins $scan_scene] > $::env(SCAN_BALANCE_STEP) / 2.0 && $added < 16} {
-    scan_branch_cell $mux
+# Loads of a net other than the given pins
+proc other_loads {net pins} {
+  set names [lmap pin $pins {get_full_name $pin}]
+  set result {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    if {[get_full_name $pin] ni $names} { lappend result $pin }
+  }
+  return $result
+}
+
+proc other_sinks {net pin} {
+  set name [get_full_name $pin]
+  return [lmap sink [tree_sinks $net] {
+    if {[get_full_name [lindex $sink 0]] eq $name} { continue }
+    set sink
+  }]
+}
+
+# Each partition pin against the other sinks of its tap. A pin that lands
+# late holds the rest back instead, and on the PHY trees, whose partition
+# pins sit where the port windows put them, only the rest move.
+foreach entry $partition_pins {
+  lassign $entry iterm tap
+  set pin     [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set kind    [[$iterm getMTerm] getName]
+  set added   0
+  for {set round 0} {$round < 12} {incr round} {
+    set own    [middle [list [list $pin {*}$internal($kind)]]]
+    set rest   [middle [other_sinks $tap $pin]]
+    if {$own eq ""} { error "no scan arrival at [get_full_name $pin]" }
+    if {$rest eq ""} { break }
+    if {$own < $rest - $step && $kind ne "phy_clk"} {
+      delay_cell [list $pin] pin_balance
+    } elseif {$own > $rest + $step} {
+      delay_cell [other_loads $tap [list $pin]] rest_balance
+    } else {
+      break
+    }
     incr added
   }
-  puts [format "balance: %-28s %2d cells, scan mean arrival %6.1f -> %6.1f ps, target %6.1f ps" \
-    $mux $added $before [mean_arrival $pins $scan_scene] $target]
+  set rest [middle [other_sinks $tap $pin]]
+  puts [format "balance: %-32s %2d cells, partition %6.1f ps against the tap's %s ps" \
+    [get_full_name $pin] $added [middle [list [list $pin {*}$internal($kind)]]] \
+    [expr {$rest eq "" ? "no other sink" : [format %.1f $rest]}]]
+}
+
+# The taps of the DFI and ring trunks
+foreach kind {dfi ring} {
+  set middles [lmap net $tap_nets($kind) {middle [tree_sinks $net]}]
+  set latest  [tcl::mathfunc::max {*}$middles]
+  foreach net $tap_nets($kind) before $middles {
+    set added 0
+    while {$latest - [middle [tree_sinks $net]] > $step && $added < 12} {
+      delay_cell [other_loads $net {}] tap_balance
+      incr added
+    }
+    puts [format "balance: tap %-24s %2d cells, %6.1f -> %6.1f ps, target %6.1f ps" \
+      [$net getName] $added $before [middle [tree_sinks $net]] $latest]
+  }
+}
+
+# The trees, on the scan path into each test mux
+set groups [list $::env(DFI_CLOCK_MUX) [output_net $::env(DFI_CLOCK_MUX)]]
+foreach mux $::env(PHY_CLOCK_MUXES) {
+  lappend groups $mux [output_net $mux]
+}
+lappend groups $::env(RING_CLOCK_MUX) [output_net $::env(RING_CLOCK_MUX)]
+set target [tcl::mathfunc::max {*}[lmap {mux net} $groups {middle [tree_sinks $net]}]]
+foreach {mux net} $groups {
+  set before [middle [tree_sinks $net]]
+  set added  0
+  while {$target - [middle [tree_sinks $net]] > $step && $added < 16} {
+    delay_cell [list [get_pins $mux/B1]] scan_balance
+    incr added
+  }
+  puts [format "balance: %-28s %2d cells, %6.1f -> %6.1f ps, target %6.1f ps" \
+    $mux $added $before [middle [tree_sinks $net]] $target]
 }
 set_dont_touch [get_cells [concat $balance_cells $skew_cells $port_cells]]
 

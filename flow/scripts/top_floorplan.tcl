@@ -374,35 +374,74 @@ foreach inst $partitions {
   }
 }
 
-# PHY clocks and resets along the notch's top edge, one group per subchannel
-# from the inner corner eastward, each under its clock mux. Scan and test
-# ports go up the short leg's east edge from the outer corner.
+# Clock and test ports along the notch's top edge, from the inner corner
+# eastward: scan_clk first, then each subchannel's PHY clock pair under its
+# clock mux, then the PHY resets and the test controls.
 # These pins are NOTCH_PIN_WIDTH wide: at the M5 minimum width their ends
 # broke the end-of-line rule against the notch below them.
 set pin_pitch [expr {$m5_step * $::env(NOTCH_PIN_TRACKS)}]
 set pin_width $::env(NOTCH_PIN_WIDTH)
-set group_x   [expr {$leg_width + $::env(NOTCH_PIN_SETBACK)}]
+set notch_x   [expr {[snap_up [expr {$leg_width + $::env(NOTCH_PIN_SETBACK) - $m5_origin}] $m5_step] + $m5_origin}]
+set notch_ports [list $::env(SCAN_CLOCK_PORT)]
 for {set index 0} {$index < $count} {incr index} {
-  set x [expr {[snap_up [expr {$group_x - $m5_origin}] $m5_step] + $m5_origin}]
-  foreach port [list phy_clk_h$index phy_clk_l$index rst_phy_n$index] {
-    set x [clear_of_straps $x $pin_width]
-    place_pin -pin_name $port -layer M5 -location [list $x [expr {$notch_height + 0.096}]] \
-      -pin_size [list $pin_width 0.192]
-    set x [expr {$x + $pin_pitch}]
+  lappend notch_ports phy_clk_h$index phy_clk_l$index
+}
+for {set index 0} {$index < $count} {incr index} {
+  lappend notch_ports rst_phy_n$index
+}
+lappend notch_ports test_mode $::env(SCAN_ENABLE)
+set x $notch_x
+foreach port $notch_ports {
+  set x [clear_of_straps $x $pin_width]
+  if {$x + $pin_width / 2.0 > $die_width - 0.5} {
+    error "notch edge holds no more ports ($port)"
   }
-  set group_x [expr {$group_x + $::env(NOTCH_GROUP_PITCH)}]
+  place_pin -pin_name $port -layer M5 -location [list $x [expr {$notch_height + 0.096}]] \
+    -pin_size [list $pin_width 0.192]
+  set x [expr {$x + $pin_pitch}]
 }
 
+# Each partition's scan ports above its own scan pins, where its chains
+# start and end
+set scan_regions {}
+foreach inst $partitions {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match "$::env(SCAN_IN)*" $pin] && ![string match "$::env(SCAN_OUT)*" $pin]} { continue }
+    set box [$iterm getBBox]
+    lappend xs [to_um [$box xMin]] [to_um [$box xMax]]
+
+    # The chain's output port joins the partition only at the end of this
+    # step, so it is found by the number of its input port.
+    if {![string match "$::env(SCAN_IN)*" $pin]} { continue }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      regexp {\[([0-9]+)\]$} [$bterm getName] -> chain
+      dict lappend scan_regions [$inst getName] [$bterm getName] [format "%s\[%d\]" $::env(SCAN_OUT) $chain]
+    }
+  }
+  if {![llength $xs]} { error "no scan pins on [$inst getName]" }
+  set west [expr {[tcl::mathfunc::min {*}$xs] - $::env(SCAN_PIN_REACH)}]
+  set east [expr {[tcl::mathfunc::max {*}$xs] + $::env(SCAN_PIN_REACH)}]
+  set_io_pin_constraint -pin_names [dict get $scan_regions [$inst getName]] \
+    -region top:[format %.3f $west]-[format %.3f $east]
+}
+
+# The top's own chain ports at the short leg's east edge, by the notch
 set pin_pitch [expr {$m4_step * $::env(NOTCH_PIN_TRACKS)}]
 set y [expr {[snap_up [expr {$notch_height + $::env(NOTCH_PIN_SETBACK) - $m4_origin}] $m4_step] + $m4_origin}]
-foreach port [concat scan_clk test_mode scan_en [port_names {scan_in* scan_out*}]] {
+set partition_scan_ports [concat {*}[dict values $scan_regions]]
+foreach port [port_names [list $::env(SCAN_IN)* $::env(SCAN_OUT)*]] {
+  if {$port in $partition_scan_ports} { continue }
   place_pin -pin_name $port -layer M4 -location [list [expr {$die_width - 0.096}] $y] -pin_size {0.192 0.024}
   set y [expr {$y + $pin_pitch}]
 }
 
 # North edge: each subchannel's DFI ports above its partition, ring ports at
-# the west end, DFI clocks and reset above the middle channel.
-set ring_ports [port_names {ring_* rst_ring_n}]
+# the west end, the DFI and ring clocks and the DFI reset above the middle
+# channel, so that the DFI and ring test muxes stand where the scan trunk
+# from the notch corner reaches both.
+set ring_ports [lsearch -all -inline -not [port_names {ring_* rst_ring_n}] ring_clk]
 set ring_end   $::env(RING_PIN_SPAN)
 set_io_pin_constraint -pin_names $ring_ports -region top:0-$ring_end
 
@@ -417,8 +456,8 @@ foreach inst $partitions {
 }
 
 set middle [expr {[tcl::mathop::+ {*}[lmap inst $partitions {to_um [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]}]] / $count}]
-set_io_pin_constraint -pin_names {dfi_clk_h dfi_clk_l rst_dfi_n} \
-  -region top:[format %.3f [expr {$middle - 1.0}]]-[format %.3f [expr {$middle + 1.0}]]
+set_io_pin_constraint -pin_names {dfi_clk_h dfi_clk_l ring_clk rst_dfi_n} \
+  -region top:[format %.3f [expr {$middle - 1.5}]]-[format %.3f [expr {$middle + 1.5}]]
 
 # The core's M5 straps run up to the north edge, so the M5 ports keep clear
 # of each VDD and VSS pair; ports placed on them were shorts at routing.
@@ -470,6 +509,7 @@ proc free_box {x y width height} {
 }
 
 lassign $::env(CLOCK_MUX_BOX) box_width box_height
+set mux_boxes {}
 dict for {prefix ports} $mux_ports {
   set xs {}
   set ys {}
@@ -481,12 +521,27 @@ dict for {prefix ports} $mux_ports {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $box_width / 2}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set x [expr {min(max($x, 0.0), $die_width - $box_width)}]
-  if {$y > $die_height - $box_height} {
+  set away [expr {$y > $die_height - $box_height ? -1 : 1}]
+  if {$away < 0} {
     set y [expr {$y - $box_height - $::env(CLOCK_MUX_SETBACK)}]
   } else {
     set y [expr {$y + $::env(CLOCK_MUX_SETBACK)}]
   }
   set x [free_box $x $y $box_width $box_height]
+
+  # Muxes whose ports stand together are stacked away from the edge
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach placed $mux_boxes {
+      lassign $placed px py
+      if {abs($px - $x) < $box_width && abs($py - $y) < $box_height} {
+        set y [expr {$y + $away * ($box_height + $::env(CLOCK_MUX_SETBACK))}]
+        set moved 1
+      }
+    }
+  }
+  lappend mux_boxes [list $x $y]
 
   set region [odb::dbRegion_create $block $prefix]
   odb::dbBox_create $region [um $x] [um $y] [um [expr {$x + $box_width}]] [um [expr {$y + $box_height}]]

@@ -16,8 +16,8 @@ from pathlib import Path
 DBU = 1000
 CELL = "_ASAP7_75t_R"
 SRAM = "fakeregfile_64x64"
-SRAM_LONG = 28.0        # um, the macro's height in its LEF
-SRAM_SHORT = 8.36       # um
+SRAM_WIDTH = 8.36       # um, the macro's size in its LEF
+SRAM_HEIGHT = 28.0      # um
 
 
 def um(value):
@@ -229,50 +229,59 @@ def partition_case(lef, faulty):
 # ============================================================================
 # Top case
 # ============================================================================
-# Four partitions of 93 x 55 um with 2 um channels, a 30 um notch, and the
-# strip above them holding five turned SRAMs per partition and the top's
-# cells at 51.5 % of the top's own area.
+# Four partitions of 100 x 55 um with 2 um channels and a 30 um notch. The
+# strip above them holds one row of five upright SRAMs per partition, each
+# over the lane it feeds, and the top's cells at 51.5 % of the top's own area.
 
-PART_WIDTH, PART_HEIGHT, CHANNEL, NOTCH, STRIP = 93.0, 55.0, 2.0, 30.0, 22.0
+PART_WIDTH, PART_HEIGHT, CHANNEL, NOTCH, STRIP = 100.0, 55.0, 2.0, 30.0, 33.0
+LANE_CENTRES = [0.5, 1.5, 4.5, 5.5, 6.5]       # in sevenths of the partition width
+SRAM_Y = PART_HEIGHT + 4.0
+SCAN_PIN_X = 10.0                               # um, partition scan pins from its west edge
 
 
 def partition_lef():
-    """Abstract of the partition: outline and the first and last write-data
-    pin of every lane, on the north edge over the lane's slice."""
+    """Abstract of the partition: outline, the first and last write-data pin
+    of every lane over the lane's slice, and the scan pins over lane 0, all
+    on the north edge."""
     unit = PART_WIDTH / 7
-    lane_x = [0.5, 1.5, 4.5, 5.5, 6.5]
+    pins = []
+    for lane, centre in enumerate(LANE_CENTRES):
+        for offset, bit in ((-1.0, lane * 64), (1.0, lane * 64 + 63)):
+            pins.append((f"wrfifo_data[{bit}]", "INPUT", centre * unit + offset))
+    scan = [(f"scan_in[{k}]", "INPUT") for k in range(8)] + [(f"scan_out[{k}]", "OUTPUT") for k in range(8)]
+    for index, (name, direction) in enumerate(scan):
+        pins.append((name, direction, SCAN_PIN_X + 0.2 * index))
+
     lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "",
              "MACRO dfi_subchannel", "  CLASS BLOCK ;", "  FOREIGN dfi_subchannel 0 0 ;",
              f"  SIZE {PART_WIDTH} BY {PART_HEIGHT} ;"]
-    for lane, centre in enumerate(lane_x):
-        for offset, bit in ((-1.0, lane * 64), (1.0, lane * 64 + 63)):
-            x = centre * unit + offset
-            lines += [f"  PIN wrfifo_data[{bit}]", "    DIRECTION INPUT ;", "    USE SIGNAL ;", "    PORT",
-                      "      LAYER M5 ;", f"        RECT {x - 0.012:.3f} {PART_HEIGHT - 0.084:.3f} "
-                      f"{x + 0.012:.3f} {PART_HEIGHT:.3f} ;", "    END", f"  END wrfifo_data[{bit}]"]
+    for name, direction, x in pins:
+        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT",
+                  "      LAYER M5 ;", f"        RECT {x - 0.012:.3f} {PART_HEIGHT - 0.084:.3f} "
+                  f"{x + 0.012:.3f} {PART_HEIGHT:.3f} ;", "    END", f"  END {name}"]
     lines += ["END dfi_subchannel", "", "END LIBRARY"]
     return "\n".join(lines) + "\n"
 
 
-def top_case(lef):
+def top_case(lef, faulty):
     leg = 4 * PART_WIDTH + 3 * CHANNEL
     width, height = leg + NOTCH, PART_HEIGHT + STRIP
     layout = Layout("dfi_gearbox", [(0, 0), (0, height), (width, height), (width, PART_HEIGHT),
                                     (leg, PART_HEIGHT), (leg, 0)])
 
-    # partitions and SRAMs; lanes 0, 2, 4 in the lower row, 1 and 3 above
+    # partitions and SRAMs
     unit = PART_WIDTH / 7
-    sram_x = {0: 0.5, 2: 32.5, 4: 64.5, 1: 10.0, 3: 50.0}
-    lower = PART_HEIGHT + 2.0
-    upper = lower + SRAM_SHORT + 1.5
+    sram_columns = []
     for c in range(4):
         west = c * (PART_WIDTH + CHANNEL)
         layout.cell(f"u_subchannel{c}", "dfi_subchannel", west, 0)
-        for lane, offset in sram_x.items():
+        for lane, centre in enumerate(LANE_CENTRES):
             name = f"u_write_fifo{c}.u_sram{lane}.u_macro"
-            layout.cell(name, SRAM, west + offset, lower if lane % 2 == 0 else upper, "W")
+            x = west + centre * unit - SRAM_WIDTH / 2
+            layout.cell(name, SRAM, x, SRAM_Y)
             layout.connect(f"{name}_rdata_0", name, "rdata_out[0]")
             layout.connect(f"{name}_rdata_0", f"u_subchannel{c}", f"wrfifo_data[{lane * 64}]")
+            sram_columns.append(x)
 
         # ports over and under the partition
         for index, name in enumerate((f"dfi{c}_address_p0[0]", f"dfi{c}_rddata[0]", f"dfi{c}_init_start")):
@@ -280,41 +289,59 @@ def top_case(lef):
         for index, name in enumerate((f"phy{c}_wrdata[0]", f"phy{c}_ca_s0[0]")):
             layout.pin(name, "OUTPUT", west + unit * (0.5 + 3 * index), edge_y(0, False))
 
+        # the partition's chains, over its own scan pins
+        scan = [(f"scan_in[{4 + 8 * c + k}]", "INPUT") for k in range(8)]
+        scan += [(f"scan_out[{4 + 8 * c + k}]", "OUTPUT") for k in range(8)]
+        for index, (name, direction) in enumerate(scan):
+            layout.pin(name, direction, west + SCAN_PIN_X - 1.0 + 0.3 * index, edge_y(height, True))
+
+    # north edge
     for index, name in enumerate(("ring_in_valid", "rst_ring_n", "ring_out_valid")):
         layout.pin(name, "INPUT", 2 + 2 * index, edge_y(height, True))
-    for index, name in enumerate(("dfi_clk_h", "dfi_clk_l", "rst_dfi_n")):
-        layout.pin(name, "INPUT", 2 * PART_WIDTH + 1.5 * CHANNEL + 0.3 * (index - 1), edge_y(height, True))
-    notch = ["phy_clk_h0", "phy_clk_l0", "rst_phy_n0", "scan_clk", "test_mode", "scan_en", "scan_in[0]", "scan_out[0]"]
-    for index, name in enumerate(notch):
-        layout.pin(name, "OUTPUT" if name.startswith("scan_out") else "INPUT",
-                   leg + 1.0 + 0.3 * index, edge_y(PART_HEIGHT, True) + 0.192)
+    for index, name in enumerate(("dfi_clk_h", "dfi_clk_l", "ring_clk", "rst_dfi_n")):
+        layout.pin(name, "INPUT", 2 * PART_WIDTH + 1.5 * CHANNEL + 0.3 * (index - 1.5), edge_y(height, True))
 
-    # top cells in the short leg, to 51.5 %
+    # notch edge, clocks next to its inner corner
+    clocks = ["scan_clk"] + [f"phy_clk_{half}{c}" for c in range(4) for half in "hl"]
+    controls = [f"rst_phy_n{c}" for c in range(4)] + ["test_mode", "scan_en"]
+    chain_outputs = [f"scan_out[{k}]" for k in range(4)]
+    for index, name in enumerate(clocks + controls + chain_outputs):
+        layout.pin(name, "OUTPUT" if name.startswith("scan_out") else "INPUT",
+                   leg + 1.0 + 0.3 * index, edge_y(PART_HEIGHT, False))
+
+    # the top's own scan inputs on the short leg's east edge
+    for k in range(4):
+        layout.pin(f"scan_in[{k}]", "INPUT", width - 0.012, PART_HEIGHT + 2.0 + 0.5 * k)
+
+    # top cells in the strip, clear of the SRAM keep-outs, to 51.5 %
     cell_width, cell_height = cell_size(lef, "DFFHQNx1" + CELL)
     own = leg * STRIP + NOTCH * STRIP + 3 * CHANNEL * PART_HEIGHT
-    needed = 0.515 * own - 20 * SRAM_LONG * SRAM_SHORT
-    per_row = int((NOTCH - 2.0) // cell_width)
+    needed = 0.515 * own - len(sram_columns) * SRAM_WIDTH * SRAM_HEIGHT
+    margin = 1.1
+
+    def free(x):
+        return all(x + cell_width <= sram_x - margin or x >= sram_x + SRAM_WIDTH + margin for sram_x in sram_columns)
+
+    columns = [0.5 + i * cell_width for i in range(int((width - 1.0) // cell_width))]
+    columns = [x for x in columns if free(x)]
     for index in range(math.ceil(needed / (cell_width * cell_height))):
-        x = leg + 1.0 + (index % per_row) * cell_width
-        y = PART_HEIGHT + 1.08 + (index // per_row) * 0.27
-        layout.cell(f"u_port_regs.q[{index}]", "DFFHQNx1" + CELL, x, y, "N" if (index // per_row) % 2 == 0 else "FS")
+        row = index // len(columns)
+        layout.cell(f"u_port_regs.q[{index}]", "DFFHQNx1" + CELL, columns[index % len(columns)],
+                    SRAM_Y + 0.5 + row * cell_height, "N" if row % 2 == 0 else "FS")
+
+    # faults: one SRAM turned, the partitions lifted off the PHY band, and
+    # ports on the wrong edge or away from their spot
+    if faulty:
+        layout.components["u_write_fifo2.u_sram3.u_macro"][3] = "S"
+        for c in range(4):
+            layout.components[f"u_subchannel{c}"][2] = 3.5
+        layout.pins["dfi1_rddata[0]"][2] = edge_y(0, False)
+        layout.pins["phy_clk_h0"][1] = leg + 12.0
+        layout.pins["test_mode"][1:] = [width - 0.012, PART_HEIGHT + 5.0]
+        layout.pins["scan_out[2]"][1:] = [width - 5.0, edge_y(height, True)]
+        layout.pins["scan_in[12]"][1] = SCAN_PIN_X + 5.0
+        layout.pins["ring_clk"][1:] = [0.012, PART_HEIGHT + 10.0]
     return layout
-
-
-def spoil_top(text):
-    """One SRAM turned the wrong way and one DFI port on the south edge."""
-    macro = "u_write_fifo2.u_sram3.u_macro fakeregfile_64x64 + FIXED"
-    lines = []
-    for line in text.splitlines():
-        if macro in line:
-            line = line.replace(") W ;", ") E ;")
-        lines.append(line)
-    text = "\n".join(lines) + "\n"
-    pin = "    - dfi1_rddata[0] + NET dfi1_rddata[0]"
-    head, tail = text.split(pin)
-    placed = re.search(r"\+ PLACED \( (\d+) (\d+) \) N ;", tail)
-    tail = tail[:placed.start()] + f"+ PLACED ( {placed.group(1)} 96 ) N ;" + tail[placed.end():]
-    return head + pin + tail
 
 
 # ============================================================================
@@ -347,9 +374,8 @@ def main():
     (out / "partition" / "good.def").write_text(partition_case(args.lef, False).text())
     (out / "partition" / "bad.def").write_text(partition_case(args.lef, True).text())
 
-    good = top_case(args.lef).text()
-    (out / "top" / "good.def").write_text(good)
-    (out / "top" / "bad.def").write_text(spoil_top(good))
+    (out / "top" / "good.def").write_text(top_case(args.lef, False).text())
+    (out / "top" / "bad.def").write_text(top_case(args.lef, True).text())
     (out / "top" / "dfi_subchannel.lef").write_text(partition_lef())
 
 
