@@ -15,6 +15,8 @@ top=""
 files=""
 gates=0
 seed=1
+sdf=()
+checks=""
 plusargs=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -23,12 +25,14 @@ while [ $# -gt 0 ]; do
     --files) files=$2; shift 2 ;;
     --gates) gates=1;  shift ;;
     --seed)  seed=$2;  shift 2 ;;
+    --sdf)   sdf+=("$2"); shift 2 ;;
+    --timing-checks) checks=$2; shift 2 ;;
     *)       plusargs+=("$1"); shift ;;
   esac
 done
 if [ -z "$dir" ] || [ -z "$top" ] || [ -z "$files" ]; then
   echo "usage: tools/sim.sh fourstate|verilator --dir DIR --top TOP --files LIST.f" \
-       "[--gates] [--seed N] [+plusarg ...]" >&2
+       "[--gates] [--sdf SCOPE=FILE ...] [--timing-checks REPORT] [--seed N] [+plusarg ...]" >&2
   exit 2
 fi
 mkdir -p "$dir"
@@ -38,11 +42,58 @@ mkdir -p "$dir"
 # ----------------------------------------------------------------------------
 if [ "$simulator" = fourstate ]; then
   options=(--threads "$SIM_THREADS" --build-threads "$SIM_THREADS" --seed "$seed")
-  if [ $gates = 1 ]; then
+  if [ ${#sdf[@]} -gt 0 ]; then
+    # Maximum delays of each file, with wires to a partition's ports kept.
+    # Timing checks only report, so a synchronizer's first flop goes on.
+    for entry in "${sdf[@]}"; do
+      options+=(-sdf "max:$entry")
+    done
+    options+=(-sdf_port_wires)
+    if [ -n "$checks" ]; then
+      options+=(-tchk_report "$dir/timing_checks.raw")
+    fi
+  elif [ $gates = 1 ]; then
     options+=(-nospecify)
   fi
   echo "$SIM_TOOL sim -f $files --top $top ${options[*]} ${plusargs[*]}" > "$dir/command.txt"
-  exec "$SIM_TOOL" sim -f "$files" --top "$top" "${options[@]}" "${plusargs[@]}"
+  if [ ${#sdf[@]} = 0 ]; then
+    exec "$SIM_TOOL" sim -f "$files" --top "$top" "${options[@]}" "${plusargs[@]}"
+  fi
+
+  # Annotation summary, one line for each file and scope. A cell not found,
+  # a wire left unresolved or a parse error fails the run.
+  status=0
+  "$SIM_TOOL" sim -f "$files" --top "$top" "${options[@]}" "${plusargs[@]}" \
+    > "$dir/simulator.log" 2>&1 || status=$?
+  grep -v '^\[sdf\]\|^\[tchk\]' "$dir/simulator.log" || true
+  pattern='^\[sdf\] \(.*\) (Max, scope \(.*\)): cells \([0-9]*\)/\([0-9]*\) matched.*; IOPATH \([0-9]*\) (\([0-9]*\) applied);'
+  pattern+=' INTERCONNECT/PORT \([0-9]*\) (\([0-9]*\) applied, \([0-9]*\) unresolved);.*'
+  summary=$(sed -n "s|$pattern|\1 \2 \3 \4 \6 \5 \8 \7 \9|p" "$dir/simulator.log")
+  if [ "$(echo "$summary" | grep -c .)" != ${#sdf[@]} ]; then
+    echo "sdf: $(echo "$summary" | grep -c .) annotation summaries for ${#sdf[@]} files"
+    status=1
+  fi
+  while read -r file scope matched cells paths all_paths wires all_wires unresolved; do
+    [ -n "$file" ] || continue
+    errors=$(grep -F "[sdf] $file (Max, scope $scope)" "$dir/simulator.log" | sed -n 's/.* parse errors \([0-9]*\);.*/\1/p')
+    echo "sdf $file at $scope: $matched of $cells cells, $paths of $all_paths paths," \
+         "$wires of $all_wires wires ($unresolved unresolved), $errors parse errors"
+    if [ "$matched" != "$cells" ] || [ "$unresolved" != 0 ] || [ "$errors" != 0 ]; then
+      status=1
+    fi
+  done <<< "$summary"
+
+  # Violations as time in ps, instance and check, one a line
+  if [ -n "$checks" ]; then
+    if [ -f "$dir/timing_checks.raw" ] && grep -q '^\[tchk\] .*unit 1ps' "$dir/simulator.log"; then
+      awk -F'\t' 'NR > 1 { print $1, $2, $4 }' "$dir/timing_checks.raw" > "$checks"
+      echo "timing checks: $(wc -l < "$checks") violations, listed in $checks"
+    else
+      echo "timing checks: no report in ps"
+      status=1
+    fi
+  fi
+  exit $status
 fi
 
 # ----------------------------------------------------------------------------
@@ -50,6 +101,10 @@ fi
 # ----------------------------------------------------------------------------
 if [ "$simulator" != verilator ]; then
   echo "sim.sh: unknown simulator $simulator" >&2
+  exit 2
+fi
+if [ ${#sdf[@]} -gt 0 ]; then
+  echo "sim.sh: Verilator takes no SDF" >&2
   exit 2
 fi
 
