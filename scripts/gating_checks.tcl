@@ -49,7 +49,7 @@ foreach mux $muxes {
                 # An ICG's enable check must be reported. The OR and the
                 # override cell carry a check only where the timer infers one.
                 if {$pin_name in $required} {
-                    lappend rows [list $mux $pin_name $check "-" MISSING]
+                    lappend rows [list $mux $mode $corner "$pin_name $check" - MISSING]
                     incr gating_failures
                 }
                 continue
@@ -58,7 +58,7 @@ foreach mux $muxes {
             if {$status eq "FAIL"} {
                 incr gating_failures
             }
-            lappend rows [list $mux $pin_name $check [format %.1f $slack] $status]
+            lappend rows [list $mux $mode $corner "$pin_name $check" [format %.1f $slack] $status]
         }
     }
 }
@@ -67,15 +67,17 @@ foreach mux $muxes {
 # Table
 # ----------------------------------------------------------------------------
 
+# The table ends at the first blank line, which gating_checks.sh relies on.
 set table $out_dir/gating.rpt
 set file [open $table w]
 foreach channel [list stdout $file] {
     puts $channel [format "gating checks, %s %s" $mode $corner]
-    puts $channel [format "  %-16s %-14s %-6s %10s  %s" mux pin check "slack ps" status]
+    puts $channel [format "  %-16s %-8s %-6s %-18s %10s  %s" mux mode corner check "slack ps" status]
     foreach row $rows {
-        puts $channel [format "  %-16s %-14s %-6s %10s  %s" {*}$row]
+        puts $channel [format "  %-16s %-8s %-6s %-18s %10s  %s" {*}$row]
     }
 }
+puts $file ""
 close $file
 
 set gating_problems $session_problems

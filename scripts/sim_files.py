@@ -87,7 +87,18 @@ endmodule
 # ----------------------------------------------------------------------------
 # The kit has behavioural models for the regular threshold alone. A cell of
 # another threshold has the same function and pins, so it is simulated as a
-# thin wrapper around its _R twin.
+# thin wrapper around its _R twin. With delays annotated, the cell must hold
+# the specify block itself, so it becomes a renamed copy of the twin instead.
+def kit_models():
+    models = {}
+    for path in kit_files():
+        with open(path) as handle:
+            text = handle.read()
+        for match in MODULE.finditer(text):
+            models.setdefault(match.group(1), match.group(0))
+    return models
+
+
 def kit_ports():
     ports = {}
     for path in kit_files():
@@ -108,11 +119,32 @@ def kit_ports():
     return ports
 
 
-def threshold_wrappers(netlists, path):
+def threshold_copies(used, path):
+    models = kit_models()
+    lines = ["// non-RVT cells as renamed copies of their RVT models", "",
+             "`timescale 1ns/10ps", "`celldefine", ""]
+    missing = []
+    for cell in sorted(used):
+        twin = re.sub(r"_(L|SL)$", "_R", cell)
+        if twin not in models:
+            missing.append(cell)
+            continue
+        if cell != twin:
+            lines.append(re.sub(r"\bmodule\s+" + twin + r"\b", "module " + cell, models[twin], count=1))
+            lines.append("")
+    lines.append("`endcelldefine")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return missing
+
+
+def threshold_wrappers(netlists, path, timed=False):
     used = set()
     for netlist in netlists:
         with open(netlist) as handle:
             used.update(CELL_NAME.findall(handle.read()))
+    if timed:
+        return threshold_copies(used, path)
     ports = kit_ports()
     lines = ["// wrappers of non-RVT cells around their RVT models", ""]
     missing = []
@@ -179,6 +211,8 @@ def main():
                         help="top and partition netlists")
     parser.add_argument("--behavioural-flops", action="store_true",
                         help="sequential cells from behavioural models, for Verilator")
+    parser.add_argument("--timed", action="store_true",
+                        help="non-RVT cells as full copies with specify blocks, for SDF")
     parser.add_argument("--bench", nargs="*", default=[],
                         help="bench files, or folders whose .sv files are taken, packages first")
     args = parser.parse_args()
@@ -192,7 +226,7 @@ def main():
             if not os.path.isfile(netlist):
                 sys.exit(f"sim_files: no netlist {netlist}")
         wrappers = os.path.join(os.path.dirname(os.path.abspath(args.out)), "threshold_cells.v")
-        missing = threshold_wrappers(netlists, wrappers)
+        missing = threshold_wrappers(netlists, wrappers, args.timed)
         if missing:
             sys.exit("sim_files: no kit model for " + " ".join(missing))
         # The benches take constants from the package, which no netlist holds
