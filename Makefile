@@ -46,6 +46,7 @@ clean-level:
 	rm -rf $(BUILD_DIR)/$(DESIGN)
 
 -include flow/dfi_gearbox/rules.mk
+include flow/views.mk
 
 else
 
@@ -200,14 +201,15 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.hash | $(RESULTS_DIR)/5_1_grt
 $(eval $(call stage_hash,6_final,$(SCRIPTS_DIR)/finish.tcl $(SCRIPTS_DIR)/read_libraries.tcl \
   $(CHECK_ROUTED_TCL) $(LEVEL_FILES) $(ROUTE_CONFIG),$(TOOL_VERSIONS),5_route))
 
-$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/6_final.hash | $(RESULTS_DIR)/5_route.odb
+# The finish step writes the database, the DEF and the netlist together, so
+# that a rebuilt layout also remakes what reads the DEF.
+$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(RESULTS_DIR)/6_final.hash | $(RESULTS_DIR)/5_route.odb
 	$(call run_pnr,$(SCRIPTS_DIR)/finish.tcl,6_final)
 	cat $(REPORTS_DIR)/6_final.txt
 	python3 scripts/cell_share.py $(RESULTS_DIR)/final.v --top $(DESIGN_NAME) \
 	  --limit SLVT=$(SLVT_LIMIT_PCT) > $(REPORTS_DIR)/final_vt.txt
 	cat $(REPORTS_DIR)/final_vt.txt
 
-$(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v: $(RESULTS_DIR)/final.odb
 
 # The technology file names the LEFs from the DEF's folder, or the merged
 # GDS would lose its vias with no more than a warning.
