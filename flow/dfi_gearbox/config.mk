@@ -44,11 +44,11 @@ export VERILOG_FILES = $(addprefix rtl/,dfi_pkg.sv dfi_gearbox.sv dfi_port_regs.
 
 export SDC_DIR        = constraints/dfi_gearbox
 export MODES          = high low scan
-# Modes that the flow's timing and repair weigh. With the scan capture
-# cycle added (scan_clk into every tree), hold repair found 9,542 endpoints
-# short, by up to 194 ps, and stopped at its cell cap after 18,288 cells; it
-# stays out, and the capture setting is judged by the project's flat timing.
-export REPAIR_MODES   = $(MODES)
+# Modes that the flow's timing and repair weigh: the three modes and the
+# scan capture cycle (test mode with scan_en at 0, scan_clk into every
+# tree). With the trees in step, the capture setting asks for no hold cell
+# beyond those of the three modes.
+export REPAIR_MODES   = $(MODES) capture
 export SDC_FILE       = $(SDC_DIR)/high.sdc
 export SIGNOFF_SDC_DIR = /opt/signoff
 

@@ -121,7 +121,7 @@ $(foreach mode,$(MODES),$(eval $(call mode_report,$(mode))))
 # Clock trees
 # ----------------------------------------------------------------------------
 # From here on every session holds all three modes at SS and FF.
-ROUTE_FILES := flow/$(LEVEL)/route.mk $(PARTITION_DIR)/$(PARTITION_CELL)_ff.lib $(PARTITION_LATENCY) \
+ROUTE_FILES := flow/$(LEVEL)/route.mk $(PARTITION_DIR)/$(PARTITION_CELL)_ff.lib $(PARTITION_LATENCY) $(PARTITION_LATENCY_FF) \
                $(TOP_TRUNK_ROUTING_TCL) $(TOP_ROUTED_REPAIR_TCL)
 SCENE_FILES := $(SCRIPTS_DIR)/top_scenes.tcl $(SCRIPTS_DIR)/top_modes.tcl \
                $(wildcard $(SDC_DIR)/*.sdc) $(VIEW_FILES) $(ROUTE_FILES) $(LEVEL_FILES)
@@ -164,14 +164,15 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.hash | $(RESULTS_DIR)/5_1_grt
 $(eval $(call stage_hash,6_final,$(SCRIPTS_DIR)/top_finish.tcl $(SCRIPTS_DIR)/read_libraries.tcl \
   $(VIEW_FILES) $(ROUTE_FILES) $(LEVEL_FILES),$(TOOL_VERSIONS),5_route))
 
-$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/6_final.hash | $(RESULTS_DIR)/5_route.odb
+# The finish step writes the database, the DEF and the netlist together, so
+# that a rebuilt layout also remakes what reads the DEF.
+$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(RESULTS_DIR)/6_final.hash | $(RESULTS_DIR)/5_route.odb
 	$(call run_pnr,$(SCRIPTS_DIR)/top_finish.tcl,6_final)
 	cat $(REPORTS_DIR)/6_final.txt
 	python3 scripts/cell_share.py $(RESULTS_DIR)/final.v --top $(DESIGN_NAME) \
 	  --limit SLVT=$(SLVT_LIMIT_PCT) > $(REPORTS_DIR)/final_vt.txt
 	cat $(REPORTS_DIR)/final_vt.txt
 
-$(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v: $(RESULTS_DIR)/final.odb
 
 # The technology file names the LEFs from the DEF's folder, or the merged
 # GDS would lose its vias with no more than a warning.

@@ -28,10 +28,14 @@ export CTS_BALANCE_STEP   = 30
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
-# Hold is padded 10 ps past the SDC's own 10 ps of uncertainty, for the
-# coupling that extraction adds and the few ps that flat timing at the top
-# reads worse than the block alone.
-export HOLD_MARGIN     = 10
+# Hold is padded 20 ps past the SDC's own 10 ps of uncertainty, for the
+# coupling that extraction adds and for what flat timing at the top reads
+# worse than the block alone. At 10 ps, with the top's trees in step at SS,
+# the scan mode missed hold by 6.3 ps at FF on a synchronizer between the
+# partition's PHY and DFI domains, whose pins the top's trees reach through
+# paths of different make (delay cells against long wires), so their
+# alignment differs between SS and FF.
+export HOLD_MARGIN     = 20
 
 # ----------------------------------------------------------------------------
 # Routing

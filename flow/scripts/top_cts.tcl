@@ -432,23 +432,24 @@ for {set channel 0} {$channel < $count} {incr channel} {
 # where one clock reaches every tree: a register or SRAM clock pin by its
 # own arrival, a partition pin by its arrival plus the partition's
 # internal latency, from the least to the greatest. Groups are brought into
-# line by the middles of their windows, one delay cell at a time, first
-# each partition pin against its tap's other sinks, then the taps of a
-# trunk, then, on the scan path alone, the trees.
-set scan_scene "scan_ss"
-set step [expr {$::env(SCAN_BALANCE_STEP) / 2.0}]
+# line by the middles of their windows, one delay cell at a time while the
+# gap is more than half the last cell's delay, first each partition pin
+# against its tap's other sinks, then the taps of a trunk, then, on the
+# scan path alone, the trees.
 
-set latency_file [open $::env(PARTITION_LATENCY)]
-foreach line [lrange [split [read $latency_file] \n] 1 end] {
-  if {[llength $line] == 5} {
-    lassign $line port sinks mean low high
-    set internal($port) [list $low $high]
+foreach {corner file} [list ss $::env(PARTITION_LATENCY) ff $::env(PARTITION_LATENCY_FF)] {
+  set latency_file [open $file]
+  foreach line [lrange [split [read $latency_file] \n] 1 end] {
+    if {[llength $line] == 5} {
+      lassign $line port sinks mean low high
+      set internal($corner,$port) [list $low $high]
+    }
   }
+  close $latency_file
 }
-close $latency_file
 
-proc late_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene $::scan_scene -digits 6 $pin}
+proc late_arrival {pin {corner ss}} {
+  with_output_to_variable text {report_arrival -scene scan_$corner -digits 6 $pin}
   set head "($::env(SCAN_CLOCK_PORT) ^) r "
   set at [string first $head $text]
   if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
@@ -470,10 +471,10 @@ proc tree_sinks {root} {
       set pin    [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       if {$master eq $::partition_master} {
         set pin_name [[$iterm getMTerm] getName]
-        if {![info exists ::internal($pin_name)]} { error "no internal latency for $pin_name" }
-        lappend found [list $pin {*}$::internal($pin_name)]
+        if {![info exists ::internal(ss,$pin_name)]} { error "no internal latency for $pin_name" }
+        lappend found [list $pin $pin_name]
       } elseif {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
-        lappend found [list $pin 0.0 0.0]
+        lappend found [list $pin ""]
       } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
         lappend queue [[$inst findITerm Y] getNet]
       }
@@ -483,16 +484,17 @@ proc tree_sinks {root} {
 }
 
 # Middle of the window of arrivals
-proc middle {sinks} {
+proc middle {sinks {corner ss}} {
   set low ""
   set high ""
   foreach sink $sinks {
-    lassign $sink pin internal_low internal_high
-    set time [late_arrival $pin]
+    lassign $sink pin port
+    lassign [expr {$port eq "" ? {0.0 0.0} : $::internal($corner,$port)}] internal_low internal_high
+    set time [late_arrival $pin $corner]
     if {$time eq ""} {
       # A partition pin whose clock the timer does not carry into its
       # model is read at its driver.
-      set time [late_arrival [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      set time [late_arrival [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] $corner]
     }
     if {$time eq ""} { continue }
     set early [expr {$time + $internal_low}]
@@ -539,15 +541,18 @@ foreach entry $partition_pins {
   set pin     [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set kind    [[$iterm getMTerm] getName]
   set added   0
+  set last    $::env(SCAN_BALANCE_STEP)
   for {set round 0} {$round < 12} {incr round} {
-    set own    [middle [list [list $pin {*}$internal($kind)]]]
+    set own    [middle [list [list $pin $kind]]]
     set rest   [middle [other_sinks $tap $pin]]
     if {$own eq ""} { error "no scan arrival at [get_full_name $pin]" }
     if {$rest eq ""} { break }
-    if {$own < $rest - $step && $kind ne "phy_clk"} {
+    if {$own < $rest - $last / 2.0 && $kind ne "phy_clk"} {
       delay_cell [list $pin] pin_balance
-    } elseif {$own > $rest + $step} {
+      set last [expr {max(1.0, [middle [list [list $pin $kind]]] - $own)}]
+    } elseif {$own > $rest + $last / 2.0} {
       delay_cell [other_loads $tap [list $pin]] rest_balance
+      set last [expr {max(1.0, [middle [other_sinks $tap $pin]] - $rest)}]
     } else {
       break
     }
@@ -555,7 +560,7 @@ foreach entry $partition_pins {
   }
   set rest [middle [other_sinks $tap $pin]]
   puts [format "balance: %-32s %2d cells, partition %6.1f ps against the tap's %s ps" \
-    [get_full_name $pin] $added [middle [list [list $pin {*}$internal($kind)]]] \
+    [get_full_name $pin] $added [middle [list [list $pin $kind]]] \
     [expr {$rest eq "" ? "no other sink" : [format %.1f $rest]}]]
 }
 
@@ -565,8 +570,13 @@ foreach kind {dfi ring} {
   set latest  [tcl::mathfunc::max {*}$middles]
   foreach net $tap_nets($kind) before $middles {
     set added 0
-    while {$latest - [middle [tree_sinks $net]] > $step && $added < 12} {
+    set last  $::env(SCAN_BALANCE_STEP)
+    set now   $before
+    while {$latest - $now > $last / 2.0 && $added < 12} {
       delay_cell [other_loads $net {}] tap_balance
+      set next [middle [tree_sinks $net]]
+      set last [expr {max(1.0, $next - $now)}]
+      set now  $next
       incr added
     }
     puts [format "balance: tap %-24s %2d cells, %6.1f -> %6.1f ps, target %6.1f ps" \
@@ -574,22 +584,45 @@ foreach kind {dfi ring} {
   }
 }
 
-# The trees, on the scan path into each test mux
-set groups [list $::env(DFI_CLOCK_MUX) [output_net $::env(DFI_CLOCK_MUX)]]
-foreach mux $::env(PHY_CLOCK_MUXES) {
-  lappend groups $mux [output_net $mux]
-}
-lappend groups $::env(RING_CLOCK_MUX) [output_net $::env(RING_CLOCK_MUX)]
-set target [tcl::mathfunc::max {*}[lmap {mux net} $groups {middle [tree_sinks $net]}]]
-foreach {mux net} $groups {
-  set before [middle [tree_sinks $net]]
-  set added  0
-  while {$target - [middle [tree_sinks $net]] > $step && $added < 16} {
+# The trees, on the scan path into each test mux. The DFI and ring trees,
+# both mostly long trunk wire, are brought into step at SS. Each PHY tree
+# is then brought into step at FF with its own partition's DFI and ring
+# flops, between which the capture cycle has its tightest hold paths. Its
+# scan branch is padded with delay cells while theirs is mostly wire, and
+# the two scale differently from SS to FF.
+proc scan_pad {mux measure target cap} {
+  set now   [{*}$measure]
+  set last  $::env(SCAN_BALANCE_STEP)
+  set added 0
+  while {$target - $now > $last / 2.0 && $added < $cap} {
     delay_cell [list [get_pins $mux/B1]] scan_balance
+    set next [{*}$measure]
+    set last [expr {max(1.0, $next - $now)}]
+    set now  $next
     incr added
   }
-  puts [format "balance: %-28s %2d cells, %6.1f -> %6.1f ps, target %6.1f ps" \
+  return $added
+}
+
+set dfi_net  [output_net $::env(DFI_CLOCK_MUX)]
+set ring_net [output_net $::env(RING_CLOCK_MUX)]
+set target   [expr {max([middle [tree_sinks $dfi_net]], [middle [tree_sinks $ring_net]])}]
+foreach mux [list $::env(DFI_CLOCK_MUX) $::env(RING_CLOCK_MUX)] net [list $dfi_net $ring_net] {
+  set before [middle [tree_sinks $net]]
+  set added  [scan_pad $mux [list middle [tree_sinks $net]] $target 16]
+  puts [format "balance: %-28s %2d cells, %6.1f -> %6.1f ps at SS, target %6.1f ps" \
     $mux $added $before [middle [tree_sinks $net]] $target]
+}
+
+foreach mux $::env(PHY_CLOCK_MUXES) partition $partitions {
+  set name   [$partition getName]
+  set others [list [list [get_pins $name/dfi_clk] dfi_clk] [list [get_pins $name/ring_clk] ring_clk]]
+  set own    [list [list [get_pins $name/phy_clk] phy_clk]]
+  set target [middle $others ff]
+  set before [middle $own ff]
+  set added  [scan_pad $mux [list middle $own ff] $target 16]
+  puts [format "balance: %-28s %2d cells, %6.1f -> %6.1f ps at FF, %s's DFI and ring %6.1f ps" \
+    $mux $added $before [middle $own ff] $name $target]
 }
 set_dont_touch [get_cells [concat $balance_cells $skew_cells $port_cells]]
 
