@@ -36,14 +36,11 @@ export RING_CLOCK_MUX     = u_ring_clk_mux.u_test_mux
 export SCAN_CLOCK_PORT    = scan_clk
 
 # Latency inside the partition from each clock pin to its registers
-export PARTITION_LATENCY    = $(PARTITION_DIR)/$(PARTITION_CELL)_latency_ss.txt
-export PARTITION_LATENCY_FF = $(PARTITION_DIR)/$(PARTITION_CELL)_latency_ff.txt
+export PARTITION_LATENCY  = $(PARTITION_DIR)/$(PARTITION_CELL)_latency_ss.txt
 export SRAM_CLOCK_PINS    = wclk rclk
 
-#   trees brought into step, one delay cell at a time, with the first
-#   cell's delay guessed (ps)
+#   trees brought into step, one delay cell at a time
 export SCAN_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
-export SCAN_BALANCE_STEP   = 20
 
 #   PHY partitions centred in their hold window at FF
 export PHY_WINDOW_STEP     = 8

@@ -121,7 +121,7 @@ $(foreach mode,$(MODES),$(eval $(call mode_report,$(mode))))
 # Clock trees
 # ----------------------------------------------------------------------------
 # From here on every session holds all three modes at SS and FF.
-ROUTE_FILES := flow/$(LEVEL)/route.mk $(PARTITION_DIR)/$(PARTITION_CELL)_ff.lib $(PARTITION_LATENCY) $(PARTITION_LATENCY_FF) \
+ROUTE_FILES := flow/$(LEVEL)/route.mk $(PARTITION_DIR)/$(PARTITION_CELL)_ff.lib $(PARTITION_LATENCY) \
                $(TOP_TRUNK_ROUTING_TCL) $(TOP_ROUTED_REPAIR_TCL)
 SCENE_FILES := $(SCRIPTS_DIR)/top_scenes.tcl $(SCRIPTS_DIR)/top_modes.tcl \
                $(wildcard $(SDC_DIR)/*.sdc) $(VIEW_FILES) $(ROUTE_FILES) $(LEVEL_FILES)

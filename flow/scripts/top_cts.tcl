@@ -432,12 +432,12 @@ for {set channel 0} {$channel < $count} {incr channel} {
 # where one clock reaches every tree: a register or SRAM clock pin by its
 # own arrival, a partition pin by its arrival plus the partition's
 # internal latency, from the least to the greatest. Groups are brought into
-# line by the middles of their windows, one delay cell at a time while the
-# gap is more than half the last cell's delay, first each partition pin
-# against its tap's other sinks, then the taps of a trunk, then, on the
-# scan path alone, the trees.
+# line by the middles of their windows, one delay cell at a time as long
+# as each brings them nearer, first each partition pin against its tap's
+# other sinks, then the taps of a trunk, then, on the scan path alone, the
+# trees.
 
-foreach {corner file} [list ss $::env(PARTITION_LATENCY) ff $::env(PARTITION_LATENCY_FF)] {
+foreach {corner file} [list ss $::env(PARTITION_LATENCY)] {
   set latency_file [open $file]
   foreach line [lrange [split [read $latency_file] \n] 1 end] {
     if {[llength $line] == 5} {
@@ -515,6 +515,27 @@ proc delay_cell {pins prefix} {
   estimate_parasitics -placement
 }
 
+# Delay cells ahead of the pins while the measure lies under the target;
+# a cell that leaves the measure further from the target than before is
+# taken out again.
+proc pad {pins prefix measure target cap} {
+  set now   [{*}$measure]
+  set added 0
+  while {$now < $target && $added < $cap} {
+    delay_cell $pins $prefix
+    set next [{*}$measure]
+    if {abs($target - $next) >= abs($target - $now)} {
+      remove_buffers [list [lindex $::balance_cells end]]
+      set ::balance_cells [lrange $::balance_cells 0 end-1]
+      estimate_parasitics -placement
+      break
+    }
+    set now $next
+    incr added
+  }
+  return $added
+}
+
 # Loads of a net other than the given pins
 proc other_loads {net pins} {
   set names [lmap pin $pins {get_full_name $pin}]
@@ -541,22 +562,14 @@ foreach entry $partition_pins {
   set pin     [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set kind    [[$iterm getMTerm] getName]
   set added   0
-  set last    $::env(SCAN_BALANCE_STEP)
-  for {set round 0} {$round < 12} {incr round} {
-    set own    [middle [list [list $pin $kind]]]
-    set rest   [middle [other_sinks $tap $pin]]
-    if {$own eq ""} { error "no scan arrival at [get_full_name $pin]" }
-    if {$rest eq ""} { break }
-    if {$own < $rest - $last / 2.0 && $kind ne "phy_clk"} {
-      delay_cell [list $pin] pin_balance
-      set last [expr {max(1.0, [middle [list [list $pin $kind]]] - $own)}]
-    } elseif {$own > $rest + $last / 2.0} {
-      delay_cell [other_loads $tap [list $pin]] rest_balance
-      set last [expr {max(1.0, [middle [other_sinks $tap $pin]] - $rest)}]
-    } else {
-      break
-    }
-    incr added
+  set own     [middle [list [list $pin $kind]]]
+  set rest    [middle [other_sinks $tap $pin]]
+  if {$own eq ""} { error "no scan arrival at [get_full_name $pin]" }
+  if {$rest ne "" && $own < $rest && $kind ne "phy_clk"} {
+    set added [pad [list $pin] pin_balance [list middle [list [list $pin $kind]]] $rest 12]
+  } elseif {$rest ne "" && $own > $rest} {
+    set added [pad [other_loads $tap [list $pin]] rest_balance \
+                 [list middle [other_sinks $tap $pin]] $own 12]
   }
   set rest [middle [other_sinks $tap $pin]]
   puts [format "balance: %-32s %2d cells, partition %6.1f ps against the tap's %s ps" \
@@ -569,60 +582,24 @@ foreach kind {dfi ring} {
   set middles [lmap net $tap_nets($kind) {middle [tree_sinks $net]}]
   set latest  [tcl::mathfunc::max {*}$middles]
   foreach net $tap_nets($kind) before $middles {
-    set added 0
-    set last  $::env(SCAN_BALANCE_STEP)
-    set now   $before
-    while {$latest - $now > $last / 2.0 && $added < 12} {
-      delay_cell [other_loads $net {}] tap_balance
-      set next [middle [tree_sinks $net]]
-      set last [expr {max(1.0, $next - $now)}]
-      set now  $next
-      incr added
-    }
+    set added [pad [other_loads $net {}] tap_balance [list middle [tree_sinks $net]] $latest 12]
     puts [format "balance: tap %-24s %2d cells, %6.1f -> %6.1f ps, target %6.1f ps" \
       [$net getName] $added $before [middle [tree_sinks $net]] $latest]
   }
 }
 
-# The trees, on the scan path into each test mux. The DFI and ring trees,
-# both mostly long trunk wire, are brought into step at SS. Each PHY tree
-# is then brought into step at FF with its own partition's DFI and ring
-# flops, between which the capture cycle has its tightest hold paths. Its
-# scan branch is padded with delay cells while theirs is mostly wire, and
-# the two scale differently from SS to FF.
-proc scan_pad {mux measure target cap} {
-  set now   [{*}$measure]
-  set last  $::env(SCAN_BALANCE_STEP)
-  set added 0
-  while {$target - $now > $last / 2.0 && $added < $cap} {
-    delay_cell [list [get_pins $mux/B1]] scan_balance
-    set next [{*}$measure]
-    set last [expr {max(1.0, $next - $now)}]
-    set now  $next
-    incr added
-  }
-  return $added
+# The trees, on the scan path into each test mux
+set groups [list $::env(DFI_CLOCK_MUX) [output_net $::env(DFI_CLOCK_MUX)]]
+foreach mux $::env(PHY_CLOCK_MUXES) {
+  lappend groups $mux [output_net $mux]
 }
-
-set dfi_net  [output_net $::env(DFI_CLOCK_MUX)]
-set ring_net [output_net $::env(RING_CLOCK_MUX)]
-set target   [expr {max([middle [tree_sinks $dfi_net]], [middle [tree_sinks $ring_net]])}]
-foreach mux [list $::env(DFI_CLOCK_MUX) $::env(RING_CLOCK_MUX)] net [list $dfi_net $ring_net] {
+lappend groups $::env(RING_CLOCK_MUX) [output_net $::env(RING_CLOCK_MUX)]
+set target [tcl::mathfunc::max {*}[lmap {mux net} $groups {middle [tree_sinks $net]}]]
+foreach {mux net} $groups {
   set before [middle [tree_sinks $net]]
-  set added  [scan_pad $mux [list middle [tree_sinks $net]] $target 16]
-  puts [format "balance: %-28s %2d cells, %6.1f -> %6.1f ps at SS, target %6.1f ps" \
+  set added  [pad [list [get_pins $mux/B1]] scan_balance [list middle [tree_sinks $net]] $target 16]
+  puts [format "balance: %-28s %2d cells, %6.1f -> %6.1f ps, target %6.1f ps" \
     $mux $added $before [middle [tree_sinks $net]] $target]
-}
-
-foreach mux $::env(PHY_CLOCK_MUXES) partition $partitions {
-  set name   [$partition getName]
-  set others [list [list [get_pins $name/dfi_clk] dfi_clk] [list [get_pins $name/ring_clk] ring_clk]]
-  set own    [list [list [get_pins $name/phy_clk] phy_clk]]
-  set target [middle $others ff]
-  set before [middle $own ff]
-  set added  [scan_pad $mux [list middle $own ff] $target 16]
-  puts [format "balance: %-28s %2d cells, %6.1f -> %6.1f ps at FF, %s's DFI and ring %6.1f ps" \
-    $mux $added $before [middle $own ff] $name $target]
 }
 set_dont_touch [get_cells [concat $balance_cells $skew_cells $port_cells]]
 
