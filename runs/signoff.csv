@@ -18,16 +18,16 @@ dfi_gearbox,wire_length_um,274719
 dfi_subchannel,bench_cycles,1619
 dfi_subchannel,bench_read_gbps,320
 dfi_subchannel,bench_write_gbps,320
-dfi_subchannel,cell_area_um2,3501.97
+dfi_subchannel,cell_area_um2,3720.17
 dfi_subchannel,core_area_um2,5790.56
 dfi_subchannel,die_area_um2,6133.37
 dfi_subchannel,excepted_endpoints,2152
 dfi_subchannel,exceptions,17
-dfi_subchannel,hold_slack_ns,0.009611
+dfi_subchannel,hold_slack_ns,0.018928
 dfi_subchannel,max_delays_ns,12.25
 dfi_subchannel,period_ns,1
-dfi_subchannel,power_mw,7.26876
-dfi_subchannel,setup_slack_ns,0.335073
+dfi_subchannel,power_mw,7.50325
+dfi_subchannel,setup_slack_ns,0.32711
 dfi_subchannel,synth_cells,15214
 dfi_subchannel,timed_endpoints,37134
-dfi_subchannel,wire_length_um,118981
+dfi_subchannel,wire_length_um,122745
