@@ -274,7 +274,7 @@ endif
 
 $(eval $(call stage_hash,abstract,$(SCRIPTS_DIR)/abstract.tcl $(SCRIPTS_DIR)/read_libraries.tcl \
   scripts/abstract_lef.py $(SDC_FILES) $(LEVEL_FILES) $(ABSTRACT_FILES),$(ABSTRACT_SOURCE) \
-  $(call settings,ABSTRACT_COVER_LAYERS ABSTRACT_BAND_MARGIN) $(TOOL_VERSIONS),$(ABSTRACT_UPSTREAM)))
+  $(call settings,ABSTRACT_COVER_LAYERS ABSTRACT_BAND_MARGIN ABSTRACT_BAND_CUTS) $(TOOL_VERSIONS),$(ABSTRACT_UPSTREAM)))
 
 # $(call abstract_view,CORNER,LIBRARIES)
 define abstract_view
@@ -289,9 +289,15 @@ $(eval $(call abstract_view,ss,$(WC_NLDM_LIB_FILES)))
 # bands, where the exact shapes stand less those joined to a pin.
 ABSTRACT_COVER_LAYERS ?= $(shell seq -f M%g 1 $(patsubst M%,%,$(MAX_ROUTING_LAYER)))
 ABSTRACT_BAND_MARGIN  ?= 0.1
+# The cuts next to the pin layers are covered over the bands, so that the
+# next level reaches each pin on its own layer. The top's router had put a
+# V4 onto the top end of M5 pins, 30 nm from the partition's own V4 below
+# it, where the rule asks for 33 nm (run 34).
+ABSTRACT_BAND_CUTS    ?= V3 V4 V5
 $(RESULTS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/$(DESIGN_NAME)_ss.lib
 	python3 scripts/abstract_lef.py $(LOG_DIR)/$(DESIGN_NAME)_exact.lef -o $@ \
-	  --routing-layers $(ABSTRACT_COVER_LAYERS) --margin $(ABSTRACT_BAND_MARGIN)
+	  --routing-layers $(ABSTRACT_COVER_LAYERS) --margin $(ABSTRACT_BAND_MARGIN) \
+	  --band-cuts $(ABSTRACT_BAND_CUTS)
 $(eval $(call abstract_view,tt,$(TC_NLDM_LIB_FILES)))
 $(eval $(call abstract_view,ff,$(BC_NLDM_LIB_FILES)))
 

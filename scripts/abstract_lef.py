@@ -15,7 +15,12 @@ as follows:
 * inside those bands, the exact shapes, less every shape that is joined on
   its layer to a pin (the pin itself and the wires of the pin's net that
   touch it, followed from shape to touching shape within the band);
-* on layers that are not routing layers, every shape as written.
+* on layers that are not routing layers, every shape as written;
+* on each layer given with --band-cuts, a cover over every band as well.
+
+The level's own vias onto its pins are not in the abstract, so a router at
+the next level can drop its own via onto a pin next to one of them; a cut
+layer covered over the bands keeps it off the pins there.
 
 A shape that crosses a band's inner edge is cut there; the cover holds the
 rest. Only the first macro of the input is handled.
@@ -238,6 +243,8 @@ def main():
                         help="layers that get a cover, such as M1 M2 M3 M4 M5 M6")
     parser.add_argument("--margin", type=float, default=0.1,
                         help="band depth beyond the deepest pin, or window margin around a pin (um)")
+    parser.add_argument("--band-cuts", nargs="*", default=[],
+                        help="cut layers covered over the pin bands, such as V4")
     parser.add_argument("--windows", action="store_true",
                         help="a window around every pin in place of the edge bands")
     parser.add_argument("--outline", nargs="+", type=float,
@@ -301,6 +308,11 @@ def main():
                 out.extend(rect_line(rect) for rect in shapes)
         else:
             out.extend(rect_line(rect) for rect in obs[name])
+    for name in args.band_cuts:
+        if name in args.routing_layers:
+            raise SystemExit(f"abstract_lef: {name} is a routing layer, not a cut layer")
+        out.append(f"    LAYER {name} ;\n")
+        out.extend(rect_line((0.0, band[0], width, band[1])) for band in bands)
     out.append("  END\n")
     out.extend(tail)
 
