@@ -510,7 +510,7 @@ clock port. The modes are listed in the following table.
    * - capture
      - ``test_mode`` 1, ``scan_en`` 0
      - ``scan_clk``
-     - flat timing script
+     - the top's flow repair, flat timing script
 
 The select synchronizers and the ICG cells sit on the raw input clocks,
 which exist in every mode, so the clock-gating checks at both inputs of all
@@ -748,17 +748,14 @@ north edge holds the top's logic and the SRAMs. The notch at the south-east
 corner holds the PHY's PLL and master, and the strip continues over it as
 the short leg.
 
-Each subchannel's five SRAMs are turned R90 (the macro's LEF allows it) and
-placed in two rows in the strip directly above their partition. Turned so,
-each macro is 28 um wide and 8.36 um tall, and its pin edge (M4, reached
-from M5) faces the partition. The lower row holds lanes 0, 2 and ECC and
-the upper row lanes 1 and 3, each macro centred over the partition pins
-that its read data feeds as far as the 28 um width allows. The macro rails
-on M4, which run north to south once the macro is turned, are joined by M6
-straps in a macro grid. An early detailed
-route of one SRAM group checks the pin access of the turned macros. If it
-fails, the macros stand upright in R0, the strip grows to 30 um, and the
-top's utilization miss is reported with that cause.
+Each subchannel's five SRAMs stand upright (R0) in one row in the strip
+directly above their partition, each over the partition pins that its read
+data feeds, with their M4 pins on the west edge. The plan had turned them
+R90 into two rows of a 27 um strip, but turned so their M4 pins stand
+0.096 um apart along one edge, which leaves no legal via landing, and the
+route trial of one group left 3,942 markers (run 03). The macro rails on
+M4 are crossed by M5 straps in a macro grid. The strip is 36 um tall: the
+SRAMs' 28 um, a 1 um gap below them and the clock trunk rows above.
 
 Inside a partition the lanes run west to east as lane 0, lane 1, command
 slice, lane 2, lane 3 and ECC lane, so each lane's data flows straight south
@@ -773,15 +770,20 @@ middle of the south edge. The pin edges are listed in the following table.
      - Edge
    * - ``dfi<c>_*``
      - north, above partition c
-   * - ``dfi_clk_h``, ``dfi_clk_l``, ``rst_dfi_n``
+   * - ``dfi_clk_h``, ``dfi_clk_l``, ``ring_clk``, ``rst_dfi_n``
      - north, above the middle channel
-   * - ``ring_*``, ``ring_clk``, ``rst_ring_n``
+   * - ``ring_*`` other than ``ring_clk``, ``rst_ring_n``
      - north, west end
    * - ``phy<c>_*``
      - south, on partition c
-   * - ``phy_clk_h*``, ``phy_clk_l*``, ``rst_phy_n*``, ``scan_clk``,
-       ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - top edge of the notch, from its inner corner eastward
+   * - ``scan_clk``, ``phy_clk_h*``, ``phy_clk_l*``
+     - top edge of the notch, within 8 um of its inner corner
+   * - ``rst_phy_n*``, ``scan_en``, ``test_mode``
+     - top edge of the notch, east of the clocks
+   * - ``scan_in[4+8c+k]``, ``scan_out[4+8c+k]`` (partition c's chains)
+     - north, within 2 um of partition c's own scan pins
+   * - ``scan_in[0:3]``, ``scan_out[0:3]`` (the top's chains)
+     - east edge of the short leg, above the notch
    * - partition ``dfi_*``, ``wrfifo_*``, ``ring_*``, clocks, resets, scan
      - partition north edge
    * - partition ``phy_*``
@@ -809,8 +811,17 @@ westward in the strip to its subchannel's tap, which feeds the five
 buffers on M6 with double-width, double-spaced routing. This is the
 multi-source tree of "Optimization in physical design of 3200 Mbps DDR4
 PHY", section 3.2, reduced to one level of taps, which keeps the common
-path long and the OCV between taps small. The top's trees are balanced
-against the partition's clock-pin latency from its abstract.
+path long and the OCV between taps small.
+
+The partitions' clock pins stay off the top's leaf trees and are joined to
+their taps directly. The partition's abstract step writes the latency from
+each of its clock ports to its registers, and the top counts a partition
+pin as its arrival plus that latency. With that, each partition pin is
+brought into line with its tap's other sinks (registers and SRAM clock
+pins), then the taps of each trunk, and, on the scan path alone, the six
+trees, each by the middle of its window of arrivals in ``scan`` at SS. The
+scan path of each tree is the only place where delay cells serve the
+balance between trees, so ``high`` and ``low`` keep their own latencies.
 
 Full scan uses the kit's ``SDFH`` flops, swapped in after floorplan and
 stitched by location after global placement. The partition has 8 chains and
@@ -892,40 +903,46 @@ the layout that the runs reached are given in the following table.
    * - SRAM orientation
      - R0, one row of five per partition, because turned R90 the macro's
        M4 pins stand 0.096 um apart and the route trial left 3,942
-       markers
+       markers (run 03)
    * - Strip height
-     - 45 um, because at 30.24 um global route overflowed on 10,568 edges
-       with the upright SRAMs closing M1 to M4 over most of the strip
+     - 36.2 um, sized from the routed demand once the scan trees were in
+       step (run 31, no global route overflow); 30.24 um had overflowed
+       on 10,568 edges with 20,000 hold cells (run 21)
    * - PHY port band
-     - ten rows (and four of spacing) under the partitions, one buffer for
-       every PHY port and the hold cells of the PHY ports in the scan
-       mode, so the partitions start 3.78 um above the south edge
+     - seven rows and four of spacing under the partitions, one buffer for
+       every PHY port and its hold cells, so the partitions start 2.97 um
+       above the south edge
    * - Band supply
      - M5 stubs every 9.2 um in 0.6 um gaps of the partitions' south pin
        rows, fed by an M6 pair along the band that every M7 strap crosses
    * - Outline
-     - L of 432.9 x 111.0 um with a 30.0 x 65.9 um notch
+     - L of 432.9 x 101.25 um with a 30.0 x 65.07 um notch, 43,833 um2 as
+       a bounding box against the goal of 38,600 um2
    * - Top utilization
-     - 29.0% at the floorplan and 34.3% placed, against the starting target
+     - 36.0% at the floorplan and 42.6% placed, against the starting target
        of 52%
    * - Long leg
-     - 402.9 x 111.0 um, aspect 3.63
+     - 402.9 x 101.25 um, aspect 3.98
 
-The top's utilization and the leg's aspect therefore miss their targets.
-The miss follows from the SRAM macro's pin access and from the routing
-demand of upright SRAMs in the strip, and it stays listed as open.
+The top's utilization, the leg's aspect and the die-area goal therefore
+miss their targets after three attempts: SRAMs turned R90 (run 03), upright
+SRAMs in a 30 um strip (run 21) and the strip sized from the routed demand
+(run 31). Upright SRAMs set the floor. Under a 432.9 um wide die, with the
+partitions' 62.1 um, the 2.97 um band and a strip no taller than the SRAMs'
+28 um, the bounding box is already 40,300 um2, above the goal, and the
+leg's aspect stays under 4.4. Taller, narrower partitions would shrink the
+box but shorten the leg further, and wider, lower ones lengthen the leg but
+widen the strip with it. These misses stay listed as open.
 
-In the scan mode every tree is driven by ``scan_clk``, and the PHY ports are
-timed against the mean arrival over all of them. The launching partition
-and the reference register then stand on different trees, and the derate
-on their separate paths leaves almost no hold window at the PHY outputs, so
-the band holds about 1,900 hold cells for each of subchannels 1 to 3. The
-same separation reaches inside the partitions: their DFI, PHY and ring
-clock pins are fed from different trees. With every partition pin on its
-tree's tap, the top's registers are balanced against the partitions' own
-trees, and in the scan mode a partition's domains still stand up to 69 ps
-apart (subchannel 3), which the flat timing of the capture setting shows
-as hold misses between domains inside that partition.
+In the scan mode every tree is driven by ``scan_clk``, and the PHY ports
+are timed against the mean arrival over all of them. Until run 29 the
+trees stood up to 123 ps apart, and the band held about 1,900 hold cells
+for each of subchannels 1 to 3, while the partitions' DFI, PHY and ring
+clock pins, fed from different trees, stood up to 69 ps apart and missed
+hold between their domains in the capture setting. With the trees brought
+into line by the partitions' internal latency (section `Clock Trees, Scan
+and Clock Gating`_), the sinks of all trees stand within 80 ps and the
+top's hold cells fell from 20,200 to 7,684 (run 32).
 
 Channels
 --------
@@ -991,6 +1008,109 @@ construction. The port registers hang on balanced leaves within 30 ps of
 the mean arrival, because the port budgets are counted from that mean. The
 limit between a partition and its own SRAMs is 100 ps, taken from the
 SRAM-to-partition path below.
+
+The measured insertion of the latest sink of each tree in ``scan`` at SS,
+split by segment, is given in the following table (ps) for run 29, before
+the scan feed was redesigned, and for run 34 (commit ``7b486ac``). The
+figures come from ``scripts/clock_segments.tcl``, which expands the clock
+path of each tree's earliest and latest register in the flat timing
+session of both routed levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Segment
+     - DFI, run 29
+     - DFI, run 34
+     - PHY 3, run 29
+     - PHY 3, run 34
+     - ring, run 29
+     - ring, run 34
+   * - Port and scan root cell
+     - 45
+     - 31
+     - 45
+     - 31
+     - 45
+     - 31
+   * - Scan feed to the test mux
+     - 86
+     - 90
+     - 0
+     - 0
+     - 159
+     - 90
+   * - Delay cells on the scan branch
+     - 174
+     - 0
+     - 273
+     - 161
+     - 0
+     - 0
+   * - Test mux (AO22)
+     - 41
+     - 39
+     - 50
+     - 45
+     - 40
+     - 39
+   * - Trunk to the tap
+     - 111
+     - 114
+     - 65
+     - 62
+     - 161
+     - 118
+   * - Delay cells at the tap or pin
+     - 61
+     - 0
+     - 29
+     - 0
+     - 30
+     - 0
+   * - Leaf tree (top registers only in run 34)
+     - 49
+     - 0
+     - 51
+     - 0
+     - 240
+     - 0
+   * - Partition tree, pin to flop
+     - 189
+     - 192
+     - 167
+     - 176
+     - (top register)
+     - 199
+   * - Sink (ps)
+     - 755
+     - 465
+     - 680
+     - 474
+     - 675
+     - 477
+
+The sinks are each tree's latest register, except PHY 3 in run 29, whose
+latest sink was an SRAM clock pin at 756 ps and whose partition flop is
+shown. In run 29 every scan branch was padded to the ring tree, whose mux stood at
+the west end, 413 um from the scan port, and whose trunk ran back east to
+the taps. With both test muxes above the middle of the leg and the
+partition pins on their taps, the delay cells are left on the PHY trees'
+scan branches alone, where the PHY trunks are shorter than the path through
+the middle. In run 34 the insertion is 470 to 495 ps on every tree and the
+sinks of all trees stand within 53.8 ps of each other at SS.
+
+The PHY branches' padding is made of delay cells and the DFI and ring
+paths mostly of trunk wire, whose delays scale differently from SS to FF.
+Brought into step at SS, ``u_subchannel3``'s ring flops stand 17 ps after
+its PHY flops at FF, and the capture setting and ``scan`` miss hold by
+16.0 ps at FF on the ring segment's synchronizers between those domains
+(run 34). Brought into step at FF on the placed top's estimated wires
+(run 33), they stood 28 ps apart at SS once routed. Padding the PHY
+branches with trunk wire of matching length, or a hold margin between the
+partition's clock domains in its own scan-mode constraints, is the next
+step.
 
 SRAM to Partition
 -----------------
@@ -1092,3 +1212,280 @@ own cells and the SRAMs. The top's analysis counts 3 mW for each SRAM
 from its workload run, at that partition's supply pins, which the sign-off
 configuration of a hardened block does by default. The M7 straps are sized
 for that total current.
+
+Results
+=======
+
+The results of this section were taken on the routed layout of run 29
+(commit ``97605d5``), in a clone of that commit with the run's build folder
+copied in, at ``/var/cache/yambol/run29_results``.
+
+Clock-Gating Checks
+-------------------
+
+The enable of each ICG cell in the five ``clock_mux`` instances is checked
+for setup and hold against the cell's own clock. ``scripts/gating_checks.sh``
+makes these checks in the flat timing session of both routed levels, with
+each level's parasitics extracted from its routed DEF, in ``high``, ``low``,
+``scan`` and the capture setting, at SS and FF. A check without a result, a
+report that cannot be parsed and a session that fails its link or its
+parasitic annotation each count as a failure.
+
+The 160 checks of the run in ``/var/cache/yambol/run29_results/build/flat``
+(run 29, commit ``97605d5``) are listed in the following table. All of them
+pass. The slacks are equal in every mode and setting, because the
+synchronizers and ICG cells sit on the raw source clocks. The smallest setup
+slack is 772.0 ps at SS and the smallest hold slack is 40.5 ps at FF, both
+at a ``u_icg_h`` enable. The eight timer sessions took 1,456 s.
+
+==============  =======  ======  =================  ==========  ======
+Mux             Mode     Corner  Check              Slack (ps)  Status
+==============  =======  ======  =================  ==========  ======
+u_dfi_clk_mux   high     SS      u_icg_h/ENA setup       774.1  PASS
+u_dfi_clk_mux   high     SS      u_icg_h/ENA hold        120.6  PASS
+u_dfi_clk_mux   high     SS      u_icg_l/ENA setup       971.6  PASS
+u_dfi_clk_mux   high     SS      u_icg_l/ENA hold        160.3  PASS
+u_phy_clk_mux0  high     SS      u_icg_h/ENA setup       810.2  PASS
+u_phy_clk_mux0  high     SS      u_icg_h/ENA hold         95.0  PASS
+u_phy_clk_mux0  high     SS      u_icg_l/ENA setup       999.1  PASS
+u_phy_clk_mux0  high     SS      u_icg_l/ENA hold        134.0  PASS
+u_phy_clk_mux1  high     SS      u_icg_h/ENA setup       783.1  PASS
+u_phy_clk_mux1  high     SS      u_icg_h/ENA hold        114.4  PASS
+u_phy_clk_mux1  high     SS      u_icg_l/ENA setup      1019.8  PASS
+u_phy_clk_mux1  high     SS      u_icg_l/ENA hold        116.3  PASS
+u_phy_clk_mux2  high     SS      u_icg_h/ENA setup       773.7  PASS
+u_phy_clk_mux2  high     SS      u_icg_h/ENA hold        121.8  PASS
+u_phy_clk_mux2  high     SS      u_icg_l/ENA setup      1013.5  PASS
+u_phy_clk_mux2  high     SS      u_icg_l/ENA hold        121.6  PASS
+u_phy_clk_mux3  high     SS      u_icg_h/ENA setup       772.0  PASS
+u_phy_clk_mux3  high     SS      u_icg_h/ENA hold        122.7  PASS
+u_phy_clk_mux3  high     SS      u_icg_l/ENA setup      1003.9  PASS
+u_phy_clk_mux3  high     SS      u_icg_l/ENA hold        131.8  PASS
+u_dfi_clk_mux   high     FF      u_icg_h/ENA setup       884.5  PASS
+u_dfi_clk_mux   high     FF      u_icg_h/ENA hold         50.6  PASS
+u_dfi_clk_mux   high     FF      u_icg_l/ENA setup      1107.4  PASS
+u_dfi_clk_mux   high     FF      u_icg_l/ENA hold         69.3  PASS
+u_phy_clk_mux0  high     FF      u_icg_h/ENA setup       895.9  PASS
+u_phy_clk_mux0  high     FF      u_icg_h/ENA hold         40.5  PASS
+u_phy_clk_mux0  high     FF      u_icg_l/ENA setup      1118.9  PASS
+u_phy_clk_mux0  high     FF      u_icg_l/ENA hold         56.7  PASS
+u_phy_clk_mux1  high     FF      u_icg_h/ENA setup       887.5  PASS
+u_phy_clk_mux1  high     FF      u_icg_h/ENA hold         47.7  PASS
+u_phy_clk_mux1  high     FF      u_icg_l/ENA setup      1128.1  PASS
+u_phy_clk_mux1  high     FF      u_icg_l/ENA hold         48.0  PASS
+u_phy_clk_mux2  high     FF      u_icg_h/ENA setup       884.1  PASS
+u_phy_clk_mux2  high     FF      u_icg_h/ENA hold         51.2  PASS
+u_phy_clk_mux2  high     FF      u_icg_l/ENA setup      1126.1  PASS
+u_phy_clk_mux2  high     FF      u_icg_l/ENA hold         50.3  PASS
+u_phy_clk_mux3  high     FF      u_icg_h/ENA setup       883.7  PASS
+u_phy_clk_mux3  high     FF      u_icg_h/ENA hold         51.6  PASS
+u_phy_clk_mux3  high     FF      u_icg_l/ENA setup      1120.3  PASS
+u_phy_clk_mux3  high     FF      u_icg_l/ENA hold         55.7  PASS
+u_dfi_clk_mux   low      SS      u_icg_h/ENA setup       774.1  PASS
+u_dfi_clk_mux   low      SS      u_icg_h/ENA hold        120.6  PASS
+u_dfi_clk_mux   low      SS      u_icg_l/ENA setup       971.6  PASS
+u_dfi_clk_mux   low      SS      u_icg_l/ENA hold        160.3  PASS
+u_phy_clk_mux0  low      SS      u_icg_h/ENA setup       810.2  PASS
+u_phy_clk_mux0  low      SS      u_icg_h/ENA hold         95.0  PASS
+u_phy_clk_mux0  low      SS      u_icg_l/ENA setup       999.1  PASS
+u_phy_clk_mux0  low      SS      u_icg_l/ENA hold        134.0  PASS
+u_phy_clk_mux1  low      SS      u_icg_h/ENA setup       783.1  PASS
+u_phy_clk_mux1  low      SS      u_icg_h/ENA hold        114.4  PASS
+u_phy_clk_mux1  low      SS      u_icg_l/ENA setup      1019.8  PASS
+u_phy_clk_mux1  low      SS      u_icg_l/ENA hold        116.3  PASS
+u_phy_clk_mux2  low      SS      u_icg_h/ENA setup       773.7  PASS
+u_phy_clk_mux2  low      SS      u_icg_h/ENA hold        121.8  PASS
+u_phy_clk_mux2  low      SS      u_icg_l/ENA setup      1013.5  PASS
+u_phy_clk_mux2  low      SS      u_icg_l/ENA hold        121.6  PASS
+u_phy_clk_mux3  low      SS      u_icg_h/ENA setup       772.0  PASS
+u_phy_clk_mux3  low      SS      u_icg_h/ENA hold        122.7  PASS
+u_phy_clk_mux3  low      SS      u_icg_l/ENA setup      1003.9  PASS
+u_phy_clk_mux3  low      SS      u_icg_l/ENA hold        131.8  PASS
+u_dfi_clk_mux   low      FF      u_icg_h/ENA setup       884.5  PASS
+u_dfi_clk_mux   low      FF      u_icg_h/ENA hold         50.6  PASS
+u_dfi_clk_mux   low      FF      u_icg_l/ENA setup      1107.4  PASS
+u_dfi_clk_mux   low      FF      u_icg_l/ENA hold         69.3  PASS
+u_phy_clk_mux0  low      FF      u_icg_h/ENA setup       895.9  PASS
+u_phy_clk_mux0  low      FF      u_icg_h/ENA hold         40.5  PASS
+u_phy_clk_mux0  low      FF      u_icg_l/ENA setup      1118.9  PASS
+u_phy_clk_mux0  low      FF      u_icg_l/ENA hold         56.7  PASS
+u_phy_clk_mux1  low      FF      u_icg_h/ENA setup       887.5  PASS
+u_phy_clk_mux1  low      FF      u_icg_h/ENA hold         47.7  PASS
+u_phy_clk_mux1  low      FF      u_icg_l/ENA setup      1128.1  PASS
+u_phy_clk_mux1  low      FF      u_icg_l/ENA hold         48.0  PASS
+u_phy_clk_mux2  low      FF      u_icg_h/ENA setup       884.1  PASS
+u_phy_clk_mux2  low      FF      u_icg_h/ENA hold         51.2  PASS
+u_phy_clk_mux2  low      FF      u_icg_l/ENA setup      1126.1  PASS
+u_phy_clk_mux2  low      FF      u_icg_l/ENA hold         50.3  PASS
+u_phy_clk_mux3  low      FF      u_icg_h/ENA setup       883.7  PASS
+u_phy_clk_mux3  low      FF      u_icg_h/ENA hold         51.6  PASS
+u_phy_clk_mux3  low      FF      u_icg_l/ENA setup      1120.3  PASS
+u_phy_clk_mux3  low      FF      u_icg_l/ENA hold         55.7  PASS
+u_dfi_clk_mux   scan     SS      u_icg_h/ENA setup       774.1  PASS
+u_dfi_clk_mux   scan     SS      u_icg_h/ENA hold        120.6  PASS
+u_dfi_clk_mux   scan     SS      u_icg_l/ENA setup       971.6  PASS
+u_dfi_clk_mux   scan     SS      u_icg_l/ENA hold        160.3  PASS
+u_phy_clk_mux0  scan     SS      u_icg_h/ENA setup       810.2  PASS
+u_phy_clk_mux0  scan     SS      u_icg_h/ENA hold         95.0  PASS
+u_phy_clk_mux0  scan     SS      u_icg_l/ENA setup       999.1  PASS
+u_phy_clk_mux0  scan     SS      u_icg_l/ENA hold        134.0  PASS
+u_phy_clk_mux1  scan     SS      u_icg_h/ENA setup       783.1  PASS
+u_phy_clk_mux1  scan     SS      u_icg_h/ENA hold        114.4  PASS
+u_phy_clk_mux1  scan     SS      u_icg_l/ENA setup      1019.8  PASS
+u_phy_clk_mux1  scan     SS      u_icg_l/ENA hold        116.3  PASS
+u_phy_clk_mux2  scan     SS      u_icg_h/ENA setup       773.7  PASS
+u_phy_clk_mux2  scan     SS      u_icg_h/ENA hold        121.8  PASS
+u_phy_clk_mux2  scan     SS      u_icg_l/ENA setup      1013.5  PASS
+u_phy_clk_mux2  scan     SS      u_icg_l/ENA hold        121.6  PASS
+u_phy_clk_mux3  scan     SS      u_icg_h/ENA setup       772.0  PASS
+u_phy_clk_mux3  scan     SS      u_icg_h/ENA hold        122.7  PASS
+u_phy_clk_mux3  scan     SS      u_icg_l/ENA setup      1003.9  PASS
+u_phy_clk_mux3  scan     SS      u_icg_l/ENA hold        131.8  PASS
+u_dfi_clk_mux   scan     FF      u_icg_h/ENA setup       884.5  PASS
+u_dfi_clk_mux   scan     FF      u_icg_h/ENA hold         50.6  PASS
+u_dfi_clk_mux   scan     FF      u_icg_l/ENA setup      1107.4  PASS
+u_dfi_clk_mux   scan     FF      u_icg_l/ENA hold         69.3  PASS
+u_phy_clk_mux0  scan     FF      u_icg_h/ENA setup       895.9  PASS
+u_phy_clk_mux0  scan     FF      u_icg_h/ENA hold         40.5  PASS
+u_phy_clk_mux0  scan     FF      u_icg_l/ENA setup      1118.9  PASS
+u_phy_clk_mux0  scan     FF      u_icg_l/ENA hold         56.7  PASS
+u_phy_clk_mux1  scan     FF      u_icg_h/ENA setup       887.5  PASS
+u_phy_clk_mux1  scan     FF      u_icg_h/ENA hold         47.7  PASS
+u_phy_clk_mux1  scan     FF      u_icg_l/ENA setup      1128.1  PASS
+u_phy_clk_mux1  scan     FF      u_icg_l/ENA hold         48.0  PASS
+u_phy_clk_mux2  scan     FF      u_icg_h/ENA setup       884.1  PASS
+u_phy_clk_mux2  scan     FF      u_icg_h/ENA hold         51.2  PASS
+u_phy_clk_mux2  scan     FF      u_icg_l/ENA setup      1126.1  PASS
+u_phy_clk_mux2  scan     FF      u_icg_l/ENA hold         50.3  PASS
+u_phy_clk_mux3  scan     FF      u_icg_h/ENA setup       883.7  PASS
+u_phy_clk_mux3  scan     FF      u_icg_h/ENA hold         51.6  PASS
+u_phy_clk_mux3  scan     FF      u_icg_l/ENA setup      1120.3  PASS
+u_phy_clk_mux3  scan     FF      u_icg_l/ENA hold         55.7  PASS
+u_dfi_clk_mux   capture  SS      u_icg_h/ENA setup       774.1  PASS
+u_dfi_clk_mux   capture  SS      u_icg_h/ENA hold        120.6  PASS
+u_dfi_clk_mux   capture  SS      u_icg_l/ENA setup       971.6  PASS
+u_dfi_clk_mux   capture  SS      u_icg_l/ENA hold        160.3  PASS
+u_phy_clk_mux0  capture  SS      u_icg_h/ENA setup       810.2  PASS
+u_phy_clk_mux0  capture  SS      u_icg_h/ENA hold         95.0  PASS
+u_phy_clk_mux0  capture  SS      u_icg_l/ENA setup       999.1  PASS
+u_phy_clk_mux0  capture  SS      u_icg_l/ENA hold        134.0  PASS
+u_phy_clk_mux1  capture  SS      u_icg_h/ENA setup       783.1  PASS
+u_phy_clk_mux1  capture  SS      u_icg_h/ENA hold        114.4  PASS
+u_phy_clk_mux1  capture  SS      u_icg_l/ENA setup      1019.8  PASS
+u_phy_clk_mux1  capture  SS      u_icg_l/ENA hold        116.3  PASS
+u_phy_clk_mux2  capture  SS      u_icg_h/ENA setup       773.7  PASS
+u_phy_clk_mux2  capture  SS      u_icg_h/ENA hold        121.8  PASS
+u_phy_clk_mux2  capture  SS      u_icg_l/ENA setup      1013.5  PASS
+u_phy_clk_mux2  capture  SS      u_icg_l/ENA hold        121.6  PASS
+u_phy_clk_mux3  capture  SS      u_icg_h/ENA setup       772.0  PASS
+u_phy_clk_mux3  capture  SS      u_icg_h/ENA hold        122.7  PASS
+u_phy_clk_mux3  capture  SS      u_icg_l/ENA setup      1003.9  PASS
+u_phy_clk_mux3  capture  SS      u_icg_l/ENA hold        131.8  PASS
+u_dfi_clk_mux   capture  FF      u_icg_h/ENA setup       884.5  PASS
+u_dfi_clk_mux   capture  FF      u_icg_h/ENA hold         50.6  PASS
+u_dfi_clk_mux   capture  FF      u_icg_l/ENA setup      1107.4  PASS
+u_dfi_clk_mux   capture  FF      u_icg_l/ENA hold         69.3  PASS
+u_phy_clk_mux0  capture  FF      u_icg_h/ENA setup       895.9  PASS
+u_phy_clk_mux0  capture  FF      u_icg_h/ENA hold         40.5  PASS
+u_phy_clk_mux0  capture  FF      u_icg_l/ENA setup      1118.9  PASS
+u_phy_clk_mux0  capture  FF      u_icg_l/ENA hold         56.7  PASS
+u_phy_clk_mux1  capture  FF      u_icg_h/ENA setup       887.5  PASS
+u_phy_clk_mux1  capture  FF      u_icg_h/ENA hold         47.7  PASS
+u_phy_clk_mux1  capture  FF      u_icg_l/ENA setup      1128.1  PASS
+u_phy_clk_mux1  capture  FF      u_icg_l/ENA hold         48.0  PASS
+u_phy_clk_mux2  capture  FF      u_icg_h/ENA setup       884.1  PASS
+u_phy_clk_mux2  capture  FF      u_icg_h/ENA hold         51.2  PASS
+u_phy_clk_mux2  capture  FF      u_icg_l/ENA setup      1126.1  PASS
+u_phy_clk_mux2  capture  FF      u_icg_l/ENA hold         50.3  PASS
+u_phy_clk_mux3  capture  FF      u_icg_h/ENA setup       883.7  PASS
+u_phy_clk_mux3  capture  FF      u_icg_h/ENA hold         51.6  PASS
+u_phy_clk_mux3  capture  FF      u_icg_l/ENA setup      1120.3  PASS
+u_phy_clk_mux3  capture  FF      u_icg_l/ENA hold         55.7  PASS
+==============  =======  ======  =================  ==========  ======
+
+Netlist Frequency Change
+------------------------
+
+``scripts/sim_timed_switch.sh`` simulates the routed top with its four
+routed partitions in the four-state simulator, with the delays of both
+levels annotated from SDF. The testbench's ``freq_round_trip`` test raises
+the frequency-change handshake on all four subchannels from HIGH to LOW and
+then back to HIGH. Writes run on every subchannel up to the drained wait
+before each request, with reads between them, and run again once
+``init_complete`` has risen. The testbench counts every write beat at the
+DFI and at the PHY (one beat of one lane each, ten for each enabled phase),
+and every credit taken and returned. A run passes when each switch ends
+within 20 ns of its own request, no beat or credit is missing and the
+testbench reports no error.
+
+The inputs of the run are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Simulated
+   * - Top netlist
+     - ``build/dfi_gearbox/final.v`` of run 29
+   * - Partition netlist
+     - ``build/dfi_subchannel/final.v`` of run 29, in ``u_subchannel0`` to
+       ``u_subchannel3``
+   * - Cell models
+     - The PDK's Verilog models with their specify blocks. LVT and SLVT
+       cells are copies of the RVT models under their own names. The SRAM's
+       behavioural model is timed at its pins.
+   * - Delays
+     - One SDF for each level, written by OpenSTA ``write_sdf`` at SS
+       (0.63 V, 100 C) from the level's netlist and its SPEF, which is
+       extracted from the routed DEF. Ports are driven and loaded as in the
+       constraints. The maximum values are used, without derates.
+   * - Not annotated
+     - The top's 3,117 wires into its own output pins (at most 4.6 ps) and
+       its 3,100 wires into partition pins (at most 15.2 ps), because the
+       simulator places a wire delay at a cell input only. One of the
+       65,074 wires of each partition, which the simulator reports as not
+       placed without naming it.
+   * - Timing checks
+     - Reported, without acting on the flops
+
+The testbench drives its inputs 100 ps after its clock edges and samples the
+outputs 50 ps after them, as a design without delays allows. Every clock
+port is therefore driven ahead of the testbench's clock by that clock's mean
+arrival at its registers plus one offset common to all clocks, so that the
+registers see the testbench's phases between clocks. A flat timing session
+on the same netlists and parasitics sets the offset to 413 ps, the middle of
+the range of 283 to 544 ps that the port paths of all eleven clocks allow,
+which leaves at least 130 ps to either end for every clock.
+
+At SS the marker of the command crossing reaches the first stage of its
+synchronizer up to 219 ps after the DFI edge that launched it (150 to
+219 ps over the four subchannels). A PHY edge inside that window takes the
+marker one edge late, and the command latency is then ten cycles plus the
+phase. The testbench accepts that edge for phases inside the window.
+Subchannel 1, at a phase of 125 ps, starts each of its three sessions one
+edge late, with a command latency of ten cycles and 125 ps, and the
+synchronizers of its command crossing and read FIFO give every timing-check
+violation of the run after the resets.
+
+The switch times and counts of the run in
+``/var/cache/yambol/run29_results/build/simchk/timed_switch_ss`` (run 29,
+commit ``97605d5``) are given in the following table.
+
+==========  ===========  ===========  ==========  ==========  =======  ========  ======
+Subchannel  HIGH to LOW  LOW to HIGH  Beats       Beats       Credits  Credits   Status
+            (ns)         (ns)         sent        received    taken    returned
+==========  ===========  ===========  ==========  ==========  =======  ========  ======
+0                16.375       14.375       5,000       5,000      166       166  PASS
+1                16.375       14.375       5,000       5,000      196       196  PASS
+2                16.375       14.375       2,600       2,600      115       115  PASS
+3                16.375       14.375       5,000       5,000      166       166  PASS
+==========  ===========  ===========  ==========  ==========  =======  ========  ======
+
+Every switch ends inside the 20 ns limit, and no beat or credit is lost.
+The same simulator gives the same switch times on the RTL and on the
+netlists without delays. The timing checks reported 1,299 violations up to
+10 ns after the resets were released, while the flops leave their unknown
+start and the asynchronous resets are released, 871 later at the
+synchronizers of subchannel 1, and none elsewhere. The run took 197 s, of
+which the simulation took 19 s. The FF corner was not simulated.

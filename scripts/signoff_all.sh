@@ -26,8 +26,15 @@ step top_floorplan       make check-floorplan-top
 step reset_xcheck        bash scripts/xcheck_reset.sh --netlist "${netlists[@]}"
 step netlist_switch      bash scripts/sim_netlist.sh "${netlists[@]}" --test freq_switch
 step scan_shift          bash scripts/sim_scan_shift.sh "${netlists[@]}"
-step flat_timing         env FLAT_ALSO=gating_checks,clock_budget \
+step flat_timing         env FLAT_ALSO=gating_checks,clock_budget,clock_segments \
                              bash scripts/flat_timing.sh high low scan capture
+step gating_table        bash scripts/gating_checks.sh --reports build/flat
+step timed_switch        bash scripts/sim_timed_switch.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off views, read back
+# ----------------------------------------------------------------------------
+step views               make views views-check
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
