@@ -1,5 +1,5 @@
 ==========================================
-Run 34: hand-off views of both levels
+Run 36: hand-off views of both levels
 ==========================================
 
 The partition ``dfi_subchannel`` and the top ``dfi_gearbox`` now have a
