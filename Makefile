@@ -292,7 +292,7 @@ ABSTRACT_BAND_MARGIN  ?= 0.1
 # The cuts next to the pin layers are covered over the bands, so that the
 # next level reaches each pin on its own layer. The top's router had put a
 # V4 onto the top end of M5 pins, 30 nm from the partition's own V4 below
-# it, where the rule asks for 33 nm (run 35).
+# it, where the rule asks for 33 nm (run 34).
 ABSTRACT_BAND_CUTS    ?= V3 V4 V5
 $(RESULTS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/$(DESIGN_NAME)_ss.lib
 	python3 scripts/abstract_lef.py $(LOG_DIR)/$(DESIGN_NAME)_exact.lef -o $@ \
