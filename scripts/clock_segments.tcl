@@ -97,7 +97,15 @@ foreach {tree root} $segment_trees {
         continue
     }
     set sinks [lsort -real -index 1 $sinks]
-    set registers [lsearch -all -inline -index 2 $sinks 0]
+    # Latches are left out of the expansion: a search from a lockup latch's
+    # clock pin at FF did not end in an hour.
+    set registers {}
+    foreach sink [lsearch -all -inline -index 2 $sinks 0] {
+        set cell [get_property [get_cells -of_objects [lindex $sink 0]] ref_name]
+        if {![regexp {^D[LH]Lx} $cell]} {
+            lappend registers $sink
+        }
+    }
     set srams     [lsearch -all -inline -index 2 $sinks 1]
     if {[llength $srams]} {
         puts $segment_file [format "\n%s SRAM clock pins from %.1f (%s) to %.1f (%s)" $tree \
