@@ -1216,9 +1216,10 @@ for that total current.
 Results
 =======
 
-The results of this section were taken on the routed layout of run 29
-(commit ``97605d5``), in a clone of that commit with the run's build folder
-copied in, at ``/var/cache/yambol/run29_results``.
+The results of this section were taken on the routed layout of run 35
+(commit ``4dd7293`` for the layout, with the scripts of commit
+``d97dfb1``), from the flat timing and simulation runs in ``build/flat``
+and ``build/simchk``.
 
 Clock-Gating Checks
 -------------------
@@ -1231,177 +1232,36 @@ each level's parasitics extracted from its routed DEF, in ``high``, ``low``,
 report that cannot be parsed and a session that fails its link or its
 parasitic annotation each count as a failure.
 
-The 160 checks of the run in ``/var/cache/yambol/run29_results/build/flat``
-(run 29, commit ``97605d5``) are listed in the following table. All of them
-pass. The slacks are equal in every mode and setting, because the
-synchronizers and ICG cells sit on the raw source clocks. The smallest setup
-slack is 772.0 ps at SS and the smallest hold slack is 40.5 ps at FF, both
-at a ``u_icg_h`` enable. The eight timer sessions took 1,456 s.
+All 160 checks of run 35 pass. Their slacks (ps) are listed in the
+following table, from the run's ``build/flat/gating_table.txt``. They are
+equal in every mode and setting, because the select synchronizers and ICG
+cells sit on the raw source clocks. The smallest setup slack is 741.5 ps at
+SS and the smallest hold slack is 40.2 ps at FF.
 
-==============  =======  ======  =================  ==========  ======
-Mux             Mode     Corner  Check              Slack (ps)  Status
-==============  =======  ======  =================  ==========  ======
-u_dfi_clk_mux   high     SS      u_icg_h/ENA setup       774.1  PASS
-u_dfi_clk_mux   high     SS      u_icg_h/ENA hold        120.6  PASS
-u_dfi_clk_mux   high     SS      u_icg_l/ENA setup       971.6  PASS
-u_dfi_clk_mux   high     SS      u_icg_l/ENA hold        160.3  PASS
-u_phy_clk_mux0  high     SS      u_icg_h/ENA setup       810.2  PASS
-u_phy_clk_mux0  high     SS      u_icg_h/ENA hold         95.0  PASS
-u_phy_clk_mux0  high     SS      u_icg_l/ENA setup       999.1  PASS
-u_phy_clk_mux0  high     SS      u_icg_l/ENA hold        134.0  PASS
-u_phy_clk_mux1  high     SS      u_icg_h/ENA setup       783.1  PASS
-u_phy_clk_mux1  high     SS      u_icg_h/ENA hold        114.4  PASS
-u_phy_clk_mux1  high     SS      u_icg_l/ENA setup      1019.8  PASS
-u_phy_clk_mux1  high     SS      u_icg_l/ENA hold        116.3  PASS
-u_phy_clk_mux2  high     SS      u_icg_h/ENA setup       773.7  PASS
-u_phy_clk_mux2  high     SS      u_icg_h/ENA hold        121.8  PASS
-u_phy_clk_mux2  high     SS      u_icg_l/ENA setup      1013.5  PASS
-u_phy_clk_mux2  high     SS      u_icg_l/ENA hold        121.6  PASS
-u_phy_clk_mux3  high     SS      u_icg_h/ENA setup       772.0  PASS
-u_phy_clk_mux3  high     SS      u_icg_h/ENA hold        122.7  PASS
-u_phy_clk_mux3  high     SS      u_icg_l/ENA setup      1003.9  PASS
-u_phy_clk_mux3  high     SS      u_icg_l/ENA hold        131.8  PASS
-u_dfi_clk_mux   high     FF      u_icg_h/ENA setup       884.5  PASS
-u_dfi_clk_mux   high     FF      u_icg_h/ENA hold         50.6  PASS
-u_dfi_clk_mux   high     FF      u_icg_l/ENA setup      1107.4  PASS
-u_dfi_clk_mux   high     FF      u_icg_l/ENA hold         69.3  PASS
-u_phy_clk_mux0  high     FF      u_icg_h/ENA setup       895.9  PASS
-u_phy_clk_mux0  high     FF      u_icg_h/ENA hold         40.5  PASS
-u_phy_clk_mux0  high     FF      u_icg_l/ENA setup      1118.9  PASS
-u_phy_clk_mux0  high     FF      u_icg_l/ENA hold         56.7  PASS
-u_phy_clk_mux1  high     FF      u_icg_h/ENA setup       887.5  PASS
-u_phy_clk_mux1  high     FF      u_icg_h/ENA hold         47.7  PASS
-u_phy_clk_mux1  high     FF      u_icg_l/ENA setup      1128.1  PASS
-u_phy_clk_mux1  high     FF      u_icg_l/ENA hold         48.0  PASS
-u_phy_clk_mux2  high     FF      u_icg_h/ENA setup       884.1  PASS
-u_phy_clk_mux2  high     FF      u_icg_h/ENA hold         51.2  PASS
-u_phy_clk_mux2  high     FF      u_icg_l/ENA setup      1126.1  PASS
-u_phy_clk_mux2  high     FF      u_icg_l/ENA hold         50.3  PASS
-u_phy_clk_mux3  high     FF      u_icg_h/ENA setup       883.7  PASS
-u_phy_clk_mux3  high     FF      u_icg_h/ENA hold         51.6  PASS
-u_phy_clk_mux3  high     FF      u_icg_l/ENA setup      1120.3  PASS
-u_phy_clk_mux3  high     FF      u_icg_l/ENA hold         55.7  PASS
-u_dfi_clk_mux   low      SS      u_icg_h/ENA setup       774.1  PASS
-u_dfi_clk_mux   low      SS      u_icg_h/ENA hold        120.6  PASS
-u_dfi_clk_mux   low      SS      u_icg_l/ENA setup       971.6  PASS
-u_dfi_clk_mux   low      SS      u_icg_l/ENA hold        160.3  PASS
-u_phy_clk_mux0  low      SS      u_icg_h/ENA setup       810.2  PASS
-u_phy_clk_mux0  low      SS      u_icg_h/ENA hold         95.0  PASS
-u_phy_clk_mux0  low      SS      u_icg_l/ENA setup       999.1  PASS
-u_phy_clk_mux0  low      SS      u_icg_l/ENA hold        134.0  PASS
-u_phy_clk_mux1  low      SS      u_icg_h/ENA setup       783.1  PASS
-u_phy_clk_mux1  low      SS      u_icg_h/ENA hold        114.4  PASS
-u_phy_clk_mux1  low      SS      u_icg_l/ENA setup      1019.8  PASS
-u_phy_clk_mux1  low      SS      u_icg_l/ENA hold        116.3  PASS
-u_phy_clk_mux2  low      SS      u_icg_h/ENA setup       773.7  PASS
-u_phy_clk_mux2  low      SS      u_icg_h/ENA hold        121.8  PASS
-u_phy_clk_mux2  low      SS      u_icg_l/ENA setup      1013.5  PASS
-u_phy_clk_mux2  low      SS      u_icg_l/ENA hold        121.6  PASS
-u_phy_clk_mux3  low      SS      u_icg_h/ENA setup       772.0  PASS
-u_phy_clk_mux3  low      SS      u_icg_h/ENA hold        122.7  PASS
-u_phy_clk_mux3  low      SS      u_icg_l/ENA setup      1003.9  PASS
-u_phy_clk_mux3  low      SS      u_icg_l/ENA hold        131.8  PASS
-u_dfi_clk_mux   low      FF      u_icg_h/ENA setup       884.5  PASS
-u_dfi_clk_mux   low      FF      u_icg_h/ENA hold         50.6  PASS
-u_dfi_clk_mux   low      FF      u_icg_l/ENA setup      1107.4  PASS
-u_dfi_clk_mux   low      FF      u_icg_l/ENA hold         69.3  PASS
-u_phy_clk_mux0  low      FF      u_icg_h/ENA setup       895.9  PASS
-u_phy_clk_mux0  low      FF      u_icg_h/ENA hold         40.5  PASS
-u_phy_clk_mux0  low      FF      u_icg_l/ENA setup      1118.9  PASS
-u_phy_clk_mux0  low      FF      u_icg_l/ENA hold         56.7  PASS
-u_phy_clk_mux1  low      FF      u_icg_h/ENA setup       887.5  PASS
-u_phy_clk_mux1  low      FF      u_icg_h/ENA hold         47.7  PASS
-u_phy_clk_mux1  low      FF      u_icg_l/ENA setup      1128.1  PASS
-u_phy_clk_mux1  low      FF      u_icg_l/ENA hold         48.0  PASS
-u_phy_clk_mux2  low      FF      u_icg_h/ENA setup       884.1  PASS
-u_phy_clk_mux2  low      FF      u_icg_h/ENA hold         51.2  PASS
-u_phy_clk_mux2  low      FF      u_icg_l/ENA setup      1126.1  PASS
-u_phy_clk_mux2  low      FF      u_icg_l/ENA hold         50.3  PASS
-u_phy_clk_mux3  low      FF      u_icg_h/ENA setup       883.7  PASS
-u_phy_clk_mux3  low      FF      u_icg_h/ENA hold         51.6  PASS
-u_phy_clk_mux3  low      FF      u_icg_l/ENA setup      1120.3  PASS
-u_phy_clk_mux3  low      FF      u_icg_l/ENA hold         55.7  PASS
-u_dfi_clk_mux   scan     SS      u_icg_h/ENA setup       774.1  PASS
-u_dfi_clk_mux   scan     SS      u_icg_h/ENA hold        120.6  PASS
-u_dfi_clk_mux   scan     SS      u_icg_l/ENA setup       971.6  PASS
-u_dfi_clk_mux   scan     SS      u_icg_l/ENA hold        160.3  PASS
-u_phy_clk_mux0  scan     SS      u_icg_h/ENA setup       810.2  PASS
-u_phy_clk_mux0  scan     SS      u_icg_h/ENA hold         95.0  PASS
-u_phy_clk_mux0  scan     SS      u_icg_l/ENA setup       999.1  PASS
-u_phy_clk_mux0  scan     SS      u_icg_l/ENA hold        134.0  PASS
-u_phy_clk_mux1  scan     SS      u_icg_h/ENA setup       783.1  PASS
-u_phy_clk_mux1  scan     SS      u_icg_h/ENA hold        114.4  PASS
-u_phy_clk_mux1  scan     SS      u_icg_l/ENA setup      1019.8  PASS
-u_phy_clk_mux1  scan     SS      u_icg_l/ENA hold        116.3  PASS
-u_phy_clk_mux2  scan     SS      u_icg_h/ENA setup       773.7  PASS
-u_phy_clk_mux2  scan     SS      u_icg_h/ENA hold        121.8  PASS
-u_phy_clk_mux2  scan     SS      u_icg_l/ENA setup      1013.5  PASS
-u_phy_clk_mux2  scan     SS      u_icg_l/ENA hold        121.6  PASS
-u_phy_clk_mux3  scan     SS      u_icg_h/ENA setup       772.0  PASS
-u_phy_clk_mux3  scan     SS      u_icg_h/ENA hold        122.7  PASS
-u_phy_clk_mux3  scan     SS      u_icg_l/ENA setup      1003.9  PASS
-u_phy_clk_mux3  scan     SS      u_icg_l/ENA hold        131.8  PASS
-u_dfi_clk_mux   scan     FF      u_icg_h/ENA setup       884.5  PASS
-u_dfi_clk_mux   scan     FF      u_icg_h/ENA hold         50.6  PASS
-u_dfi_clk_mux   scan     FF      u_icg_l/ENA setup      1107.4  PASS
-u_dfi_clk_mux   scan     FF      u_icg_l/ENA hold         69.3  PASS
-u_phy_clk_mux0  scan     FF      u_icg_h/ENA setup       895.9  PASS
-u_phy_clk_mux0  scan     FF      u_icg_h/ENA hold         40.5  PASS
-u_phy_clk_mux0  scan     FF      u_icg_l/ENA setup      1118.9  PASS
-u_phy_clk_mux0  scan     FF      u_icg_l/ENA hold         56.7  PASS
-u_phy_clk_mux1  scan     FF      u_icg_h/ENA setup       887.5  PASS
-u_phy_clk_mux1  scan     FF      u_icg_h/ENA hold         47.7  PASS
-u_phy_clk_mux1  scan     FF      u_icg_l/ENA setup      1128.1  PASS
-u_phy_clk_mux1  scan     FF      u_icg_l/ENA hold         48.0  PASS
-u_phy_clk_mux2  scan     FF      u_icg_h/ENA setup       884.1  PASS
-u_phy_clk_mux2  scan     FF      u_icg_h/ENA hold         51.2  PASS
-u_phy_clk_mux2  scan     FF      u_icg_l/ENA setup      1126.1  PASS
-u_phy_clk_mux2  scan     FF      u_icg_l/ENA hold         50.3  PASS
-u_phy_clk_mux3  scan     FF      u_icg_h/ENA setup       883.7  PASS
-u_phy_clk_mux3  scan     FF      u_icg_h/ENA hold         51.6  PASS
-u_phy_clk_mux3  scan     FF      u_icg_l/ENA setup      1120.3  PASS
-u_phy_clk_mux3  scan     FF      u_icg_l/ENA hold         55.7  PASS
-u_dfi_clk_mux   capture  SS      u_icg_h/ENA setup       774.1  PASS
-u_dfi_clk_mux   capture  SS      u_icg_h/ENA hold        120.6  PASS
-u_dfi_clk_mux   capture  SS      u_icg_l/ENA setup       971.6  PASS
-u_dfi_clk_mux   capture  SS      u_icg_l/ENA hold        160.3  PASS
-u_phy_clk_mux0  capture  SS      u_icg_h/ENA setup       810.2  PASS
-u_phy_clk_mux0  capture  SS      u_icg_h/ENA hold         95.0  PASS
-u_phy_clk_mux0  capture  SS      u_icg_l/ENA setup       999.1  PASS
-u_phy_clk_mux0  capture  SS      u_icg_l/ENA hold        134.0  PASS
-u_phy_clk_mux1  capture  SS      u_icg_h/ENA setup       783.1  PASS
-u_phy_clk_mux1  capture  SS      u_icg_h/ENA hold        114.4  PASS
-u_phy_clk_mux1  capture  SS      u_icg_l/ENA setup      1019.8  PASS
-u_phy_clk_mux1  capture  SS      u_icg_l/ENA hold        116.3  PASS
-u_phy_clk_mux2  capture  SS      u_icg_h/ENA setup       773.7  PASS
-u_phy_clk_mux2  capture  SS      u_icg_h/ENA hold        121.8  PASS
-u_phy_clk_mux2  capture  SS      u_icg_l/ENA setup      1013.5  PASS
-u_phy_clk_mux2  capture  SS      u_icg_l/ENA hold        121.6  PASS
-u_phy_clk_mux3  capture  SS      u_icg_h/ENA setup       772.0  PASS
-u_phy_clk_mux3  capture  SS      u_icg_h/ENA hold        122.7  PASS
-u_phy_clk_mux3  capture  SS      u_icg_l/ENA setup      1003.9  PASS
-u_phy_clk_mux3  capture  SS      u_icg_l/ENA hold        131.8  PASS
-u_dfi_clk_mux   capture  FF      u_icg_h/ENA setup       884.5  PASS
-u_dfi_clk_mux   capture  FF      u_icg_h/ENA hold         50.6  PASS
-u_dfi_clk_mux   capture  FF      u_icg_l/ENA setup      1107.4  PASS
-u_dfi_clk_mux   capture  FF      u_icg_l/ENA hold         69.3  PASS
-u_phy_clk_mux0  capture  FF      u_icg_h/ENA setup       895.9  PASS
-u_phy_clk_mux0  capture  FF      u_icg_h/ENA hold         40.5  PASS
-u_phy_clk_mux0  capture  FF      u_icg_l/ENA setup      1118.9  PASS
-u_phy_clk_mux0  capture  FF      u_icg_l/ENA hold         56.7  PASS
-u_phy_clk_mux1  capture  FF      u_icg_h/ENA setup       887.5  PASS
-u_phy_clk_mux1  capture  FF      u_icg_h/ENA hold         47.7  PASS
-u_phy_clk_mux1  capture  FF      u_icg_l/ENA setup      1128.1  PASS
-u_phy_clk_mux1  capture  FF      u_icg_l/ENA hold         48.0  PASS
-u_phy_clk_mux2  capture  FF      u_icg_h/ENA setup       884.1  PASS
-u_phy_clk_mux2  capture  FF      u_icg_h/ENA hold         51.2  PASS
-u_phy_clk_mux2  capture  FF      u_icg_l/ENA setup      1126.1  PASS
-u_phy_clk_mux2  capture  FF      u_icg_l/ENA hold         50.3  PASS
-u_phy_clk_mux3  capture  FF      u_icg_h/ENA setup       883.7  PASS
-u_phy_clk_mux3  capture  FF      u_icg_h/ENA hold         51.6  PASS
-u_phy_clk_mux3  capture  FF      u_icg_l/ENA setup      1120.3  PASS
-u_phy_clk_mux3  capture  FF      u_icg_l/ENA hold         55.7  PASS
-==============  =======  ======  =================  ==========  ======
+===============  ============  ======  ========  ========  ========  ========  ========  ========  ========  ========
+Mux              Enable        Check    high SS    low SS   scan SS  capt. SS   high FF    low FF   scan FF  capt. FF
+===============  ============  ======  ========  ========  ========  ========  ========  ========  ========  ========
+u_dfi_clk_mux    u_icg_h       setup      741.5     741.5     741.5     741.5     869.3     869.3     869.3     869.3
+u_dfi_clk_mux    u_icg_h       hold       153.6     153.6     153.6     153.6      64.8      64.8      64.8      64.8
+u_dfi_clk_mux    u_icg_l       setup      973.4     973.4     973.4     973.4    1106.7    1106.7    1106.7    1106.7
+u_dfi_clk_mux    u_icg_l       hold       161.3     161.3     161.3     161.3      69.8      69.8      69.8      69.8
+u_phy_clk_mux0   u_icg_h       setup      811.5     811.5     811.5     811.5     896.2     896.2     896.2     896.2
+u_phy_clk_mux0   u_icg_h       hold        93.9      93.9      93.9      93.9      40.2      40.2      40.2      40.2
+u_phy_clk_mux0   u_icg_l       setup     1028.7    1028.7    1028.7    1028.7    1131.5    1131.5    1131.5    1131.5
+u_phy_clk_mux0   u_icg_l       hold       109.7     109.7     109.7     109.7      44.6      44.6      44.6      44.6
+u_phy_clk_mux1   u_icg_h       setup      787.5     787.5     787.5     787.5     888.9     888.9     888.9     888.9
+u_phy_clk_mux1   u_icg_h       hold       111.2     111.2     111.2     111.2      46.0      46.0      46.0      46.0
+u_phy_clk_mux1   u_icg_l       setup     1029.9    1029.9    1029.9    1029.9    1131.7    1131.7    1131.7    1131.7
+u_phy_clk_mux1   u_icg_l       hold       108.6     108.6     108.6     108.6      44.1      44.1      44.1      44.1
+u_phy_clk_mux2   u_icg_h       setup      786.1     786.1     786.1     786.1     888.1     888.1     888.1     888.1
+u_phy_clk_mux2   u_icg_h       hold       111.9     111.9     111.9     111.9      46.6      46.6      46.6      46.6
+u_phy_clk_mux2   u_icg_l       setup     1025.9    1025.9    1025.9    1025.9    1130.0    1130.0    1130.0    1130.0
+u_phy_clk_mux2   u_icg_l       hold       111.5     111.5     111.5     111.5      45.7      45.7      45.7      45.7
+u_phy_clk_mux3   u_icg_h       setup      785.5     785.5     785.5     785.5     887.7     887.7     887.7     887.7
+u_phy_clk_mux3   u_icg_h       hold       112.3     112.3     112.3     112.3      46.8      46.8      46.8      46.8
+u_phy_clk_mux3   u_icg_l       setup     1021.7    1021.7    1021.7    1021.7    1128.1    1128.1    1128.1    1128.1
+u_phy_clk_mux3   u_icg_l       hold       115.3     115.3     115.3     115.3      47.6      47.6      47.6      47.6
+===============  ============  ======  ========  ========  ========  ========  ========  ========  ========  ========
 
 Netlist Frequency Change
 ------------------------
@@ -1427,9 +1287,9 @@ The inputs of the run are listed in the following table.
    * - Item
      - Simulated
    * - Top netlist
-     - ``build/dfi_gearbox/final.v`` of run 29
+     - ``build/dfi_gearbox/final.v`` of run 35
    * - Partition netlist
-     - ``build/dfi_subchannel/final.v`` of run 29, in ``u_subchannel0`` to
+     - ``build/dfi_subchannel/final.v`` of run 33, in ``u_subchannel0`` to
        ``u_subchannel3``
    * - Cell models
      - The PDK's Verilog models with their specify blocks. LVT and SLVT
@@ -1441,10 +1301,10 @@ The inputs of the run are listed in the following table.
        extracted from the routed DEF. Ports are driven and loaded as in the
        constraints. The maximum values are used, without derates.
    * - Not annotated
-     - The top's 3,117 wires into its own output pins (at most 4.6 ps) and
-       its 3,100 wires into partition pins (at most 15.2 ps), because the
+     - The top's 3,117 wires into its own output pins (at most 3.9 ps) and
+       its 3,100 wires into partition pins (at most 11.1 ps), because the
        simulator places a wire delay at a cell input only. One of the
-       65,074 wires of each partition, which the simulator reports as not
+       67,840 wires of each partition, which the simulator reports as not
        placed without naming it.
    * - Timing checks
      - Reported, without acting on the flops
@@ -1454,23 +1314,20 @@ outputs 50 ps after them, as a design without delays allows. Every clock
 port is therefore driven ahead of the testbench's clock by that clock's mean
 arrival at its registers plus one offset common to all clocks, so that the
 registers see the testbench's phases between clocks. A flat timing session
-on the same netlists and parasitics sets the offset to 413 ps, the middle of
-the range of 283 to 544 ps that the port paths of all eleven clocks allow,
-which leaves at least 130 ps to either end for every clock.
+on the same netlists and parasitics sets the offset to 441.9 ps, the middle
+of the range of 260.3 to 623.5 ps that the port paths of all eleven clocks
+allow, which leaves at least 181 ps to either end for every clock.
 
 At SS the marker of the command crossing reaches the first stage of its
-synchronizer up to 219 ps after the DFI edge that launched it (150 to
-219 ps over the four subchannels). A PHY edge inside that window takes the
-marker one edge late, and the command latency is then ten cycles plus the
-phase. The testbench accepts that edge for phases inside the window.
-Subchannel 1, at a phase of 125 ps, starts each of its three sessions one
-edge late, with a command latency of ten cycles and 125 ps, and the
-synchronizers of its command crossing and read FIFO give every timing-check
-violation of the run after the resets.
+synchronizer up to 276 ps after the DFI edge that launched it (174 to
+276 ps over the four subchannels). A PHY edge inside that window would take
+the marker one edge late, with a command latency of ten cycles plus the
+phase, and the testbench accepts that edge for phases inside the window. In
+run 35 no subchannel's phase falls inside its window, and every command
+latency is 8.3 to 9.1 PHY cycles.
 
-The switch times and counts of the run in
-``/var/cache/yambol/run29_results/build/simchk/timed_switch_ss`` (run 29,
-commit ``97605d5``) are given in the following table.
+The switch times and counts of run 35 (``build/simchk/timed_switch_ss``)
+are given in the following table.
 
 ==========  ===========  ===========  ==========  ==========  =======  ========  ======
 Subchannel  HIGH to LOW  LOW to HIGH  Beats       Beats       Credits  Credits   Status
@@ -1483,9 +1340,7 @@ Subchannel  HIGH to LOW  LOW to HIGH  Beats       Beats       Credits  Credits  
 ==========  ===========  ===========  ==========  ==========  =======  ========  ======
 
 Every switch ends inside the 20 ns limit, and no beat or credit is lost.
-The same simulator gives the same switch times on the RTL and on the
-netlists without delays. The timing checks reported 1,299 violations up to
-10 ns after the resets were released, while the flops leave their unknown
-start and the asynchronous resets are released, 871 later at the
-synchronizers of subchannel 1, and none elsewhere. The run took 197 s, of
-which the simulation took 19 s. The FF corner was not simulated.
+The timing checks reported 2,101 violations up to 10 ns after the resets
+were released, while the flops leave their unknown start and the
+asynchronous resets are released, and none later. The run took 118 s.
+The FF corner was not simulated.

@@ -2,19 +2,19 @@ name,figure,value
 dfi_gearbox,bench_cycles,1619
 dfi_gearbox,bench_read_gbps,320
 dfi_gearbox,bench_write_gbps,320
-dfi_gearbox,cell_area_um2,3630.36
+dfi_gearbox,cell_area_um2,3630.26
 dfi_gearbox,core_area_um2,43832.9
 dfi_gearbox,die_area_um2,43832.9
 dfi_gearbox,excepted_endpoints,1088
 dfi_gearbox,exceptions,32
-dfi_gearbox,hold_slack_ns,0.011482
+dfi_gearbox,hold_slack_ns,0.011556
 dfi_gearbox,max_delays_ns,12.25
 dfi_gearbox,period_ns,1
-dfi_gearbox,power_mw,213.659
-dfi_gearbox,setup_slack_ns,0.175603
+dfi_gearbox,power_mw,213.658
+dfi_gearbox,setup_slack_ns,0.175323
 dfi_gearbox,synth_cells,10853
 dfi_gearbox,timed_endpoints,44409
-dfi_gearbox,wire_length_um,229069
+dfi_gearbox,wire_length_um,229117
 dfi_subchannel,bench_cycles,1619
 dfi_subchannel,bench_read_gbps,320
 dfi_subchannel,bench_write_gbps,320

@@ -13,19 +13,20 @@ and shifts each byte lane by its leveling offset on write and read.
 
 ![Routed top dfi_gearbox: the strip with the SRAMs and top logic above the four partitions, the notch at the south-east](runs/layout_dfi_gearbox.png)
 
-**Status: signed off, with own-check misses listed.** Both levels give
-SIGNOFF PASS: the partition `dfi_subchannel` in run 27 and the top
-`dfi_gearbox` in run 29, a whole run with `--record` at commit `784219c`.
-The project's own checks still miss some targets, each in
-`signoff/pending` with its figure and cause: flat timing across the
-hierarchy fails hold in the scan and capture settings, the scan clock's
-insertion exceeds its budget, and the top's
-floorplan misses its utilization, aspect, SRAM orientation and pin-edge
-targets, because the SRAMs could not be turned (run 03) and the strip had
-to grow for routing (run 21). The sign-off command judged DRC on 106 of
-the top's 528 windows, as it draws them. RTL freeze is declared at commit
-`84d6714`; later RTL changes need a reason from a report, a review or a
-failing test.
+**Status: the partition is signed off; the top is not.** The partition
+`dfi_subchannel` gives SIGNOFF PASS (run 33, 27 checks, recorded at
+commit `3484eb3`). The top `dfi_gearbox` passes every check of the
+sign-off command but one goal: its die is 43,833 um2 against the locked
+38,600 um2 (run 35), so its verdict is SIGNOFF OPEN with that row in
+`signoff/pending`, and it is not signed off. Three floorplan attempts
+missed the die area, the 52% utilization and the 5:1 leg, because the
+SRAMs can only stand upright (run 03) and set the strip's height (runs 21
+and 30). The project's own checks still miss hold in the scan and capture
+settings at FF by 15.9 ps inside `u_subchannel3` (run 35), and the top's
+floorplan check misses its utilization and aspect; every other own check
+passes. Every miss stands in `signoff/pending` with its figure and
+cause. RTL freeze is declared at commit `84d6714`; later RTL changes need
+a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
@@ -35,29 +36,34 @@ estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | 27, `8edbf5c` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC on 106 of 528 windows) | 29, `784219c` |
-| Write throughput, HIGH, lowest subchannel | at least 320 Gb/s | 320 Gb/s | 29, `784219c` |
-| Read throughput, HIGH, lowest subchannel | at least 320 Gb/s | 320 Gb/s | 29, `784219c` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | 33, `3484eb3` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the die-area goal | 35, `4dd7293` |
+| Die area, partition | at most 6,300 um2 | 6,133 um2 | 33, `3484eb3` |
+| Die area, top (bounding box with the notch) | at most 38,600 um2 | 43,833 um2 (miss, three attempts) | 35, `4dd7293` |
+| Write throughput, HIGH, lowest subchannel | at least 320 Gb/s | 320 Gb/s | 35, `4dd7293` |
+| Read throughput, HIGH, lowest subchannel | at least 320 Gb/s | 320 Gb/s | 35, `4dd7293` |
 | Command and write-data latency, pipes at zero | equal, at most 10 PHY cycles | equal, 9 + phase (8.1 to 9.0 from the capturing edge) | bench, every write, `cefddb4` |
-| Frequency switch, each subchannel | at most 16 slow cycles (20 ns) | 14.6 to 15.4 ns on RTL; 8.0 to 16.1 ns on the synthesized and clock-tree netlists | bench `test=freq_switch`, `cefddb4`; netlist run, `1312141` |
-| Setup slack at SS, partition | at least 0 | +337.5 ps | 27, `8edbf5c` |
-| Hold slack at FF, partition | at least 0 | +9.5 ps | 27, `8edbf5c` |
-| Setup slack at SS, top (partitions by their views) | at least 0 | +160.0 ps (sign-off) | 29, `784219c` |
-| Hold slack at FF, top | at least 0 | +11.8 ps (sign-off, scan at `phy2_rddata`); flat across the hierarchy +3.6 ps (high), +3.1 ps (low), -60.8 ps (scan) | 29, `784219c` |
-| Clock skew per domain | at most 80 ps | 49.1 ps (partition, flow report); top trees at most 28.6 ps (ring 15.2 ps); `scan_clk` 374.1 ps over all trees | 27; 29 |
-| Insertion delay, port to sink | at most 600 ps | 196.1 ps (partition); 489.0 to 560.5 ps (top, high); 675 to 756 ps (`scan_clk`) | 27; 29 |
-| Static IR drop | 0.8% partition, 1.2% top | 0.12% (partition); 1.11% VDD, 1.04% VSS (top) | 27; 29, `784219c` |
-| Partition cells | at most 30,400 (twice the synthesized count) | 15,214 synthesized at `RD_FIFO_DEPTH` 6 | 01, 10 |
-| Top's own cells | at most 21,700 (twice the synthesized count) | 10,849 synthesized, 45,365 placed and repaired | 29 |
+| Frequency switch, each subchannel | at most 16 slow cycles (20 ns) | 16.4 ns (HIGH to LOW), 14.4 ns (LOW to HIGH) on the routed netlists with SS delays, no beat or credit lost | 35, `scripts/sim_timed_switch.sh`, `d97dfb1` |
+| Setup slack at SS, partition | at least 0 | +327.1 ps | 33, `3484eb3` |
+| Hold slack at FF, partition | at least 0 | +18.9 ps | 33, `3484eb3` |
+| Setup slack at SS, top (partitions by their views) | at least 0 | +175.3 ps (sign-off); +175.6 ps in run 34, against +160.0 ps in run 29 before the capture setting joined the repair | 35, `4dd7293`; 34; 29 |
+| Hold slack at FF, top | at least 0 | +11.6 ps (sign-off); flat across the hierarchy +11.6 ps in `high` and `low`, -15.9 ps in `scan` and the capture setting (listed) | 35, `4dd7293` |
+| Clock skew per domain | at most 80 ps | partition 49.1 ps; top trees in `high` 13.3 ps (DFI) and 18.2 ps (ring) at SS; `scan_clk` over every sink of every tree 53.9 ps at SS | 27; 35 |
+| Insertion delay, port to sink | at most 600 ps | partition 196.1 ps; `scan_clk` 470 to 495 ps; top trees in `high` 385 to 483 ps at SS | 27; 35 |
+| Static IR drop | 0.8% partition, 1.2% top | 0.11% VDD, 0.12% VSS (partition); 1.11% VDD, 1.04% VSS (top) | 33; 35 |
+| Partition cells | at most 30,400 (twice the synthesized count) | 15,214 synthesized at `RD_FIFO_DEPTH` 6 | 01, 33 |
+| Top's own cells | at most 21,700 (twice the synthesized count) | 10,853 synthesized | 35 |
+| Top hold cells | brought down at their cause | 8,085 after the tree, from 20,200 in run 29: 5,689 at the DFI input registers, 1,045 at SRAM inputs, 668 at the partitions' PHY inputs, the rest ring and scan inputs (`scripts/hold_cells.py`) | 35; 29 |
 | Partition starting utilization | 54% | 54.0% (cells with scan flops over the core) | 09, `539c8c8` |
-| Top starting utilization | 52% | 29.0% at the floorplan, 34.3% placed (upright SRAMs, 45 um strip) | 28, floorplan check, `1145b25` |
-| Long leg aspect | about 5:1 | 3.63:1 | 28, floorplan check, `1145b25` |
-| Channels between partitions | at most 12 um | 2.61 um | 28, floorplan check, `1145b25` |
-| SLVT share | at most 35% of cells | 0.1% (partition), 5 cells (top) | 27; 29 |
-| Coverage, lines and branches | at least 90% | 100%, 99.0% (partition); 99.4%, 98.5% (top) | 27; 29 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 in each level's draw | 27; 29 |
-| Clock-gating checks, five muxes | pass in every mode at SS and FF | all 20 positive in every mode and corner, flat on the routed levels | 29, flat script, `784219c` |
+| Top starting utilization | 52% | 36.0% at the floorplan, 42.6% placed (miss, three attempts) | 35, floorplan check |
+| Long leg aspect | about 5:1 (4.5 to 5.5) | 3.98:1 (miss, three attempts) | 35, floorplan check |
+| Partitions above the south edge | at most 3.0 um | 2.97 um | 35, floorplan check |
+| Clock and scan ports | at the notch's inner corner; scan ports at their chains | nine clock ports within 6.9 um of the corner; each partition's scan ports within 2 um of its scan pins | 35, floorplan check |
+| Channels between partitions | at most 12 um | 2.61 um | 35, floorplan check |
+| SLVT share | at most 35% of cells | 0.1% (partition), 1 cell (top) | 33; 35 |
+| Coverage, lines and branches | at least 90% | 100%, 99.0% (partition); 100%, 99.6% (top) | 33; 35 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 (the survivor equivalent at the ports, run 33) and 20 of 20 (partition); 30 of 30 and 20 of 20 (top) (top) | 33; 35 |
+| Clock-gating checks, five muxes | pass in every mode at SS and FF | all 160 positive (five muxes, both enables, setup and hold, four settings, SS and FF); least hold 40.2 ps at FF | 35, `scripts/gating_checks.sh` |
 
 ## Building and testing
 
@@ -75,15 +81,40 @@ calls it.
 | `make synth`, `make place`, `make route`, `make gds`, `make abstract` | one stage of the partition |
 | `make synth-top`, `make place-top`, `make route-top`, `make gds-top` | one stage of the top |
 | `make abstract-top` | the top's LEF and its Liberty views at SS, TT and FF |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on each, and the project's own checks |
+| `make views`, `make views-check` | the hand-off views of both levels, and their read-back |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on each, the project's own checks and the hand-off views |
 
-`make signoff` ends with a count of passed and failed steps, and it fails
-while the top's floorplan check and the flat timing of the scan and
-capture settings miss the targets listed in `signoff/pending`.
+`make signoff` ends with a count of passed and failed steps. It fails
+while the top's floorplan check misses the utilization and aspect targets
+and the flat timing of the scan and capture settings misses hold at FF,
+both listed in `signoff/pending`. The top's sign-off step ends with
+SIGNOFF OPEN, which the command reports with exit code 0 but which is not
+a sign-off.
 
 Stages save their databases under `build/`, and a stage is redone only
 when the content of its inputs changes. `build/` is not committed; the
 flow needs `FLOW_HOME` to point at OpenROAD-flow-scripts' `flow` folder.
+
+## Hand-off views
+
+`make views` writes the views of `dfi_subchannel` and `dfi_gearbox` into
+`build/views/<level>/`, which is never committed. It builds both levels to
+GDS first, so a clean checkout is built on the way. `make views-check`
+reads every view back, in the router and in the timer (run 36).
+
+| View | File |
+|---|---|
+| Layout | `<level>.gds` |
+| Abstract | `<level>.lef` |
+| Timing views at SS, TT and FF | `<level>_ss.lib`, `<level>_tt.lib`, `<level>_ff.lib` |
+| Routed netlist | `<level>.v` |
+| Parasitics, the kit's only extraction corner | `<level>.spef` |
+| Constraints of `high`, `low`, `scan` and `capture`, at SS and at FF | `<level>_<mode>_ss.sdc`, `<level>_<mode>_ff.sdc` |
+| Commit, extraction rules and checksums | `manifest.txt` |
+
+The kit's extraction rules hold one corner, so each level has one SPEF and
+no separate slow (max RC) or fast (min RC) one. The top's Liberty views
+carry the SRAM's typical-only arcs and are estimates.
 
 ## Tools
 
