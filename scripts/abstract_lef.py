@@ -28,7 +28,8 @@ rest. Only the first macro of the input is handled.
 With --windows, the open areas are a window around each pin (the pin grown
 by the margin, on its own layer and the layers next to it) in place of the
 bands, so that pins on any edge stay open, and --outline gives the die's
-outline when it is not the macro's rectangle: outside it there is no cover.
+outline when it is not the macro's rectangle: outside it there is no cover
+and no shape on any layer.
 """
 
 import argparse
@@ -216,10 +217,18 @@ def windows_obstructions(obs, pins, layers, routing, margin, outline, width, hei
                 windows[name].append((max(0.0, x0 - margin), max(0.0, y0 - margin),
                                       min(width, x1 + margin), min(height, y1 + margin)))
     lines, kept, dropped = [], 0, 0
+    inside = cover_rects(outline, [])
     for name in layers:
         lines.append(f"    LAYER {name} ;\n")
         if name not in routing:
-            lines.extend(rect_line(rect) for rect in obs[name])
+            # Shapes written over the whole macro stop at the outline, so
+            # that a notch stays free on every layer.
+            for rect in obs[name]:
+                for part in inside:
+                    cut = (max(rect[0], part[0]), max(rect[1], part[1]),
+                           min(rect[2], part[2]), min(rect[3], part[3]))
+                    if cut[0] < cut[2] and cut[1] < cut[3]:
+                        lines.append(rect_line(cut))
             continue
         lines.extend(rect_line(rect) for rect in cover_rects(outline, windows[name]))
         index = ShapeIndex(obs.get(name, []))
