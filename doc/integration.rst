@@ -17,19 +17,22 @@ Specification, and its ports, protocol and registers in the Yambol-DFI
 Interface Specification. These notes give what the chip must provide at
 the block's boundary and what the block presents there.
 
-The layout figures come from the routed state landed at commit
-``97605d5``, which holds the top of run 29 (built at commit ``784219c``)
-and the partition of run 27 (built at commit ``77bffe6``). They were read
-from that state's routed DEF, its flat timing reports (clock budget,
-clock sinks and timing of every mode and corner), the scan chain reports
-of both levels, the sign-off verdict excerpts and the run records. No
-layout or sign-off step was run again for these notes.
+The layout figures come from the top of run 35, whose layout was built at
+commit ``4dd7293`` and whose sign-off was recorded at commit ``7d21d7f``,
+and from the partition of run 33 (commit ``3484eb3``). They were read from
+the top's routed DEF, the flat timing reports of both routed levels (clock
+budget, clock sinks and timing of every mode and corner, timed with the
+scripts of commit ``d97dfb1``), the scan chain reports of both levels, the
+sign-off verdict excerpts and reports of both levels, the recorded sign-off
+figures and the run records. The outline, pin-map and supply tables were
+generated from the routed DEF by ``scripts/pin_map.py``. No layout, timing
+or sign-off step was run again for these notes.
 
 Outline
 =======
 
-The outline of the routed top is given in the following table (run 29,
-commit ``784219c``). Coordinates are in um from the south-west corner.
+The outline of the routed top is given in the following table (run 35,
+commit ``4dd7293``). Coordinates are in um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -38,38 +41,49 @@ commit ``784219c``). Coordinates are in um from the south-west corner.
    * - Item
      - Value
    * - Bounding box
-     - 432.918 x 110.970 um
+     - 432.918 x 101.250 um
    * - Notch
-     - 30.024 x 65.880 um, inner corner at (402.894, 65.880)
+     - 30.024 x 65.070 um, inner corner at (402.894, 65.070)
    * - Area
-     - 46062.9 um2
+     - 41879.3 um2
    * - Vertices
-     - (0.000, 0.000), (0.000, 110.970), (432.918, 110.970), (432.918, 65.880), (402.894, 65.880), (402.894, 0.000)
+     - (0.000, 0.000), (0.000, 101.250), (432.918, 101.250), (432.918, 65.070), (402.894, 65.070), (402.894, 0.000)
+
+The area is that of the L. The sign-off counts the bounding box,
+43,833 um2, as the die area (run 35, sign-off recorded at commit
+``7d21d7f``).
 
 The block is placed with its south edge against the PHY strip. The four
-partitions stand 3.780 um above the south edge, at x = 0, 101.376, 202.752
+partitions stand 2.970 um above the south edge, at x = 0, 101.376, 202.752
 and 304.128 um, each 98.766 um wide, with subchannel 0 at the west end
-(run 29, commit ``784219c``). Within a subchannel the lanes run west to
+(run 35, commit ``4dd7293``). Within a subchannel the lanes run west to
 east as lane 0, lane 1, command, lane 2, lane 3 and ECC, so each
 subchannel's PHY pins face its own data and command lanes. In subchannel 0
 the data pins of lanes 0 and 1 lie at x = 1.1 to 28.6 um, the command pins
 at 28.9 to 56.1 um, and the data pins of lanes 2, 3 and ECC at 56.3 to
 97.6 um, and the other subchannels repeat this at a pitch of 101.376 um
-(run 29, commit ``784219c``).
+(run 35, commit ``4dd7293``).
 
 The notch is left free for the PHY's PLL and master. The block places no
-cell or wire in it, and its abstract has no cover over it. The PLL and
-master must fit the notch and provide the eight PHY clocks and the four
-PHY resets on the pins of the notch's top edge (section `Pin Map`_), at the
-rates and with the reference given in section `Clocks`_. The block routes
-on M1 to M7 inside the L, and the chip may route over it on the layers
-above M7 only.
+cell or wire in it (run 35, commit ``4dd7293``). On M1 to M7 the top's
+abstract has no cover over the notch, but it carries one obstruction over
+the whole notch on M8, M9 and Pad and on the base layers (Active, Gate, the
+wells and the threshold-voltage implants). A chip flow that honours those
+shapes sees the notch blocked for the PLL and master and for routing on M8
+and M9, so it must remove or ignore them. The PLL and master
+must fit the notch and provide the eight PHY clocks and the four PHY resets
+on the pins of the notch's top edge (section `Pin Map`_), at the rates and
+with the reference given in section `Clocks`_. The same edge carries
+``scan_clk``, ``test_mode`` and ``scan_en``, so the tester's clock and test
+controls must be brought into the notch as well. The block routes on M1 to
+M7 inside the L, and the chip may route over it on the layers above M7
+only.
 
 Pin Map
 =======
 
 The signal pins are listed by edge in the following table, grouped by
-port family (run 29, commit ``784219c``). A span is the range of pin
+port family (run 35, commit ``4dd7293``). A span is the range of pin
 centres along the edge. The table is generated from the routed DEF by
 ``scripts/pin_map.py``, which also writes the outline and supply tables of
 these notes.
@@ -86,7 +100,12 @@ these notes.
    * - north
      - ``ring_clk``, ``ring_in_*``, ``ring_out_*``, ``rst_ring_n``
      - 81
-     - x 3.036 to 11.964
+     - x 1.980 to 202.524
+     - M5
+   * - north
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 64
+     - x 10.620 to 319.836
      - M5
    * - north
      - ``dfi0_*``
@@ -96,22 +115,22 @@ these notes.
    * - north
      - ``dfi1_*``
      - 725
-     - x 102.108 to 199.932
+     - x 101.436 to 200.124
      - M5
    * - north
      - ``dfi_clk_h``, ``dfi_clk_l``, ``rst_dfi_n``
      - 3
-     - x 202.236 to 202.428
+     - x 202.428 to 202.716
      - M5
    * - north
      - ``dfi2_*``
      - 725
-     - x 203.292 to 300.636
+     - x 202.812 to 301.500
      - M5
    * - north
      - ``dfi3_*``
      - 725
-     - x 304.188 to 402.012
+     - x 304.188 to 402.876
      - M5
    * - south
      - ``phy0_*``
@@ -134,36 +153,57 @@ these notes.
      - x 305.244 to 401.772
      - M5
    * - notch top
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 3
+     - x 406.908 to 411.468
+     - M5
+   * - notch top
      - ``phy_clk_h0``, ``phy_clk_l0``, ``rst_phy_n0``
      - 3
-     - x 406.908 to 407.484
+     - x 407.196 to 410.028
      - M5
    * - notch top
      - ``phy_clk_h1``, ``phy_clk_l1``, ``rst_phy_n1``
      - 3
-     - x 413.916 to 414.492
+     - x 407.772 to 410.316
      - M5
    * - notch top
      - ``phy_clk_h2``, ``phy_clk_l2``, ``rst_phy_n2``
      - 3
-     - x 420.924 to 421.500
+     - x 408.348 to 410.604
      - M5
    * - notch top
      - ``phy_clk_h3``, ``phy_clk_l3``, ``rst_phy_n3``
      - 3
-     - x 427.932 to 428.508
+     - x 409.452 to 410.892
      - M5
    * - east
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 75
-     - y 69.900 to 91.212
+     - 8
+     - y 69.084 to 71.100
      - M4
 
-The west edge and the notch's west side carry no pin. The scan and test
-ports stand on the east edge of the short leg, above the notch, and not
-on the notch's top edge as planned (section `Open Misses`_). North and
-south pins are 0.024 um wide M5 shapes, the PHY clock and reset pins
-0.120 um wide M5 shapes, and the scan pins M4 shapes.
+The family of the scan and test ports appears on three edges. The 64 pins
+on the north edge are the partitions' chain ports, ``scan_in[4+8c+k]`` and
+``scan_out[4+8c+k]`` for chain k of partition c, which lie within 2 um of
+the span of partition c's own scan pins. The three pins on the notch's top
+edge are ``scan_clk``, ``test_mode`` and ``scan_en``. The eight pins on the
+east edge of the short leg, above the notch, are the top's own chain ports
+``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[3]``.
+
+On the notch's top edge the nine clock ports (``scan_clk`` and the eight
+PHY clocks) lie 4.0 to 6.8 um east of the inner corner, within the 8 um
+that the specification allows. ``rst_phy_n0`` to ``rst_phy_n3``,
+``test_mode`` and ``scan_en`` follow east of them, up to 8.6 um from the
+corner. ``ring_clk`` stands with ``dfi_clk_h``, ``dfi_clk_l`` and
+``rst_dfi_n`` above the middle of the north edge, at x = 202.524 um, while
+the other ring ports and ``rst_ring_n`` stay at the west end (x 1.980 to
+11.964 um), so the span of the ring family reaches the middle of the
+north edge (run 35, commit ``4dd7293``).
+
+The west edge and the notch's west side carry no pin. North and south pins
+are 0.024 um wide M5 shapes, the pins on the notch's top edge 0.120 um wide
+M5 shapes, and the top's chain ports on the east edge M4 shapes.
 
 Clocks
 ======
@@ -214,13 +254,15 @@ bit.
 
 The insertion delay and spread of each clock port are given in the
 following table, from the flat timing of both routed levels with
-extracted parasitics (run 29, commit ``784219c``). Insertion is the late
-arrival of the rising edge from the port to the clock pins of every
-register and SRAM that the clock reaches in the mode, given from the
-earliest to the latest sink. Spread is the difference between the two,
-over the top's registers, the partition's flops and the SRAMs together.
-The specification limits insertion to 600 ps and skew within a domain to
-80 ps.
+extracted parasitics (top of run 35, commit ``4dd7293``, with the partition
+of run 33, commit ``3484eb3``). Insertion is the late arrival of the rising
+edge from the port to the clock pins of every register and SRAM that the
+clock reaches in the mode, given from the earliest to the latest sink.
+Spread is the difference between the two, over the top's registers, the
+partition's flops and the SRAMs together. The specification limits
+insertion to 600 ps and skew within a domain to 80 ps. In the scan mode
+and the capture setting the 80 ps also holds over every sink of every
+tree, because one clock then reaches them all.
 
 .. list-table::
    :header-rows: 1
@@ -234,87 +276,95 @@ The specification limits insertion to 600 ps and skew within a domain to
      - Spread, FF (ps)
    * - ``dfi_clk_h``
      - high
-     - 465.8 to 534.6
-     - 68.8
-     - 265.7 to 301.7
-     - 35.9
+     - 408.8 to 428.5
+     - 19.6
+     - 231.8 to 247.1
+     - 15.4
    * - ``dfi_clk_l``
      - low
-     - 462.9 to 531.7
-     - 68.8
-     - 264.2 to 300.1
-     - 35.9
+     - 407.1 to 426.8
+     - 19.6
+     - 230.6 to 246.0
+     - 15.4
    * - ``phy_clk_h0``
      - high
-     - 507.1 to 560.5
-     - 53.3
-     - 307.7 to 340.1
-     - 32.5
+     - 446.0 to 483.2
+     - 37.2
+     - 269.1 to 292.2
+     - 23.2
    * - ``phy_clk_h1``
      - high
-     - 473.8 to 527.0
-     - 53.3
-     - 280.9 to 312.0
-     - 31.2
+     - 413.9 to 448.9
+     - 35.0
+     - 241.9 to 263.8
+     - 21.9
    * - ``phy_clk_h2``
      - high
-     - 434.9 to 489.0
-     - 54.1
-     - 254.4 to 285.6
-     - 31.2
+     - 367.4 to 403.6
+     - 36.1
+     - 211.5 to 233.9
+     - 22.4
    * - ``phy_clk_h3``
      - high
-     - 442.4 to 518.7
-     - 76.3
-     - 250.3 to 290.3
-     - 40.0
+     - 343.8 to 385.2
+     - 41.3
+     - 191.6 to 215.0
+     - 23.4
    * - ``phy_clk_l0``
      - low
-     - 505.8 to 559.1
-     - 53.3
-     - 306.7 to 339.1
-     - 32.5
+     - 444.8 to 482.0
+     - 37.2
+     - 268.2 to 291.3
+     - 23.2
    * - ``phy_clk_l1``
      - low
-     - 472.2 to 525.5
-     - 53.3
-     - 280.0 to 311.2
-     - 31.2
+     - 411.1 to 446.1
+     - 35.0
+     - 240.5 to 262.4
+     - 21.9
    * - ``phy_clk_l2``
      - low
-     - 433.7 to 487.9
-     - 54.1
-     - 253.7 to 284.9
-     - 31.2
+     - 366.7 to 402.8
+     - 36.1
+     - 210.8 to 233.2
+     - 22.4
    * - ``phy_clk_l3``
      - low
-     - 439.8 to 516.1
-     - 76.3
-     - 248.9 to 288.9
-     - 40.0
+     - 344.2 to 385.5
+     - 41.3
+     - 191.3 to 214.7
+     - 23.4
    * - ``ring_clk``
      - high, low
-     - 461.3 to 503.3
-     - 42.0
-     - 273.1 to 301.2
-     - 28.1
+     - 353.4 to 387.7
+     - 34.3
+     - 205.4 to 226.8
+     - 21.5
    * - ``scan_clk``
      - scan
-     - 633.0 to 756.0
-     - 123.0
-     - 384.6 to 439.1
-     - 54.5
+     - 441.3 to 495.2
+     - 53.9
+     - 255.8 to 291.8
+     - 35.9
    * - ``scan_clk``
      - capture
-     - 633.0 to 758.5
-     - 125.5
-     - 384.5 to 439.1
-     - 54.6
+     - 441.3 to 495.2
+     - 53.9
+     - 255.8 to 292.2
+     - 36.3
+
+The clock budget judges skew within each level. It is at most 18.2 ps over
+the top's registers (ring tree), 17.8 ps over a partition's flops and
+28.2 ps over a partition's flops with its own SRAMs, whose limit is
+100 ps. Every item of the budget passes in every mode at SS and FF (run 35,
+commit ``4dd7293``).
 
 In the scan mode and the capture setting ``scan_clk`` drives all six trees.
-Within each tree its spread stays at most 76.3 ps at SS, while the trees
-stand apart by up to 123.0 ps (run 29, commit ``784219c``). Its insertion
-misses the 600 ps limit at SS (section `Open Misses`_).
+Within each tree its spread stays at most 41.3 ps at SS, and the sinks of
+all six trees stand within 53.9 ps of each other at SS and within 35.9 ps
+at FF (36.3 ps in the capture setting), against the 80 ps limit (run 35,
+commit ``4dd7293``). Its insertion reaches 495.2 ps at SS, within the
+600 ps limit.
 
 The block switches between the HIGH and LOW clocks itself, in its own
 glitch-free muxes, when the controller requests a frequency change. Both
@@ -339,23 +389,24 @@ in the following table.
    * - ``high``
      - ``high.sdc``
      - ``test_mode`` 0, ``scan_en`` 0, the LOW clocks stopped at their
-       clock gates, signed off
+       clock gates, timed in sign-off
    * - ``low``
      - ``low.sdc``
      - ``test_mode`` 0, ``scan_en`` 0, the HIGH clocks stopped at their
-       clock gates, signed off
+       clock gates, timed in sign-off
    * - ``scan``
      - ``scan.sdc``
-     - ``test_mode`` 1, ``scan_en`` 1, every tree on ``scan_clk``, signed
-       off
+     - ``test_mode`` 1, ``scan_en`` 1, every tree on ``scan_clk``, timed
+       in sign-off
    * - capture
      - ``capture.sdc``
      - ``test_mode`` 1, ``scan_en`` 0, every tree on ``scan_clk``, timed
        by the flat timing script only
 
 The port budgets are the share of the clock period left outside the block.
-They are listed in the following table for the constraints at commit
-``97605d5``, with the resulting external delay.
+They are listed in the following table for the constraints of run 35
+(commit ``4dd7293``), which are those of commit ``97605d5``, with the
+resulting external delay.
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +549,8 @@ Scan
 The block uses full scan with the kit's ``SDFH`` flops, shifted at
 100 MHz on ``scan_clk`` with ``test_mode`` at 1 and ``scan_en`` at 1. The
 36 chains are listed in the following table, from the scan chain reports
-of the top (run 29, commit ``784219c``) and of the partition (run 27,
-commit ``77bffe6``). Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+of the top (run 35, commit ``4dd7293``) and of the partition (run 33,
+commit ``3484eb3``). Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +593,8 @@ crossings between trees. The clock-mux select synchronizers and the reset
 synchronizers are not scanned. The chains are stitched by location after
 placement, so their order is fixed only in the hand-off netlist. The scan
 shift of all 36 chains passed in simulation of the routed netlists of run
-29 (commit ``784219c``).
+29 (commit ``784219c``). The chains of runs 33 and 35 have the same
+lengths, but no shift simulation of their netlists is recorded.
 
 The ports are used as follows. ``test_mode`` is 1 for the whole scan test
 and switches every internal clock to ``scan_clk``. ``scan_en`` is 1 for
@@ -555,18 +607,23 @@ applied with ``test_mode`` back at 0.
 
 Shift is timed in sign-off. The capture cycle, with ``test_mode`` at 1 and
 ``scan_en`` at 0, is timed only by the project's flat timing script with
-``capture.sdc``. It misses hold by 67.0 ps at SS and 60.8 ps at FF (run
-29, commit ``784219c``), between the PHY and DFI domains inside
-``u_subchannel3``. That hold is not repaired in the top's flow, so a
-capture at the tester can fail on those paths (section `Open Misses`_).
+``capture.sdc``. It passes at SS with a hold slack of 8.7 ps and misses
+hold by 15.9 ps at FF (run 35, commit ``4dd7293``), on the synchronizers
+of the ring segment inside ``u_subchannel3`` (``u_ack_sync`` and
+``u_status_sync``). There the ring flops receive ``scan_clk`` 17 ps after
+the PHY flops at FF, although the trees are in step at SS, because the
+delay cells that pad the PHY branches and the trunk wire of the ring path
+scale differently between the corners. The paths lie inside the hardened
+partition, where the top's hold repair cannot add delay, so a capture at
+the tester can fail on them at the fast corner (section `Open Misses`_).
 
 Supply, IR Drop and Power
 =========================
 
 The supply pins are the block's M7 straps, where the chip grid lands. They
-are listed in the following table (run 29, commit ``784219c``). The straps
+are listed in the following table (run 35, commit ``4dd7293``). The straps
 over the short leg start at the notch's top edge. The off-pitch straps
-stand in the channels between partitions and stop at about y = 70.5 um.
+stand in the channels between partitions and stop at y = 69.4 to 69.7 um.
 
 .. list-table::
    :header-rows: 1
@@ -598,11 +655,11 @@ the SRAMs, and 0.8% (5.0 mV) inside each partition, from its M6 supply
 pins. The drop of the chip grid up to the straps is outside this budget
 and adds to it. The block's analysis feeds every strap as a supply pin, so
 the chip grid must land on all of them. The measured drops are given in
-the following table.
+the following table, from the IR check of each level's sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 16 16 34
+   :widths: 14 10 22 22 32
 
    * - Level
      - Share
@@ -611,30 +668,72 @@ the following table.
      - Run, commit
    * - top
      - 1.2%
-     - 1.11%
-     - 1.04%
-     - 29, ``784219c``
+     - 1.11% (7.77 mV)
+     - 1.04% (7.31 mV)
+     - 35, sign-off at ``7d21d7f``
    * - partition
      - 0.8%
-     - 0.12%
-     - not recorded
-     - 27, ``77bffe6``
+     - 0.11% (0.76 mV)
+     - 0.12% (0.87 mV)
+     - 33, ``3484eb3``
 
-Added together, the worst VDD drops of the two levels give at most 1.23%
-of the rail below the strap voltage (runs 29 and 27, commits ``784219c``
-and ``77bffe6``). The top's worst drop lies at the SRAMs
-(``u_write_fifo2.u_sram1``, run 28, commit ``c0d602d``). Neither figure
-is in the recorded sign-off figures, which hold no IR drop, so both are
-taken from the run records.
+The sign-off analyses the drop at the typical supply of 0.70 V with the
+workload power, and gives each percentage as a share of 0.70 V. Taken
+against the 0.63 V on which the specification sets the budget, the top's
+worst VDD drop of 7.77 mV is 1.23%, which is 0.2 mV over the top's 7.6 mV
+share, while the sign-off judges it as 1.11% against 1.2% and passes it.
+Added together, the worst drops of the two levels give 8.53 mV on VDD and
+8.18 mV on VSS (1.22% and 1.17% of 0.70 V), within the block's 12.6 mV
+(runs 35 and 33, commits ``7d21d7f`` and ``3484eb3``). The top's worst
+drops lie at the SRAMs, ``u_write_fifo2.u_sram1`` on VDD and
+``u_write_fifo3.u_sram3`` on VSS. The recorded sign-off figures hold no IR
+drop, so these figures are taken from the sign-off reports.
 
 The power of the whole block in the workload run (``test=workload``, in
-the ``high`` mode at the typical corner) is 214.77 mW (run 29, commit ``784219c``), from the
-figures line of its sign-off verdict. It counts each of the 20 SRAMs at a
-set 3 mW and each partition at its own workload power. The partition's own
-figure is 7.23 mW (run 27, commit ``77bffe6``). The breakdown into
-internal, switching, leakage and macro power was not kept in the run
-records, and the sign-off power report is not in the landed state, so it
-is not available here.
+the ``high`` mode at the typical corner) is 213.66 mW (run 35, sign-off
+recorded at commit ``7d21d7f``), from the figures line of its sign-off
+verdict. The partition's own figure is 7.50 mW (run 33, commit
+``3484eb3``). The breakdown of both from the sign-off reports is given in
+the following table (mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Top, run 35
+     - Partition, run 33
+   * - Clock network
+     - 2.98
+     - 1.47
+   * - Sequential cells
+     - 5.01
+     - 4.10
+   * - Combinational cells
+     - 5.33
+     - 1.93
+   * - Macros
+     - 200.34
+     - 0.00
+   * - Total
+     - 213.66
+     - 7.50
+   * - Internal, of the cells and SRAM views
+     - 116.21
+     - 4.96
+   * - Switching, of the cells and SRAM views
+     - 4.85
+     - 2.54
+   * - Leakage, of the cells and SRAM views
+     - 2.58
+     - 0.01
+
+The top's macro power holds the four partitions at their own 7.50 mW each
+(30.01 mW) and each of the 20 SRAMs at both the 5.52 mW of its typical
+Liberty view (110.32 mW together) and the set 3 mW (60.00 mW together).
+The internal, switching and leakage figures cover the cells and the SRAMs'
+Liberty power, and leave out the set figures of the partitions and SRAMs
+(90.01 mW).
 
 Hand-off Views
 ==============
@@ -651,9 +750,10 @@ repository and are listed in the following table.
    * - GDS
      - the routed top with the four partitions and the 20 SRAMs merged
    * - LEF
-     - abstract of the top, with its pins, the M7 supply straps, a cover
-       on M1 to M7 inside the L with a window around each pin, and none
-       over the notch
+     - abstract of the top, with its pins, the M7 supply straps, and a
+       cover on M1 to M7 inside the L with a window around each pin. Over
+       the notch it has no cover on M1 to M7, and one obstruction on M8,
+       M9, Pad and the base layers (section `Outline`_).
    * - Liberty
      - timing models of the top at the slow, typical and fast corners
    * - Netlist
@@ -665,9 +765,11 @@ repository and are listed in the following table.
      - the constraints of the modes ``high``, ``low`` and ``scan``, and of
        the capture setting
 
-The LEF and Liberty views of the landed state were written from the
-routed top of run 29 (commit ``784219c``). No check at the chip level has
-read the top's views yet.
+The hand-off views were last written at commit ``7d21d7f``, from the
+routed top of run 35 (commit ``4dd7293``) and the partition of run 33
+(commit ``3484eb3``). Their read-back in the router and the timer is
+recorded for the layouts of runs 27 and 29 (run 36), and not for runs 33
+and 35. No check at the chip level has read the top's views yet.
 
 SRAM Estimates
 ==============
@@ -676,16 +778,19 @@ The write FIFOs use 20 ``fakeregfile_64x64`` macros, for which the kit
 gives only a typical Liberty view. Sign-off derates that view by 10% each
 way at every corner. Every figure that rests on the macro is therefore an
 estimate, namely the timing of the paths into and out of the SRAMs (the
-SRAM-to-partition read path included), the 3 mW of each SRAM in the power
-figure and the IR drop at the SRAMs, where the top's worst drop lies.
+SRAM-to-partition read path included), the SRAMs' share of the power
+figure (the 5.52 mW of the typical view and the set 3 mW for each) and the
+IR drop at the SRAMs, where the top's worst drop lies.
 
 Open Misses
 ===========
 
-The project's own checks still miss the targets listed in the following
-table. Sign-off passes at both levels (run 27, commit ``77bffe6``, and
-run 29, commit ``784219c``), and none of these misses is one of its
-checks.
+The partition gives SIGNOFF PASS (run 33, commit ``3484eb3``). The top
+passes every check of the sign-off command but its die-area goal, so its
+verdict is SIGNOFF OPEN and it is not signed off (run 35, sign-off
+recorded at commit ``7d21d7f``). That goal and the project's own checks
+still miss the targets listed in the following table, each of which is
+held with its figure in the sign-off configuration's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -695,55 +800,43 @@ checks.
      - Measured
      - Target
      - Run, commit
+   * - Top die area, sign-off goal
+     - 43,833 um2 as a bounding box, after three attempts: SRAMs turned
+       R90 (run 03, no legal pin access, 3,942 markers), upright SRAMs in
+       a 30 um strip (run 21, global route overflowed on 10,568 edges) and
+       the strip sized from the routed demand at 36 um (run 31). Under a
+       432.9 um wide die the 28 um upright SRAMs alone give at least
+       40,300 um2.
+     - at most 38,600 um2
+     - 35, sign-off at ``7d21d7f``
    * - Top utilization
-     - 34.3% placed, 29.0% at the floorplan, because the SRAMs stand
-       upright and the strip grew from 30.24 to 45 um after global route
-       overflowed on 10,568 edges (run 21, commit ``174d5d7``)
+     - 36.0% at the floorplan and 42.6% placed, after the same three
+       attempts, because the upright SRAMs set the strip's height
      - 52%
-     - 28, ``1145b25``
+     - 35, ``4dd7293``
    * - Long leg aspect
-     - 3.63 to 1, from the same 45 um strip
-     - about 5 to 1
-     - 28, ``1145b25``
-   * - SRAM orientation
-     - R0, because turned R90 their pin rows left 3,942 router markers
-     - R90
-     - 03, ``e8f0edc``
-   * - SRAM rows
-     - one row of five per partition
-     - two rows
-     - 03, ``e8f0edc``
-   * - SRAM pin edge
-     - pins face west (R0)
-     - south, towards the partition
-     - 03, ``e8f0edc``
-   * - Notch pins
-     - 75 of 87 scan, test and PHY clock ports on the short leg's east
-       edge
-     - all on the notch's top edge
-     - 29, ``784219c``
-   * - PHY band height
-     - partitions 3.78 um above the south edge, for a band of ten rows
-       that holds the scan-mode hold padding of the PHY outputs
-     - at most 3.0 um
-     - 28, ``1145b25``
-   * - ``scan_clk`` insertion
-     - 675 to 756 ps at SS over the six trees, and a spread over all sinks
-       of 374.1 ps at SS by the flow's report, while each tree stays within
-       80 ps
-     - 600 ps
-     - 29, ``784219c``
+     - 3.98 to 1, after the same three attempts, because a longer leg at
+       the same partition area needs a strip lower than the upright SRAMs
+       allow
+     - about 5 to 1 (4.5 to 5.5)
+     - 35, ``4dd7293``
    * - Flat timing, scan mode
-     - hold -67.0 ps at SS and -60.8 ps at FF (TNS -0.57 and -1.15 ns)
-       inside ``u_subchannel3``, which sign-off does not see because it
-       times the partition by its views
+     - hold -15.9 ps at FF (TNS -98.9 ps) on the same paths as the capture
+       setting, which sign-off does not see because it times the partition
+       by its views. SS passes with +22.3 ps.
      - hold at least 0
-     - 29, ``784219c``
+     - 35, ``4dd7293``
    * - Flat timing, capture
-     - hold -67.0 ps at SS and -60.8 ps at FF (TNS -13.2 and -19.0 ns),
-       from ``u_cmd_crossing.read_alive`` (PHY domain) to
-       ``u_alive_sync.stage[0]`` (DFI domain) in ``u_subchannel3``, whose
-       DFI flops receive ``scan_clk`` 69 ps after its PHY flops. A repair
-       in the flow asked for 18,288 hold cells and stopped at its cap.
+     - hold -15.9 ps at FF (TNS -114.5 ps) on the ring segment's
+       synchronizers in ``u_subchannel3``, whose ring flops stand 17 ps
+       after its PHY flops at FF while the trees are in step at SS. SS
+       passes with +8.7 ps.
      - hold at least 0
-     - 29, ``784219c``
+     - 35, ``4dd7293``
+
+The notch and scan port placement, the PHY band (partitions 2.97 um above
+the south edge, against at most 3.0 um) and the insertion of ``scan_clk``
+(at most 495.2 ps at SS), which run 29 missed, meet their targets in run
+35 (commit ``4dd7293``). The SRAMs stand upright in one row per partition
+with their pins to the west, as the Yambol-DFI Specification, section
+Floorplan, now describes them.

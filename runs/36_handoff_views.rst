@@ -212,3 +212,39 @@ was not run on the views. No figure from a maximum-RC or minimum-RC
 extraction exists, for the reason in section 2. The partition's
 ``capture`` setting is used by the views alone, since the flow's stages
 time only ``high``, ``low`` and ``scan``.
+
+7 Views of the final layouts
+============================
+
+``make views views-check`` was run again in the project's own build on the
+final layouts, the top of run 35 and the partition of run 33 (commit
+``7d21d7f``), and again after the top's abstract was cut to the die's
+outline (commit ``17b38e0``, section 8). No layout stage was redone.
+Every read-back check passes. The worst slacks read from the views are
+given below (ps), and equal the flow's own final reports of both runs.
+
+============== ======== =============== =============== =============== ===============
+Level          Corner   high            low             scan            capture
+                        setup / hold    setup / hold    setup / hold    setup / hold
+============== ======== =============== =============== =============== ===============
+dfi_subchannel SS       318.4 / 42.2    549.2 / 42.2    963.8 / 51.9    963.8 / 42.2
+dfi_subchannel FF       479.3 / 20.0    664.8 / 20.0    980.7 / 20.1    980.7 / 20.0
+dfi_gearbox    SS       173.1 / 48.4    230.1 / 48.4    230.1 / 40.7    230.1 / 40.7
+dfi_gearbox    FF       316.3 / 12.7    432.3 / 12.2    647.0 / 13.2    647.0 / 13.2
+============== ======== =============== =============== =============== ===============
+
+The router read the partition's LEF with 1,579 pins and the top's with
+6,095, each against its three Liberty views.
+
+8 The top's abstract and the notch
+==================================
+
+The top's LEF of run 35 held one obstruction over the whole macro
+rectangle on the base layers (wells, implants, Active, Gate) and on M8, M9
+and Pad, as the abstract writer puts it there, so the notch that the PHY's
+PLL and master take was closed on those layers. ``scripts/abstract_lef.py``
+now cuts every shape on a layer without a routing cover to the die's
+outline. The routing layers keep the shapes that the layout holds at the
+notch's top edge: the notch ports' wires reach up to 0.2 um below it, on
+M4, M6 and M7, in 40 shapes. The LEF's ``SIZE`` stays the bounding box, so
+the notch is free of obstructions but not cut out of the macro's size.
