@@ -19,3 +19,9 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 27,2026-12-20,dfi_subchannel,sign-off,337.5,0,9.5,0,0,3500.8,19247,"SIGNOFF PASS, 27 checks; south pin row with 21 supply gaps; abstract LEF rebuilt from exact shapes (8,482 rectangles)"
 28,2026-12-20,dfi_gearbox,sign-off,178.4,0,3.7,0,0,4629,44668,"SIGNOFF PASS, 29 checks; 10-row PHY band, M5 stubs fed from M7, channel rows; DRC on 106 of 528 windows; own flat timing fails in scan and capture (hold -84.4 ps)"
 29,2026-12-20,dfi_gearbox,sign-off,160.0,0,11.8,0,0,4632,45365,"SIGNOFF PASS, 29 checks; partition DFI and ring clock pins on their taps; ring top skew 15.2 ps; flat capture hold -67.0 ps (TNS -13.2 ns)"
+30,2026-12-20,dfi_gearbox,routed and flat timing,170.8,0,11.1,0,15,,,"ring and scan clocks above the middle, scan_clk at the notch corner, 7-row band, 36 um strip (die 43,833 um2); 11,425 hold cells; flat scan hold -51.3 ps at SS, skew over every tree 109.4 ps"
+31,2026-12-20,dfi_gearbox,routed and flat timing,,0,,0,15,,,"partition pins off the leaf trees, balanced by the partition's latency; 9,130 hold cells; flat scan hold +11.2 ps at SS and -6.3 ps at FF, skew over every tree 70.0 ps"
+32,2026-12-20,dfi_subchannel,sign-off,336.3,0,18.8,0,0,3715,,"HOLD_MARGIN 20; SIGNOFF FAIL on electrical (10 nets 8 ps over the slew limit); top flat scan hold -6.4 ps at FF"
+33,2026-12-20,dfi_subchannel,sign-off,327.1,0,18.9,0,0,3720.2,,"repair keeps 10% of each slew limit in hand; SIGNOFF PASS, 27 checks; surviving mutant shown equivalent at the ports"
+34,2026-12-20,dfi_gearbox,sign-off,175.6,0,11.5,0,38,3630.4,,"trees in step at SS, overshooting delay cells taken out; SIGNOFF FAIL on drc (38 V4 pairs at partition pins) and the die-area goal; flat scan hold -16.0 ps at FF"
+35,2026-12-20,dfi_gearbox,sign-off,175.3,0,11.6,0,0,3630.3,,"V3-V5 covered over the partition's pin bands; SIGNOFF OPEN, 28 checks, only the die-area goal (43,833 um2) open; flat scan and capture hold -15.9 ps at FF"
