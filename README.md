@@ -28,6 +28,29 @@ passes. Every miss stands in `signoff/pending` with its figure and
 cause. RTL freeze is declared at commit `84d6714`; later RTL changes need
 a reason from a report, a review or a failing test.
 
+## Release 1.0
+
+Release 1.0 is commit `d97dfb1`. A clean clone of it, built with
+`make signoff` alone, rebuilt both levels from the RTL to GDS and the
+hand-off views, ran the sign-off command on each and the project's own
+checks, and gave the figures of runs 33 and 35 unchanged: the partition
+SIGNOFF PASS (27 checks) and the top SIGNOFF OPEN (28 checks pass, the
+die-area goal open, its 18 recorded figures within their bounds). The run
+ended with 11 steps passed and 2 failed (about 128 minutes), the failures being the top's floorplan check
+(utilization and aspect) and the flat timing of the scan and capture
+settings at FF, both listed in `signoff/pending`.
+
+`signoff run --release` gives SIGNOFF PASS for the partition (28 checks,
+`runs/signoff/dfi_subchannel_release.txt`) and SIGNOFF FAIL for the top
+(`runs/signoff/dfi_gearbox_release.txt`), whose only failing check is the
+die-area goal, since a release allows no open item.
+
+The commits after `d97dfb1` change documents and run records, and cut the
+top abstract's base-layer and upper-layer shapes to the die's outline so
+that the notch stays free (`scripts/abstract_lef.py`). That changes the
+top's LEF view alone, which was rebuilt and read back in run 36; no layout
+and no input of the sign-off command changed.
+
 ## Targets and measured results
 
 Each figure names the run (a record in `runs/`) and the commit that made
