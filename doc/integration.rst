@@ -2,10 +2,8 @@
 Yambol-DFI Integration Notes
 ================================
 
-.. sectnum::
-
-Design
-======
+1 Design
+========
 
 Yambol-DFI is a hardened block that sits between the memory controller and
 the DDR5 PHY strip of one pair of DIMM channels, serving four PHY
@@ -28,8 +26,8 @@ figures and the run records. The outline, pin-map and supply tables were
 generated from the routed DEF by ``scripts/pin_map.py``. No layout, timing
 or sign-off step was run again for these notes.
 
-Outline
-=======
+2 Outline
+=========
 
 The outline of the routed top is given in the following table (run 35,
 commit ``4dd7293``). Coordinates are in um from the south-west corner.
@@ -72,15 +70,15 @@ wells and the threshold-voltage implants). A chip flow that honours those
 shapes sees the notch blocked for the PLL and master and for routing on M8
 and M9, so it must remove or ignore them. The PLL and master
 must fit the notch and provide the eight PHY clocks and the four PHY resets
-on the pins of the notch's top edge (section `Pin Map`_), at the rates and
-with the reference given in section `Clocks`_. The same edge carries
+on the pins of the notch's top edge (section `3 Pin Map`_), at the rates and
+with the reference given in section `4 Clocks`_. The same edge carries
 ``scan_clk``, ``test_mode`` and ``scan_en``, so the tester's clock and test
 controls must be brought into the notch as well. The block routes on M1 to
 M7 inside the L, and the chip may route over it on the layers above M7
 only.
 
-Pin Map
-=======
+3 Pin Map
+=========
 
 The signal pins are listed by edge in the following table, grouped by
 port family (run 35, commit ``4dd7293``). A span is the range of pin
@@ -205,8 +203,8 @@ The west edge and the notch's west side carry no pin. North and south pins
 are 0.024 um wide M5 shapes, the pins on the notch's top edge 0.120 um wide
 M5 shapes, and the top's chain ports on the east edge M4 shapes.
 
-Clocks
-======
+4 Clocks
+========
 
 The block takes twelve clocks, listed in the following table. All of them
 are mutually asynchronous for timing.
@@ -372,8 +370,8 @@ clocks of a ratio pair must run from before the request until
 ``init_complete`` has risen again. ``rst_dfi_n`` forces every mux to the
 HIGH side at once, so the HIGH clocks must run during and after it.
 
-Port Budgets and Constraints
-============================
+5 Port Budgets and Constraints
+==============================
 
 Each mode has one SDC file in ``constraints/dfi_gearbox``, which reads the
 common clock, derate, port and crossing files. The files to use are listed
@@ -439,7 +437,7 @@ resulting external delay.
      - 40% of ``scan_clk``, 4,000 ps
 
 Every budget is counted from the clock at the port register nearest the
-mean arrival of that clock, so the insertion delay of section `Clocks`_ is
+mean arrival of that clock, so the insertion delay of section `4 Clocks`_ is
 not charged to it. The minimum input and output delays are 0. Inputs are
 driven by ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF. The raw resets are
 asynchronous and have no budget. Inside the block they are bounded to
@@ -448,8 +446,8 @@ the reference register of each clock from procedures that the sign-off
 command installs, so a chip flow without them must name the reference
 pins itself.
 
-Resets
-======
+6 Resets
+========
 
 The block has six raw resets, all active low: ``rst_dfi_n`` from the
 controller's side, ``rst_phy_n0`` to ``rst_phy_n3`` from the PHY, and
@@ -512,15 +510,15 @@ At power-up the following order brings the block into use.
 4. Start traffic on a subchannel once its ``init_complete`` is 1 and its
    ``UPDATE`` reads 0.
 
-Register Ring
-=============
+7 Register Ring
+===============
 
 The block is one stop of the chip's register ring, on ``ring_clk``. A
 request takes one ring cycle and its response returns exactly six ring
 cycles later, in request order, so up to six requests can be in flight.
 ``ring_in_addr[11:8]`` selects the top (0) or subchannel 0 to 3 (1 to 4).
 The registers are listed in the Yambol-DFI Interface Specification,
-section Register Map.
+section 8 Register Map.
 
 Every change of a delay or offset, at bring-up and later, takes effect
 only through ``UPDATE``, and the controller sends no command on that
@@ -528,8 +526,8 @@ subchannel from the write of ``UPDATE`` until it reads 0. The ring
 registers keep the values that a PHY reset clears, and the block reloads
 them by itself.
 
-Frequency Change
-================
+8 Frequency Change
+==================
 
 A frequency change always involves all four subchannels, because they
 share the DFI clock. The controller drains every subchannel, waits the
@@ -537,14 +535,14 @@ drained wait, and raises all four ``dfi<c>_init_start`` in the same DFI
 cycle with ``dfi<c>_freq_ratio`` set to the target. Each
 ``dfi<c>_init_complete`` falls and rises again within 16 cycles of the
 slower clock (20 ns) of its own request. The rules and their outcomes are
-given in the Yambol-DFI Interface Specification, section DFI Protocol.
+given in the Yambol-DFI Interface Specification, section 5 DFI Protocol.
 
 For the chip, the clocks of both ratios must run through the whole switch,
 from before the request until every ``init_complete`` has risen. A
 ``rst_dfi_n`` during a switch abandons it and returns the block to HIGH.
 
-Scan
-====
+9 Scan
+======
 
 The block uses full scan with the kit's ``SDFH`` flops, shifted at
 100 MHz on ``scan_clk`` with ``test_mode`` at 1 and ``scan_en`` at 1. The
@@ -615,10 +613,10 @@ the PHY flops at FF, although the trees are in step at SS, because the
 delay cells that pad the PHY branches and the trunk wire of the ring path
 scale differently between the corners. The paths lie inside the hardened
 partition, where the top's hold repair cannot add delay, so a capture at
-the tester can fail on them at the fast corner (section `Open Misses`_).
+the tester can fail on them at the fast corner (section `13 Open Misses`_).
 
-Supply, IR Drop and Power
-=========================
+10 Supply, IR Drop and Power
+============================
 
 The supply pins are the block's M7 straps, where the chip grid lands. They
 are listed in the following table (run 35, commit ``4dd7293``). The straps
@@ -735,8 +733,8 @@ The internal, switching and leakage figures cover the cells and the SRAMs'
 Liberty power, and leave out the set figures of the partitions and SRAMs
 (90.01 mW).
 
-Hand-off Views
-==============
+11 Hand-off Views
+=================
 
 The views handed to the chip team are built from a clean checkout of the
 repository and are listed in the following table.
@@ -753,7 +751,7 @@ repository and are listed in the following table.
      - abstract of the top, with its pins, the M7 supply straps, and a
        cover on M1 to M7 inside the L with a window around each pin. Over
        the notch it has no cover on M1 to M7, and one obstruction on M8,
-       M9, Pad and the base layers (section `Outline`_).
+       M9, Pad and the base layers (section `2 Outline`_).
    * - Liberty
      - timing models of the top at the slow, typical and fast corners
    * - Netlist
@@ -771,8 +769,8 @@ routed top of run 35 (commit ``4dd7293``) and the partition of run 33
 recorded for the layouts of runs 27 and 29 (run 36), and not for runs 33
 and 35. No check at the chip level has read the top's views yet.
 
-SRAM Estimates
-==============
+12 SRAM Estimates
+=================
 
 The write FIFOs use 20 ``fakeregfile_64x64`` macros, for which the kit
 gives only a typical Liberty view. Sign-off derates that view by 10% each
@@ -782,8 +780,8 @@ SRAM-to-partition read path included), the SRAMs' share of the power
 figure (the 5.52 mW of the typical view and the set 3 mW for each) and the
 IR drop at the SRAMs, where the top's worst drop lies.
 
-Open Misses
-===========
+13 Open Misses
+==============
 
 The partition gives SIGNOFF PASS (run 33, commit ``3484eb3``). The top
 passes every check of the sign-off command but its die-area goal, so its
@@ -839,4 +837,4 @@ the south edge, against at most 3.0 um) and the insertion of ``scan_clk``
 (at most 495.2 ps at SS), which run 29 missed, meet their targets in run
 35 (commit ``4dd7293``). The SRAMs stand upright in one row per partition
 with their pins to the west, as the Yambol-DFI Specification, section
-Floorplan, now describes them.
+13 Floorplan, now describes them.

@@ -2,10 +2,8 @@
 Yambol-DFI Interface Specification
 ======================================
 
-.. sectnum::
-
-Design
-======
+1 Design
+========
 
 Yambol-DFI connects one memory controller to four DDR5 PHY subchannels. Each
 subchannel has a DFI port on the north edge of the block and a PHY port on
@@ -20,8 +18,8 @@ subchannel c is the muxed ``phy_clk_h<c>`` or ``phy_clk_l<c>`` at the same
 rate. In the tables, *dfi*, *phy* and *ring* name these clocks and ``<c>`` is
 the subchannel, 0 to 3.
 
-Word Layout
-===========
+2 Word Layout
+=============
 
 DFI and PHY data words use one layout. Lane l (0 to 3 data, 4 ECC) and beat
 b (0 to 7) occupy bits ``[l*64 + b*8 +: 8]``, so each 64-bit lane slice is
@@ -34,11 +32,11 @@ The per-beat enables ``phy<c>_wrdata_en`` use bit ``l*8 + b`` for beat b of
 lane l. A rank is encoded one-hot on two bits, ``2'b01`` for rank 0 and
 ``2'b10`` for rank 1.
 
-Top Ports
-=========
+3 Top Ports
+===========
 
-Clocks, Resets and Test
------------------------
+3.1 Clocks, Resets and Test
+---------------------------
 
 The clock, reset and test ports of ``dfi_gearbox`` are listed in the
 following table. All resets are active low and asserted asynchronously.
@@ -122,8 +120,8 @@ following table. All resets are active low and asserted asynchronously.
      - chain outputs, tied 0 in the RTL and connected when the chains are
        stitched after placement
 
-DFI
----
+3.2 DFI
+-------
 
 The DFI ports of subchannel c are listed in the following table. All
 signals are active high. N is the phase, 0 to 3.
@@ -204,8 +202,8 @@ signals are active high. N is the phase, 0 to 3.
      - dfi
      - subchannel ready, its DFI inputs are accepted while it is 1
 
-PHY
----
+3.3 PHY
+-------
 
 The PHY ports of subchannel c are listed in the following table. N is the
 DRAM-clock slot, 0 to 3.
@@ -265,8 +263,8 @@ DRAM-clock slot, 0 to 3.
      - phy
      - read word from the PHY
 
-Ring
-----
+3.4 Ring
+--------
 
 The ring ports are listed in the following table.
 
@@ -310,8 +308,8 @@ The ring ports are listed in the following table.
      - ring
      - read data, 0 for writes and unmapped addresses
 
-Partition Ports
-===============
+4 Partition Ports
+=================
 
 The ports of ``dfi_subchannel`` other than its PHY ports are listed in the
 following table. The DFI side connects to the top's port registers and
@@ -498,11 +496,11 @@ PHY ports.
      - phy
      - ``phy<c>_rddata``
 
-DFI Protocol
-============
+5 DFI Protocol
+==============
 
-Normal Operation
-----------------
+5.1 Normal Operation
+--------------------
 
 The subchannel accepts its DFI inputs in every cycle in which the
 controller sees ``dfi<c>_init_complete`` at 1 on the pin, including the
@@ -537,8 +535,8 @@ the read latency is not fixed, so the controller takes data by its valid
 bits. A read word is presented 16 or 17 DFI cycles (HIGH) or 17 or 18 DFI
 cycles (LOW) after its read enable, plus the rank's read delay.
 
-Controller Rules
-----------------
+5.2 Controller Rules
+--------------------
 
 The controller must keep every rule in the following table. B is the
 number of beats per lane in a word, 8 in HIGH and 4 in LOW. WRDLY, RDDLY,
@@ -596,8 +594,8 @@ WROFF and RDOFF are the values in force in the PHY working copy.
 The rank-switch gaps are the block's own minimums, to which DRAM timing
 between ranks may add.
 
-Frequency Change
-----------------
+5.3 Frequency Change
+--------------------
 
 A change always involves all four subchannels. ``freq_switch`` starts the
 switch when all four requests are seen and every subchannel is drained.
@@ -609,8 +607,8 @@ only that subchannel, without a switch and without waiting for the others.
 A ``freq_ratio`` code other than 2'b10 and 2'b01 is taken as a request for
 the ratio in force. After ``rst_dfi_n`` the ratio is HIGH.
 
-PHY-Edge Behaviour
-==================
+6 PHY-Edge Behaviour
+====================
 
 **Slots.** In HIGH, ``phy<c>_ca_sN`` is ``dfi<c>_address_pN`` of one DFI
 word for N = 0 to 3. In LOW, slots 0 and 1 carry phases p0 and p1, and
@@ -645,8 +643,8 @@ beats RDOFF[r][l] beats later in that lane's beat stream. The block samples
 ``phy<c>_rddata`` at every PHY edge and removes each lane's offset before
 the read FIFO.
 
-Register Ring
-=============
+7 Register Ring
+===============
 
 The ring carries one request per ring cycle at most. A request is presented
 for one cycle with ``ring_in_valid`` at 1. Its response has
@@ -659,8 +657,8 @@ of every earlier write. While ``rst_ring_n`` is asserted and for four (at
 most five) ring cycles after its release, requests are ignored and give no
 response.
 
-Register Map
-============
+8 Register Map
+==============
 
 Registers are 32 bits wide. The ring address of a register is its target
 in ``ring_in_addr[11:8]`` and its number in ``ring_in_addr[7:0]``, so
@@ -674,8 +672,8 @@ The shadow registers, ``UPDATE`` and the ring decoder are reset by
 by ``rst_dfi_n`` or by the ``rst_phy_n<c>`` of their subchannel, not by
 ``rst_ring_n``.
 
-Subchannel Segment
-------------------
+8.1 Subchannel Segment
+----------------------
 
 The registers of each subchannel (targets 1 to 4) are listed in the
 following table.
@@ -796,8 +794,8 @@ then sent to the PHY side with a four-phase handshake. The PHY side clears
 the bits once, in the cycle in which the request arrives, and an event in
 that same cycle or later sets the bit again.
 
-Top
----
+8.2 Top
+-------
 
 The top's registers (target 0) are listed in the following table.
 
@@ -847,8 +845,8 @@ happens. The clear of a ``FIFO_STATUS`` bit works as that of a ``STATUS``
 bit, with the request held in the ring decoder and the flag in the write
 FIFO's PHY side.
 
-Concurrent Events
-=================
+9 Concurrent Events
+===================
 
 The following table gives the outcome wherever two requests or events can
 meet on one register or resource, and the outcome of each protocol

@@ -2,10 +2,8 @@
 Yambol-DFI Specification
 ============================
 
-.. sectnum::
-
-Design
-======
+1 Design
+========
 
 Yambol-DFI is the DDR5 DFI gearbox and command-slot scheduler for four PHY
 subchannels. It takes DFI commands, write data and read enables from the
@@ -31,8 +29,8 @@ In HIGH a PHY word carries eight beats of 40 bits (320 bits) in every cycle,
 so a BL16 burst takes two cycles. In LOW only the lower half of each lane
 slice is used and the DFI phases p2 and p3 are idle.
 
-Levels and Units
-================
+2 Levels and Units
+==================
 
 The design has two levels. The top, ``dfi_gearbox``, holds its own logic,
 the 20 SRAM macros of the write FIFOs and four copies of the hardened
@@ -135,8 +133,8 @@ is tied on because words are always written whole. The kit gives only a
 typical Liberty view of the macro, which sign-off derates by 10%, so every
 figure below that rests on the macro is an estimate.
 
-Data Flow
-=========
+3 Data Flow
+===========
 
 Commands enter at the north edge and are registered beside their pins. The
 partition registers them again and writes them into the command crossing,
@@ -156,10 +154,10 @@ The delayed read enable leaves as the read window. Read data enters at the
 south edge in that window, is aligned per lane, crosses into the DFI clock
 in the read FIFO and leaves through the top's output registers at the
 north edge. DFI reads have no back-pressure, so the read FIFO is sized never
-to fill (section `Read FIFO`_).
+to fill (section `6 Read FIFO`_).
 
-Pipeline and Latency
-====================
+4 Pipeline and Latency
+======================
 
 The command path and the write-data path each take nine register stages
 from the DFI input to the PHY edge, with the delay pipes at zero and every
@@ -232,7 +230,7 @@ one cycle later (``tphy_wrdata`` = 1) and captured at edge 2, so it reaches
 edge 9 in the same PHY cycle as a command presented with its enables. The
 command and write-data latencies are therefore equal, 9 + φ cycles, plus the
 rank's write delay for the data. A non-zero offset moves beats into the
-following output words (section `Beat Shifting`_).
+following output words (section `5 Beat Shifting`_).
 
 **SRAM write to read.** The SRAM's two clocks have no fixed phase, so every
 word must be read at least two PHY cycles after it was written. A word is
@@ -251,10 +249,10 @@ the window leaves at edge 9 plus the read delay, the aligner writes the FIFO
 three edges later in HIGH (four in LOW), and the FIFO's synchronizer, read
 register and the top's output register add four DFI edges, one of them late
 at some phases. The range this gives is stated in the Yambol-DFI Interface
-Specification, section DFI Protocol.
+Specification, section 5 DFI Protocol.
 
-Beat Shifting
-=============
+5 Beat Shifting
+===============
 
 The write shifter and the read aligner move each byte lane by a per-rank,
 per-lane offset of 0 to 7 beats. Beats are numbered as one stream per lane,
@@ -304,8 +302,8 @@ exactly where a beat of an enabled phase lands, and beats of a phase whose
 up to ⌈WROFF/B⌉ following output words (one in HIGH, two in LOW), which
 leave even when no further word is popped.
 
-Read FIFO
-=========
+6 Read FIFO
+===========
 
 The read FIFO carries aligned words from the PHY clock to the DFI clock
 without back-pressure. Its occupancy is bounded because the PHY and DFI
@@ -356,8 +354,8 @@ read that finds the lap of a later pass sets the sticky ``RDFIFO_OVERFLOW``
 bit. Such an overrun can only happen when the PHY and DFI clocks do not
 share their reference.
 
-Throughput
-==========
+7 Throughput
+============
 
 In HIGH each subchannel moves one 320-bit word in every 1 ns cycle, which is
 a BL16 burst (16 beats of 40 bits) every two cycles and 320 Gb/s in each
@@ -367,7 +365,7 @@ moves 160 bits in every 1.25 ns cycle, which is 128 Gb/s.
 The testbench's workload run (``test=workload``) measures the HIGH figure.
 With every delay and offset at zero, each subchannel issues 360
 back-to-back BL16 writes, changing rank every eight bursts with the gaps of
-section `Rank Switching`_ and spending credits as they return, and then 360
+section `8 Rank Switching`_ and spending credits as they return, and then 360
 BL16 reads in the same pattern. The scoreboard
 checks every word, and for each subchannel it divides the checked words
 times 320 bits by the time from the first to the last word plus one period.
@@ -376,8 +374,8 @@ lowest subchannel's write and read rates are reported and must each be at
 least 320 Gb/s. The same run gives the switching activity for the power
 analysis.
 
-Rank Switching
-==============
+8 Rank Switching
+================
 
 The two ranks have their own write and read delays and offsets, so a change
 of rank needs a gap. The gap G is counted in DFI cycles from the cycle
@@ -424,10 +422,10 @@ LOW    31                 0                  7              34
 These are the block's own minimums. DRAM timing between ranks may require
 longer gaps, which the controller adds. A shorter gap is a protocol
 violation, and its outcomes are given in the Yambol-DFI Interface
-Specification, section Concurrent Events.
+Specification, section 9 Concurrent Events.
 
-Configuration Updates
-=====================
+9 Configuration Updates
+=======================
 
 The delays and offsets of both ranks are written over the ring into shadow
 registers. Writing 1 to ``UPDATE.apply`` copies all shadow registers into a
@@ -446,10 +444,10 @@ let the two ranks exchange write data with no error bit, so the rule is
 enforced by the empty check and relied on by the controller.
 
 The same transfer reloads the PHY working copy after every PHY-side reset
-(section `Resets`_).
+(section `12 Resets`_).
 
-Clocks and Modes
-================
+10 Clocks and Modes
+===================
 
 All clock sources are mutually asynchronous for timing. The PHY clocks share
 their reference with the DFI clock of the same rate at an unknown phase, so
@@ -529,8 +527,8 @@ has no hold check. The bound keeps the bits of a Gray count within one cycle
 of each other, and it keeps a crossing entry stable before it is read,
 because every entry is read at least one cycle after it was written.
 
-Frequency Change
-================
+11 Frequency Change
+===================
 
 The DFI clock is shared by the four subchannels, so every change is a change
 of all four. The sequence is as follows.
@@ -560,7 +558,7 @@ from the cycle of the last command or enable to the cycle in which
 ``init_start`` is raised, makes the check pass at once. The drained state
 must be registered by the edge E that samples ``init_start``, so W = E − 1,
 with E the latest of the three paths in the following table. φ is the delay
-from a DFI edge to the next PHY edge (section `Pipeline and Latency`_), and
+from a DFI edge to the next PHY edge (section `4 Pipeline and Latency`_), and
 a late sample is a synchronizer or the crossing's marker taking the later of
 two coinciding edges. Late samples on the PHY side need φ near 0 and those
 on the DFI side need φ near 1, so no path collects more than two.
@@ -648,8 +646,8 @@ are 1 ns each, which gives 16.5 ns (17.75 ns), and from LOW to HIGH
 15.0 ns (16.0 ns). Every subchannel's request is in the same DFI cycle,
 and each switch is measured from its own request.
 
-Resets
-======
+12 Resets
+=========
 
 There are six raw resets, all active low and asserted asynchronously:
 ``rst_dfi_n``, ``rst_phy_n0`` to ``rst_phy_n3`` and ``rst_ring_n``. Each
@@ -737,8 +735,8 @@ every mode, test mode included. A scan flop's synchronous reset acts
 through its functional input, so it does not disturb shift, and in capture
 the tester controls the resets through the same synchronizers.
 
-Floorplan
-=========
+13 Floorplan
+============
 
 The outline is an L (as the strip and L outlines of a DDR PHY in
 "Optimization in physical design of 3200 Mbps DDR4 PHY", section 2.1). Its
@@ -796,8 +794,8 @@ channels between partitions carry no top logic. The partition's supply pins
 are M6 straps, which the top joins from its M7 straps. The top's supply
 pins are its M7 straps, where the chip grid lands.
 
-Clock Trees, Scan and Clock Gating
-==================================
+14 Clock Trees, Scan and Clock Gating
+=====================================
 
 ``dfi_clk`` spans the whole leg. Its mux sits at the middle of the north
 edge and drives a horizontal trunk in the strip with one tap per
@@ -833,15 +831,15 @@ with the test enable on ``scan_en``) on the crossing entries, the delay
 pipes, the shifter and aligner lanes, the read FIFO entries and output, and
 the ring registers.
 
-Sizes and Margins
-=================
+15 Sizes and Margins
+====================
 
 The figures of this section are the first estimates. The first synthesis
 replaces every cell count and area in them, and the derivations are then
 repeated with its figures.
 
-Outline
--------
+15.1 Outline
+------------
 
 The outline follows from the two utilization targets, which the project's
 floorplan check script measures: partition cells over the partition core
@@ -881,8 +879,8 @@ the macros and their 1 um halos, about 6,800 um2 of the strip remains for
 than by the logic. Upright SRAMs would need 2 x 28 um and could not fit a
 strip of this height, which is why the macros are turned.
 
-As Built
---------
+15.2 As Built
+-------------
 
 The first synthesis and the layout runs replaced the estimates above, and
 two of the plan's floorplan choices failed their trials. The figures of
@@ -940,12 +938,12 @@ trees stood up to 123 ps apart, and the band held about 1,900 hold cells
 for each of subchannels 1 to 3, while the partitions' DFI, PHY and ring
 clock pins, fed from different trees, stood up to 69 ps apart and missed
 hold between their domains in the capture setting. With the trees brought
-into line by the partitions' internal latency (section `Clock Trees, Scan
+into line by the partitions' internal latency (section `14 Clock Trees, Scan
 and Clock Gating`_), the sinks of all trees stand within 80 ps and the
 top's hold cells fell from 20,200 to 7,684 (run 32).
 
-Channels
---------
+15.3 Channels
+-------------
 
 The channels between partitions carry only the partitions' boundary spacing,
 because the top routes horizontally only in the strip and crosses the
@@ -954,8 +952,8 @@ M5 and M7 tracks, so that their pins land on the top's tracks, and a channel
 of at least 2.4 um rounded up to that pitch gives 2.5 um. The limit is 12
 um, which leaves room to widen the channels if the router needs it.
 
-Clock Insertion and Skew
-------------------------
+15.4 Clock Insertion and Skew
+-----------------------------
 
 The insertion delay limit is 600 ps from port to sink in every mode. The
 planned allocation for the longest route of each clock is given in the
@@ -1112,8 +1110,8 @@ branches with trunk wire of matching length, or a hold margin between the
 partition's clock domains in its own scan-mode constraints, is the next
 step.
 
-SRAM to Partition
------------------
+15.5 SRAM to Partition
+----------------------
 
 Each 320-bit word leaves the SRAMs at a PHY edge and is captured by the
 partition's input register at the next edge. The budget of that path in
@@ -1135,8 +1133,8 @@ Spare                                            505
 In LOW the spare is 755 ps. The figure rests on the typical macro model and
 is an estimate.
 
-Port Budgets
-------------
+15.6 Port Budgets
+-----------------
 
 The top's port budgets are 40% of the period outside the block for the DFI
 ports, 35% for the PHY-edge ports and 50% for the ring ports, counted from
@@ -1191,8 +1189,8 @@ table as the share of the period outside the partition.
      - 40%
      - as the top's scan budget
 
-SLVT Share
-----------
+15.7 SLVT Share
+---------------
 
 At most 35% of the standard cells of each level may be SLVT, counted by the
 project's own script over the kit cells of the level's netlist, leaving out
@@ -1200,8 +1198,8 @@ tap, fill and decap cells. The paths that need SLVT at SS and 0.63 V are the
 per-lane beat select, the CA parity and the SRAM-to-partition path. The rest
 of each level is expected to close on the higher threshold voltages.
 
-IR Drop
--------
+15.8 IR Drop
+------------
 
 Static IR drop is limited to 2% per rail, 12.6 mV of 0.63 V. The limit is
 shared, because the drops of the two levels add along one supply path. The
@@ -1213,16 +1211,16 @@ from its workload run, at that partition's supply pins, which the sign-off
 configuration of a hardened block does by default. The M7 straps are sized
 for that total current.
 
-Results
-=======
+16 Results
+==========
 
 The results of this section were taken on the routed layout of run 35
 (commit ``4dd7293`` for the layout, with the scripts of commit
 ``d97dfb1``), from the flat timing and simulation runs in ``build/flat``
 and ``build/simchk``.
 
-Clock-Gating Checks
--------------------
+16.1 Clock-Gating Checks
+------------------------
 
 The enable of each ICG cell in the five ``clock_mux`` instances is checked
 for setup and hold against the cell's own clock. ``scripts/gating_checks.sh``
@@ -1263,8 +1261,8 @@ u_phy_clk_mux3   u_icg_l       setup     1021.7    1021.7    1021.7    1021.7   
 u_phy_clk_mux3   u_icg_l       hold       115.3     115.3     115.3     115.3      47.6      47.6      47.6      47.6
 ===============  ============  ======  ========  ========  ========  ========  ========  ========  ========  ========
 
-Netlist Frequency Change
-------------------------
+16.2 Netlist Frequency Change
+-----------------------------
 
 ``scripts/sim_timed_switch.sh`` simulates the routed top with its four
 routed partitions in the four-state simulator, with the delays of both
