@@ -5,9 +5,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/flat
-top_dir=build/dfi_gearbox
-part_dir=build/dfi_subchannel
+build=${FLAT_BUILD:-build/flat}
+top_dir=${FLAT_TOP_DIR:-build/dfi_gearbox}
+part_dir=${FLAT_PART_DIR:-build/dfi_subchannel}
 platform=$FLOW_HOME/platforms/asap7
 corners=${CORNERS:-ss ff}
 modes=${*:-high low scan capture}
@@ -17,11 +17,15 @@ mkdir -p $build
 # Libraries, as the platform names them
 # ----------------------------------------------------------------------------
 
+# The make file is one per process, since runs of other corners may go side
+# by side and would read each other's list.
 library_list() {
     local kit_corner=$1
+    local list_file=$build/libraries_$$.mk
     printf 'include %s/config.mk\nprint:\n\t@echo $(%s_NLDM_LIB_FILES)\n' "$platform" "$kit_corner" \
-        > $build/libraries.mk
-    ASAP7_USE_VT="LVT RVT SLVT" make -s -f $build/libraries.mk PLATFORM_DIR=$platform print
+        > $list_file
+    ASAP7_USE_VT="LVT RVT SLVT" make -s -f $list_file PLATFORM_DIR=$platform print
+    rm -f $list_file
     echo "$platform/lib/NLDM/fakeregfile_64x64.lib"
 }
 

@@ -50,6 +50,14 @@ foreach file $inputs {
     }
 }
 
+# Every cell library must be of the session's corner
+set corner_tag [dict get {ss _SS_ ff _FF_} $corner]
+foreach lib $::env(FLAT_LIBS) {
+    if {[string match *asap7sc7p5t* [file tail $lib]] && ![string match "*$corner_tag*" [file tail $lib]]} {
+        fail_early $name "library [file tail $lib] is not of corner $corner"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Libraries and netlists
 # ----------------------------------------------------------------------------
