@@ -19,7 +19,7 @@ ifeq ($(LEVEL),)
 # ============================================================================
 # Each level runs in a make of its own, so that the ORFS variables of its
 # config.mk never meet those of another level.
-LEVEL_STEPS := synth floorplan gpl place timing cts grt route final gds timing-final image \
+LEVEL_STEPS := synth floorplan gpl place timing cts grt route final gds timing-final timing-start image \
                abstract equiv ci-flow ci-equiv check-floorplan
 
 .PHONY: $(LEVEL_STEPS) ci clean-level
@@ -86,10 +86,10 @@ endef
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
-LEVEL_FILES := $(LEVEL_CONFIG) tools/tools.mk
+LEVEL_FILES := $(LEVEL_CONFIG) $(LEVEL_INCLUDES) tools/tools.mk
 
 # The mode files source common ones, so every constraint file counts.
-SDC_FILES := $(sort $(SDC_FILE) $(wildcard $(SDC_DIR)/*.sdc))
+SDC_FILES := $(sort $(SDC_FILE) $(wildcard $(SDC_DIR)/*.sdc) $(SDC_EXTRA_FILES))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -188,12 +188,23 @@ $(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/5_1_grt.hash | $(RESULTS_DIR)/4_cts.o
 	$(call run_pnr,$(SCRIPTS_DIR)/global_route.tcl,5_1_grt)
 	cat $(REPORTS_DIR)/5_1_grt.txt
 
+ifeq ($(ECO_START),)
 $(eval $(call stage_hash,5_route,$(SCRIPTS_DIR)/detail_route.tcl $(REPAIR_ROUTED_TCL) $(SCENE_FILES), \
   $(TOOL_VERSIONS),5_1_grt))
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.hash | $(RESULTS_DIR)/5_1_grt.odb
 	$(call run_pnr,$(SCRIPTS_DIR)/detail_route.tcl,5_route)
 	grep -E '^scene' $(LOG_DIR)/5_route.log
+else
+# An ECO level starts from another level's routed database, which its own
+# make builds first. The start's stage hash stands for its content.
+$(eval $(call stage_hash,5_route,$(SCRIPTS_DIR)/eco_hold.tcl $(SCRIPTS_DIR)/eco_modes.tcl $(ECO_REPAIR_TCL) $(SCENE_FILES) \
+  $(ECO_START)/5_route.hash,$(call settings,ECO_HOLD_MARGIN ECO_HOLD_MODES) $(TOOL_VERSIONS)))
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.hash | $(ECO_START)/5_route.odb
+	$(call run_pnr,$(SCRIPTS_DIR)/eco_hold.tcl,5_route)
+	grep -E '^(scene|eco)' $(LOG_DIR)/5_route.log
+endif
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -227,7 +238,7 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(RESULTS_DIR)/klayout.lyt
 	grep -E 'ERROR|WARN' $(LOG_DIR)/6_gds.log | head -20 || true
 
 # OpenROAD draws the picture, from the DEF, since it cannot read the database
-LAYOUT_IMAGE := runs/layout_$(DESIGN_NAME).png
+LAYOUT_IMAGE ?= runs/layout_$(DESIGN_NAME).png
 
 $(LAYOUT_IMAGE): $(RESULTS_DIR)/final.def $(SCRIPTS_DIR)/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/final.def IMAGE_WIDTH=800 IMAGE_FILE=$@ \
@@ -254,6 +265,26 @@ endef
 
 $(foreach mode,$(MODES),$(eval $(call final_report,$(mode),ss,$(WC_NLDM_LIB_FILES))))
 $(foreach mode,$(MODES),$(eval $(call final_report,$(mode),ff,$(BC_NLDM_LIB_FILES))))
+
+# An ECO level also times its start under its own constraints, for the
+# record of what the ECO changed.
+ifneq ($(ECO_START),)
+$(foreach mode,$(MODES),$(foreach corner,ss ff,$(eval $(call stage_hash,timing_start_$(mode)_$(corner), \
+  $(SCRIPTS_DIR)/report_modes.tcl $(SCRIPTS_DIR)/read_libraries.tcl $(SDC_FILES) $(LEVEL_FILES) \
+  $(ROUTE_CONFIG),$(TOOL_VERSIONS),5_route))))
+
+# $(call start_report,MODE,CORNER,LIBRARIES)
+define start_report
+$(REPORTS_DIR)/start_$(1)_$(2).rpt: $(RESULTS_DIR)/timing_start_$(1)_$(2).hash | $(ECO_START)/final.odb
+	MODE=$(1) CORNER_NAME=$(2) LIB_FILES="$(3)" MODE_SDC=$(SDC_DIR)/$(1).sdc \
+	  TIMING_DB=$(ECO_START)/final.odb TIMING_WIRES=extracted TIMING_REPORT=$$@ \
+	  $$(call run_pnr,$(SCRIPTS_DIR)/report_modes.tcl,timing_start_$(1)_$(2))
+	sed -n '1,/^$$$$/p' $$@
+endef
+
+$(foreach mode,$(MODES),$(eval $(call start_report,$(mode),ss,$(WC_NLDM_LIB_FILES))))
+$(foreach mode,$(MODES),$(eval $(call start_report,$(mode),ff,$(BC_NLDM_LIB_FILES))))
+endif
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -333,7 +364,7 @@ $(RESULTS_DIR)/equiv_gp.pass: $(RESULTS_DIR)/equiv_gp.hash | $(RESULTS_DIR)/3_1_
 # Steps of this level
 # ----------------------------------------------------------------------------
 .PHONY: level-synth level-floorplan level-gpl level-place level-timing level-cts level-grt \
-        level-route level-final level-gds level-timing-final level-image level-abstract \
+        level-route level-final level-gds level-timing-final level-timing-start level-image level-abstract \
         level-equiv \
         level-ci-flow level-ci-equiv
 
@@ -349,6 +380,7 @@ level-final:     $(RESULTS_DIR)/final.odb
 level-gds:       $(RESULTS_DIR)/final.gds
 level-image:     $(LAYOUT_IMAGE)
 level-timing-final: $(foreach mode,$(MODES),$(foreach corner,ss ff,$(REPORTS_DIR)/final_$(mode)_$(corner).rpt))
+level-timing-start: $(foreach mode,$(MODES),$(foreach corner,ss ff,$(REPORTS_DIR)/start_$(mode)_$(corner).rpt))
 level-abstract:  $(foreach corner,ss tt ff,$(RESULTS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
                  $(RESULTS_DIR)/$(DESIGN_NAME).lef
 level-ci-flow:   $(REPORTS_DIR)/check_gp.rpt

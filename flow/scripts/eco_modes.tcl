@@ -1,0 +1,39 @@
+# ============================================================================
+# eco_modes.tcl : scenes of the hold ECO, one corner a mode under budget
+# ============================================================================
+
+# The boundary budget differs by corner, and a mode's constraints hold for
+# all its scenes, so the modes under the budget are read once a corner.
+set eco_modes {}
+foreach mode $::env(MODES) {
+  if {$mode in $::env(ECO_HOLD_MODES)} {
+    lappend eco_modes [list ${mode}_ss $mode ss] [list ${mode}_ff $mode ff]
+  } else {
+    lappend eco_modes [list $mode $mode both]
+  }
+}
+foreach entry $eco_modes {
+  set_mode [lindex $entry 0]
+}
+
+foreach entry $eco_modes {
+  lassign $entry name mode corner
+  if {$corner in {ss both}} {
+    define_scene ${mode}_ss -mode $name -liberty $::env(SLOW_LIB_FILES)
+  }
+  if {$corner in {ff both}} {
+    define_scene ${mode}_ff -mode $name -liberty $::env(FAST_LIB_FILES)
+  }
+}
+
+foreach entry $eco_modes {
+  lassign $entry name mode corner
+  if {$corner ne "both"} {
+    set ::boundary_corner $corner
+  }
+  read_sdc -mode $name $::env(SDC_DIR)/$mode.sdc
+  unset -nocomplain ::boundary_corner
+}
+set_mode [lindex $eco_modes 0 0]
+
+source $::env(SET_RC_TCL)
