@@ -161,7 +161,9 @@ if {[llength $boundary_rows]} {
 close $boundary_file
 
 set verdict(boundary_skew) [expr {$boundary_missing || $boundary_worst eq "" ? "FAIL" : "PASS"}]
-if {$boundary_worst eq ""} {
+if {$mode ni {scan capture}} {
+    puts "$verdict(boundary_skew) boundary_skew/$mode/$corner (not measured: scan_clk is on the pins only in scan and capture)"
+} elseif {$boundary_worst eq ""} {
     puts "$verdict(boundary_skew) boundary_skew/$mode/$corner (not measured, $boundary_missing pins missing)"
 } else {
     puts [format "%s boundary_skew/%s/%s worst %.1f ps (%d pins missing)" \

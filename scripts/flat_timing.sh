@@ -100,6 +100,7 @@ for mode in $modes; do
     for corner in $corners; do
         case $corner in
             ss) kit_corner=WC ;;
+            tt) kit_corner=TC ;;
             ff) kit_corner=BC ;;
             *)  echo "FAIL flat/$mode/$corner setup - hold - (unknown corner)" | tee -a $results; continue ;;
         esac

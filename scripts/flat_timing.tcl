@@ -24,6 +24,13 @@ set top_spef      $::env(FLAT_TOP_SPEF)
 set part_netlist  $::env(FLAT_PART_NETLIST)
 set part_spef     $::env(FLAT_PART_SPEF)
 set sdc           constraints/dfi_gearbox/$mode.sdc
+# With FLAT_SDC_DIR the top's hand-off constraints are read instead, whose
+# port budgets count from the reference registers that the top's own timing
+# chose. Resolved here, the mode's file would take them from the mean over
+# the partitions' flops as well.
+if {[info exists ::env(FLAT_SDC_DIR)] && $::env(FLAT_SDC_DIR) ne ""} {
+    set sdc $::env(FLAT_SDC_DIR)/dfi_gearbox_${mode}_${corner}.sdc
+}
 set partitions    {u_subchannel0 u_subchannel1 u_subchannel2 u_subchannel3}
 set name          flat/$mode/$corner
 
@@ -51,7 +58,7 @@ foreach file $inputs {
 }
 
 # Every cell library must be of the session's corner
-set corner_tag [dict get {ss _SS_ ff _FF_} $corner]
+set corner_tag [dict get {ss _SS_ tt _TT_ ff _FF_} $corner]
 foreach lib $::env(FLAT_LIBS) {
     if {[string match *asap7sc7p5t* [file tail $lib]] && ![string match "*$corner_tag*" [file tail $lib]]} {
         fail_early $name "library [file tail $lib] is not of corner $corner"

@@ -19,11 +19,11 @@ gds   = "build/dfi_subchannel_eco/final.gds"
 # boundary skew budget between them
 [[mode]]
 name = "high"
-sdc  = ["constraints/dfi_subchannel/eco/high.sdc"]
+sdc  = ["constraints/dfi_subchannel/high.sdc"]
 
 [[mode]]
 name = "low"
-sdc  = ["constraints/dfi_subchannel/eco/low.sdc"]
+sdc  = ["constraints/dfi_subchannel/low.sdc"]
 
 [[mode]]
 name = "scan"

@@ -12,4 +12,5 @@ include flow/dfi_subchannel/route.mk
 # LOW are only checked, and keep the release's repair.
 export ECO_HOLD_MODES  = scan capture
 export ECO_HOLD_MARGIN = 5
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export ECO_REPAIR_TCL  = tools/eco_repair.tcl

@@ -4,10 +4,13 @@
 
 # The boundary budget differs by corner, and a mode's constraints hold for
 # all its scenes, so the modes under the budget are read once a corner.
+# Those modes are also repaired at TT, which sign-off times too.
 set eco_modes {}
 foreach mode $::env(MODES) {
   if {$mode in $::env(ECO_HOLD_MODES)} {
-    lappend eco_modes [list ${mode}_ss $mode ss] [list ${mode}_ff $mode ff]
+    foreach corner {ss tt ff} {
+      lappend eco_modes [list ${mode}_$corner $mode $corner]
+    }
   } else {
     lappend eco_modes [list $mode $mode both]
   }
@@ -16,10 +19,16 @@ foreach entry $eco_modes {
   set_mode [lindex $entry 0]
 }
 
+foreach lib $::env(TYPICAL_LIB_FILES) {
+  read_liberty $lib
+}
 foreach entry $eco_modes {
   lassign $entry name mode corner
   if {$corner in {ss both}} {
     define_scene ${mode}_ss -mode $name -liberty $::env(SLOW_LIB_FILES)
+  }
+  if {$corner eq "tt"} {
+    define_scene ${mode}_tt -mode $name -liberty $::env(TYPICAL_LIB_FILES)
   }
   if {$corner in {ff both}} {
     define_scene ${mode}_ff -mode $name -liberty $::env(FAST_LIB_FILES)

@@ -9,26 +9,27 @@
 # Specification, section 14 Clock Trees, Scan and Clock Gating). Each pin
 # has its own clock here, and every path between two of them gets the
 # budget as hold uncertainty on top of the clock's own 10 ps. No path
-# between them is cut or relaxed.
+# between them is cut or relaxed. Their setup uncertainty is 3% of the
+# tester's 10 ns period.
 #
 #   corner   budget (ps)
 set boundary_budget(ss) 85
+set boundary_budget(tt) 55
 set boundary_budget(ff) 40
 
 # The corner comes from the flow, or from the cell libraries loaded. With
-# neither or both, the larger budget holds.
+# none or several, the largest budget holds.
 if {[info exists ::boundary_corner]} {
     set boundary_corners [list $::boundary_corner]
 } else {
     set boundary_corners {}
-    if {[llength [get_libs -quiet *_SS_*]]} {
-        lappend boundary_corners ss
-    }
-    if {[llength [get_libs -quiet *_FF_*]]} {
-        lappend boundary_corners ff
+    foreach {corner tag} {ss *_SS_* tt *_TT_* ff *_FF_*} {
+        if {[llength [get_libs -quiet $tag]]} {
+            lappend boundary_corners $corner
+        }
     }
     if {[llength $boundary_corners] != 1} {
-        set boundary_corners {ss ff}
+        set boundary_corners {ss tt ff}
     }
 }
 set boundary_skew 0
@@ -42,8 +43,7 @@ foreach from $boundary_clocks {
         if {$from eq $to} {
             continue
         }
-        set_clock_uncertainty -setup [expr {0.03 * $::clock_period($to)}] \
-            -from [get_clocks $from] -to [get_clocks $to]
+        set_clock_uncertainty -setup 300 -from [get_clocks $from] -to [get_clocks $to]
         set_clock_uncertainty -hold [expr {10 + $boundary_skew}] \
             -from [get_clocks $from] -to [get_clocks $to]
     }
