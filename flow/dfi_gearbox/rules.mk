@@ -15,8 +15,11 @@ TOP_STEPS := synth-top floorplan-top place-top timing-top sram-trial-top cts-top
              route-top final-top gds-top timing-final-top image-top abstract-top check-floorplan-top
 
 .PHONY: $(TOP_STEPS)
+# TOP_LEVEL=dfi_gearbox_eco takes the steps of the top's hold ECO.
+TOP_LEVEL ?= $(TOP_DESIGN)
+
 $(TOP_STEPS):
-	+$(MAKE) --no-print-directory -f $(TOP_RULES) LEVEL=$(TOP_DESIGN) top-$(@:-top=)
+	+$(MAKE) --no-print-directory -f $(TOP_RULES) LEVEL=$(TOP_LEVEL) top-$(@:-top=)
 
 else
 
@@ -54,7 +57,7 @@ endef
 
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
-LEVEL_FILES := flow/$(LEVEL)/config.mk $(TOP_RULES) tools/tools.mk
+LEVEL_FILES := flow/$(LEVEL)/config.mk $(LEVEL_INCLUDES) $(TOP_RULES) tools/tools.mk
 VIEW_FILES  := $(PARTITION_LEF) $(PARTITION_LIB)
 
 # ----------------------------------------------------------------------------
@@ -152,11 +155,22 @@ $(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/5_1_grt.hash | $(RESULTS_DIR)/4_cts.o
 	$(call run_pnr,$(SCRIPTS_DIR)/top_global_route.tcl,5_1_grt)
 	cat $(REPORTS_DIR)/5_1_grt.txt
 
+ifeq ($(ECO_START),)
 $(eval $(call stage_hash,5_route,$(SCRIPTS_DIR)/top_detail_route.tcl $(SCENE_FILES),$(TOOL_VERSIONS),5_1_grt))
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.hash | $(RESULTS_DIR)/5_1_grt.odb
 	$(call run_pnr,$(SCRIPTS_DIR)/top_detail_route.tcl,5_route)
 	grep -E '^scene' $(LOG_DIR)/5_route.log
+else
+# The ECO starts from the released top's routed database, which the top's
+# own make builds first. The start's stage hash stands for its content.
+$(eval $(call stage_hash,5_route,$(SCRIPTS_DIR)/top_eco.tcl $(ECO_REPAIR_TCL) $(ROUTE_MARKERS_TCL) \
+  $(SCENE_FILES) $(ECO_START)/5_route.hash,$(call settings,ECO_HOLD_MARGIN) $(TOOL_VERSIONS)))
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.hash | $(ECO_START)/5_route.odb
+	$(call run_pnr,$(SCRIPTS_DIR)/top_eco.tcl,5_route)
+	grep -E '^eco' $(LOG_DIR)/5_route.log
+endif
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -246,7 +260,7 @@ $(RESULTS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/$(DESIGN_NAME)_ss.lib
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-LAYOUT_IMAGE := runs/layout_$(DESIGN_NAME).png
+LAYOUT_IMAGE ?= runs/layout_$(DESIGN_NAME).png
 
 $(LAYOUT_IMAGE): $(RESULTS_DIR)/final.def $(SCRIPTS_DIR)/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 \
