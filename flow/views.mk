@@ -5,7 +5,11 @@
 BUILD_DIR   ?= build
 VIEWS_DIR   ?= $(BUILD_DIR)/views
 VIEWS_RULES := flow/views.mk
-VIEW_LEVELS := dfi_subchannel dfi_gearbox
+# VIEWS_PARTITION=dfi_subchannel_eco VIEWS_TOP=dfi_gearbox_eco hands off the
+# hold ECO's levels.
+VIEWS_PARTITION ?= dfi_subchannel
+VIEWS_TOP       ?= dfi_gearbox
+VIEW_LEVELS     := $(VIEWS_PARTITION) $(VIEWS_TOP)
 
 ifeq ($(LEVEL),)
 
@@ -18,10 +22,10 @@ ifeq ($(LEVEL),)
 .PHONY: views views-check views-flow-partition views-flow-top
 
 views-flow-partition:
-	+$(MAKE) --no-print-directory gds abstract DESIGN=dfi_subchannel
+	+$(MAKE) --no-print-directory gds abstract DESIGN=$(VIEWS_PARTITION)
 
 views-flow-top: views-flow-partition
-	+$(MAKE) --no-print-directory gds-top abstract-top
+	+$(MAKE) --no-print-directory gds-top abstract-top TOP_LEVEL=$(VIEWS_TOP)
 
 views: views-flow-top
 	+$(foreach level,$(VIEW_LEVELS),$(MAKE) --no-print-directory -f $(VIEWS_RULES) LEVEL=$(level) \
@@ -52,7 +56,7 @@ export LOG_DIR     := $(VIEWS_DIR)/logs/$(LEVEL)
 VIEW_DIR   := $(VIEWS_DIR)/$(LEVEL)
 CHECK_DIR  := $(VIEWS_DIR)/checks/$(LEVEL)
 VIEW_NAME  := $(VIEW_DIR)/$(DESIGN_NAME)
-VIEW_MODES := $(MODES) capture
+VIEW_MODES := $(sort $(MODES) capture)
 CORNERS    := ss tt ff
 
 $(shell mkdir -p $(VIEW_DIR) $(CHECK_DIR) $(LOG_DIR))
@@ -142,7 +146,7 @@ $(VIEW_DIR)/manifest.txt: $(VIEW_FILES)
 # Each check writes its report to a .part file and moves it into place only
 # when it passes, so that a failed check runs again.
 ifdef PARTITION_CELL
-view_libs = $(subst $(PARTITION_DIR)/,$(VIEWS_DIR)/$(PARTITION_CELL)/,$(1))
+view_libs = $(subst $(PARTITION_DIR)/,$(VIEWS_DIR)/$(notdir $(PARTITION_DIR))/,$(1))
 else
 view_libs = $(1)
 endif

@@ -27,6 +27,16 @@ step function signoff_step signoff/dfi_gearbox.toml "$out/function" \
 # The bench's register map data follows the interface specification's tables
 step regmap_data python3 scripts/gen_regmap.py --check
 
+# Every sign-off configuration reads, release 1.0's and the ECOs' alike
+validate_configs() {
+    local config
+    for config in signoff/dfi_subchannel.toml signoff/dfi_gearbox.toml \
+                  signoff/dfi_subchannel_eco.toml signoff/dfi_gearbox_eco.toml; do
+        signoff validate "$config" || return 1
+    done
+}
+step configs validate_configs
+
 # ----------------------------------------------------------------------------
 # Partition through global placement, and its equivalence with the RTL
 # ----------------------------------------------------------------------------

@@ -20,7 +20,7 @@ corners=${CORNERS:-ss ff}
 # With --reports DIR the sessions are skipped and the table is rebuilt from
 # the reports already in DIR.
 if [ -z "$reports" ]; then
-    reports=build/flat${FLAT_TAG:+/$FLAT_TAG}
+    reports=${FLAT_BUILD:-build/flat}${FLAT_TAG:+/$FLAT_TAG}
     mkdir -p $reports
     for mode in $modes; do
         for corner in $corners; do

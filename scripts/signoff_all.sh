@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff_all.sh : every level to GDS, sign-off and own checks
+# signoff_all.sh : release 1.1 layouts, sign-off and own checks
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -10,31 +10,60 @@ mkdir -p "$out"
 source scripts/steps.sh
 
 # ----------------------------------------------------------------------------
-# Partition, then the top on the partition's routed abstract
+# Release 1.0 layouts, then the hold ECO of each level on them
 # ----------------------------------------------------------------------------
 step partition_layout  make gds abstract timing-final image DESIGN=dfi_subchannel
-step partition_signoff signoff run signoff/dfi_subchannel.toml -j 6
 step top_layout        make gds-top timing-final-top image-top abstract-top
-step top_signoff       signoff run signoff/dfi_gearbox.toml -j 6
+step partition_eco     make gds abstract timing-start timing-final image DESIGN=dfi_subchannel_eco
+step top_eco           make gds-top timing-final-top image-top abstract-top TOP_LEVEL=dfi_gearbox_eco
+step partition_signoff signoff run signoff/dfi_subchannel_eco.toml -j 6
+step top_signoff       signoff run signoff/dfi_gearbox_eco.toml -j 6
 
 # ----------------------------------------------------------------------------
-# Checks that the sign-off command does not make
+# Hand-off views, read back
 # ----------------------------------------------------------------------------
-netlists=(build/dfi_gearbox/final.v build/dfi_subchannel/final.v)
+step views make views views-check VIEWS_PARTITION=dfi_subchannel_eco VIEWS_TOP=dfi_gearbox_eco
+
+# ----------------------------------------------------------------------------
+# Checks that the sign-off command does not make, on the ECO netlists
+# ----------------------------------------------------------------------------
+# Flat timing reads the top's hand-off constraints, so that its port budgets
+# count from the reference registers of the top's own timing.
+export FLAT_SDC_DIR=build/views/dfi_gearbox_eco
+export FLAT_BUILD=build/flat_eco
+export FLAT_TOP_DIR=build/dfi_gearbox_eco
+export FLAT_PART_DIR=build/dfi_subchannel_eco
+export SIMCHK_DIR=build/simchk_eco
+netlists=("$FLAT_TOP_DIR/final.v" "$FLAT_PART_DIR/final.v")
+
+# The ECO keeps the released placement, whose floorplan checks still hold
 step partition_floorplan make check-floorplan DESIGN=dfi_subchannel
 step top_floorplan       make check-floorplan-top
 step reset_xcheck        bash scripts/xcheck_reset.sh --netlist "${netlists[@]}"
 step netlist_switch      bash scripts/sim_netlist.sh "${netlists[@]}" --test freq_switch
 step scan_shift          bash scripts/sim_scan_shift.sh "${netlists[@]}"
-step flat_timing         env FLAT_ALSO=gating_checks,clock_budget,clock_segments \
-                             bash scripts/flat_timing.sh high low scan capture
-step gating_table        bash scripts/gating_checks.sh --reports build/flat
-step timed_switch        bash scripts/sim_timed_switch.sh
 
-# ----------------------------------------------------------------------------
-# Hand-off views, read back
-# ----------------------------------------------------------------------------
-step views               make views views-check
+# Flat timing, SS and FF side by side once both levels are extracted. The
+# scan mode and the capture setting also measure the boundary skew.
+flat_runs() {
+    local also=$1
+    shift
+    local status=0
+    CORNERS=" " bash scripts/flat_timing.sh high > "$out/flat_extract.log" 2>&1
+    for corner in ss ff; do
+        CORNERS=$corner FLAT_ALSO=$also bash scripts/flat_timing.sh "$@" \
+            > "$out/flat_$corner.log" 2>&1 &
+    done
+    for job in $(jobs -p); do
+        wait "$job" || status=1
+    done
+    cat "$out/flat_ss.log" "$out/flat_ff.log"
+    return $status
+}
+step flat_timing_test    flat_runs gating_checks,clock_budget,clock_segments,boundary_skew scan capture
+step flat_timing_mission flat_runs gating_checks,clock_budget,clock_segments high low
+step gating_table        bash scripts/gating_checks.sh --reports "$FLAT_BUILD"
+step timed_switch        bash scripts/sim_timed_switch.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

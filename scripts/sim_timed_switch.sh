@@ -22,12 +22,14 @@ case $corner in
   *)  echo "FAIL unknown corner $corner"; exit 1 ;;
 esac
 
-top_dir=build/dfi_gearbox
-part_dir=build/dfi_subchannel
+# The levels and the SPEFs are those of the flat timing runs, which take
+# the same FLAT_* settings.
+top_dir=${FLAT_TOP_DIR:-build/dfi_gearbox}
+part_dir=${FLAT_PART_DIR:-build/dfi_subchannel}
 top_netlist=$top_dir/final.v
 part_netlist=$part_dir/final.v
-top_spef=build/flat/dfi_gearbox.spef
-part_spef=build/flat/dfi_subchannel.spef
+top_spef=${FLAT_BUILD:-build/flat}/dfi_gearbox.spef
+part_spef=${FLAT_BUILD:-build/flat}/dfi_subchannel.spef
 platform=$FLOW_HOME/platforms/asap7
 work=${SIMCHK_DIR:-build/simchk}/timed_switch_$corner
 mkdir -p $work
