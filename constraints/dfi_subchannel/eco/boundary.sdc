@@ -10,7 +10,7 @@
 # has its own clock here, and every path between two of them gets the
 # budget as hold uncertainty on top of the clock's own 10 ps. No path
 # between them is cut or relaxed. Their setup uncertainty is 3% of the
-# tester's 10 ns period.
+# tester's 10 ns period, as each clock's own.
 #
 #   corner   budget (ps)
 set boundary_budget(ss) 85

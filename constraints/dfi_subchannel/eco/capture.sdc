@@ -27,6 +27,11 @@ set phy_clock  scan_clk_phy
 set ring_clock scan_clk_ring
 
 source $constraints_dir/clocks.sdc
+
+# Setup uncertainty of 3% of the tester's 10 ns period, as the limits ask
+# for scan_clk. The single clock of release 1.0 took it from the ring port.
+set_clock_uncertainty -setup 300 [get_clocks {scan_clk scan_clk_phy scan_clk_ring}]
+
 source $constraints_dir/derates.sdc
 source $eco_dir/boundary.sdc
 
