@@ -31,3 +31,19 @@ dfi_subchannel,setup_slack_ns,0.32711
 dfi_subchannel,synth_cells,15214
 dfi_subchannel,timed_endpoints,37134
 dfi_subchannel,wire_length_um,122745
+dfi_subchannel-eco,bench_cycles,1619
+dfi_subchannel-eco,bench_read_gbps,320
+dfi_subchannel-eco,bench_write_gbps,320
+dfi_subchannel-eco,cell_area_um2,3806.58
+dfi_subchannel-eco,core_area_um2,5790.56
+dfi_subchannel-eco,die_area_um2,6133.37
+dfi_subchannel-eco,excepted_endpoints,2152
+dfi_subchannel-eco,exceptions,17
+dfi_subchannel-eco,hold_slack_ns,0.010802
+dfi_subchannel-eco,max_delays_ns,12.25
+dfi_subchannel-eco,period_ns,1
+dfi_subchannel-eco,power_mw,7.63852
+dfi_subchannel-eco,setup_slack_ns,0.327148
+dfi_subchannel-eco,synth_cells,15214
+dfi_subchannel-eco,timed_endpoints,37134
+dfi_subchannel-eco,wire_length_um,124007
