@@ -15,6 +15,22 @@ dfi_gearbox,setup_slack_ns,0.175323
 dfi_gearbox,synth_cells,10853
 dfi_gearbox,timed_endpoints,44409
 dfi_gearbox,wire_length_um,229117
+dfi_gearbox-eco,bench_cycles,1619
+dfi_gearbox-eco,bench_read_gbps,320
+dfi_gearbox-eco,bench_write_gbps,320
+dfi_gearbox-eco,cell_area_um2,3630.26
+dfi_gearbox-eco,core_area_um2,43832.9
+dfi_gearbox-eco,die_area_um2,43832.9
+dfi_gearbox-eco,excepted_endpoints,1088
+dfi_gearbox-eco,exceptions,32
+dfi_gearbox-eco,hold_slack_ns,0.011556
+dfi_gearbox-eco,max_delays_ns,12.25
+dfi_gearbox-eco,period_ns,1
+dfi_gearbox-eco,power_mw,214.199
+dfi_gearbox-eco,setup_slack_ns,0.175383
+dfi_gearbox-eco,synth_cells,10853
+dfi_gearbox-eco,timed_endpoints,44409
+dfi_gearbox-eco,wire_length_um,229117
 dfi_subchannel,bench_cycles,1619
 dfi_subchannel,bench_read_gbps,320
 dfi_subchannel,bench_write_gbps,320

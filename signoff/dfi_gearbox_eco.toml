@@ -25,8 +25,11 @@ lib  = { slow = "build/dfi_subchannel_eco/dfi_subchannel_ss.lib", typical = "bui
 # Frozen against release 1.0
 # ---------------------------------------------------------------------------
 
+# The start is release 1.0's routed top before fill, as the ECO reads it.
+# Its final DEF is the ECO's own byte for byte when the ECO adds no cell,
+# and sign-off takes no start that equals the final layout.
 [frozen]
-start = "build/dfi_gearbox/final.def"
+start = "build/dfi_gearbox_eco/start.def"
 keep  = ["logic", "pins", "outline", "placement", "clock_tree"]
 
 # ---------------------------------------------------------------------------

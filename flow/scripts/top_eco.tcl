@@ -4,6 +4,10 @@
 
 source $::env(SCRIPTS_DIR)/top_scenes.tcl
 read_db $::env(ECO_START)/5_route.odb
+
+# The start as sign-off's frozen table reads it: the released routed top
+# before fill, which the released flow keeps only as a database.
+write_def $::env(RESULTS_DIR)/start.def
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/top_modes.tcl
 set_dont_use $::env(DONT_USE_CELLS)
