@@ -62,6 +62,10 @@ flat_runs() {
 }
 step flat_timing_test    flat_runs gating_checks,clock_budget,clock_segments,boundary_skew scan capture
 step flat_timing_mission flat_runs gating_checks,clock_budget,clock_segments high low
+# The mode files resolved on the flat netlist take the port budgets' reference
+# registers from the partitions' flops as well; the scan mode's DFI inputs
+# miss hold at FF that way (listed in signoff/pending).
+FLAT_SDC_DIR= FLAT_TAG=mode_files step flat_timing_mode_files flat_runs "" scan capture
 step gating_table        bash scripts/gating_checks.sh --reports "$FLAT_BUILD"
 step timed_switch        bash scripts/sim_timed_switch.sh
 
