@@ -6,7 +6,16 @@ source $::env(SCRIPTS_DIR)/top_scenes.tcl
 read_db $::env(ECO_START)/5_route.odb
 
 # The start as sign-off's frozen table reads it: the released routed top
-# before fill, which the released flow keeps only as a database.
+# before fill, which the released flow keeps only as a database. The nets
+# that scan stitching named as their lockup latches are renamed first, as
+# the released finish step renames them, since a netlist reader refuses
+# them.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL" && ![llength [$net getBTerms]]} {
+    $net rename [$net getName]_net
+  }
+}
 write_def $::env(RESULTS_DIR)/start.def
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/top_modes.tcl
