@@ -364,6 +364,17 @@ at FF (36.3 ps in the capture setting), against the 80 ps limit (run 35,
 commit ``4dd7293``). Its insertion reaches 495.2 ps at SS, within the
 600 ps limit.
 
+Inside the block each partition's ``dfi_clk``, ``phy_clk`` and ``ring_clk``
+pins carry ``scan_clk`` in the scan mode and the capture setting. The top
+holds the effective skew of any two of them (the capture pin's late
+arrival less the launch pin's early arrival, less the pessimism of their
+shared path) within 85 ps at SS, 55 ps at TT and 40 ps at FF, and the
+partition of release 1.1 meets hold with that budget on every path between
+its trees. Release 1.0's top measures 75.3 ps, 48.9 ps and 34.5 ps at
+worst (run 37, commit ``2901a20``). A chip flow that places
+``dfi_subchannel`` on its own must hold its pins to the same budget in
+scan and capture.
+
 The block switches between the HIGH and LOW clocks itself, in its own
 glitch-free muxes, when the controller requests a frequency change. Both
 clocks of a ratio pair must run from before the request until
@@ -589,10 +600,10 @@ Every chain but chain 3 stays on one clock tree. Chain 3 passes a lockup
 latch (``scan_lockup_0`` to ``scan_lockup_4``) at each of its five
 crossings between trees. The clock-mux select synchronizers and the reset
 synchronizers are not scanned. The chains are stitched by location after
-placement, so their order is fixed only in the hand-off netlist. The scan
-shift of all 36 chains passed in simulation of the routed netlists of run
-29 (commit ``784219c``). The chains of runs 33 and 35 have the same
-lengths, but no shift simulation of their netlists is recorded.
+placement, so their order is fixed only in the hand-off netlist. The hold
+ECO of release 1.1 adds buffers only and keeps every chain as released.
+``make signoff`` simulates the scan shift of all 36 chains on the final
+netlists, and all 36 passed on release 1.1's (run 38, commit ``5e332ed``).
 
 The ports are used as follows. ``test_mode`` is 1 for the whole scan test
 and switches every internal clock to ``scan_clk``. ``scan_en`` is 1 for
@@ -604,16 +615,16 @@ so the controller and the PHY must ignore them until a reset has been
 applied with ``test_mode`` back at 0.
 
 Shift is timed in sign-off. The capture cycle, with ``test_mode`` at 1 and
-``scan_en`` at 0, is timed only by the project's flat timing script with
-``capture.sdc``. It passes at SS with a hold slack of 8.7 ps and misses
-hold by 15.9 ps at FF (run 35, commit ``4dd7293``), on the synchronizers
-of the ring segment inside ``u_subchannel3`` (``u_ack_sync`` and
-``u_status_sync``). There the ring flops receive ``scan_clk`` 17 ps after
-the PHY flops at FF, although the trees are in step at SS, because the
-delay cells that pad the PHY branches and the trunk wire of the ring path
-scale differently between the corners. The paths lie inside the hardened
-partition, where the top's hold repair cannot add delay, so a capture at
-the tester can fail on them at the fast corner (section `13 Open Misses`_).
+``scan_en`` at 0, is timed by the project's flat timing script with
+``capture.sdc``, across both levels. Release 1.0 missed hold there by
+15.9 ps at FF on ``u_subchannel3``'s ring segment synchronizers, because
+the top delivers ``scan_clk`` to a partition's three clock pins up to the
+boundary budget of section `4 Clocks`_ apart, which the partition's
+constraints did not carry. Release 1.1's partition meets hold with the
+budget, and flat timing of its netlists with the top's hand-off
+constraints passes ``scan`` and the capture setting at SS and FF (run 38,
+commit ``5e332ed``). With the top's mode files instead, the scan mode's
+DFI inputs miss hold by 2.1 ps at FF (section `13 Open Misses`_).
 
 10 Supply, IR Drop and Power
 ============================
@@ -763,11 +774,13 @@ repository and are listed in the following table.
      - the constraints of the modes ``high``, ``low`` and ``scan``, and of
        the capture setting
 
-The hand-off views were last written at commit ``7d21d7f``, from the
-routed top of run 35 (commit ``4dd7293``) and the partition of run 33
-(commit ``3484eb3``). Their read-back in the router and the timer is
-recorded for the layouts of runs 27 and 29 (run 36), and not for runs 33
-and 35. No check at the chip level has read the top's views yet.
+Release 1.1's views come from the ECO levels (``make views views-check
+VIEWS_PARTITION=dfi_subchannel_eco VIEWS_TOP=dfi_gearbox_eco``, which
+``make signoff`` runs), so the GDS holds the ECO partition and the
+partition's Liberty views its hold buffers. The top's LEF, pins and
+outline are those of release 1.0. They were written and read back in the
+router and the timer at commit ``5e332ed`` (run 38), with every read-back
+check passing. No check at the chip level has read the top's views yet.
 
 12 SRAM Estimates
 =================
@@ -783,12 +796,13 @@ IR drop at the SRAMs, where the top's worst drop lies.
 13 Open Misses
 ==============
 
-The partition gives SIGNOFF PASS (run 33, commit ``3484eb3``). The top
-passes every check of the sign-off command but its die-area goal, so its
-verdict is SIGNOFF OPEN and it is not signed off (run 35, sign-off
-recorded at commit ``7d21d7f``). That goal and the project's own checks
-still miss the targets listed in the following table, each of which is
-held with its figure in the sign-off configuration's pending list.
+The partition of release 1.1 gives SIGNOFF PASS (run 37, sign-off
+recorded at commit ``af481ba``). The top on it passes every check of the
+sign-off command but its die-area goal, so its verdict is SIGNOFF OPEN and
+it is not signed off (run 38, sign-off recorded at commit ``425cddd``).
+That goal and the project's own checks still miss the targets listed in
+the following table, each of which is held with its figure in the
+sign-off configuration's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -818,19 +832,23 @@ held with its figure in the sign-off configuration's pending list.
        allow
      - about 5 to 1 (4.5 to 5.5)
      - 35, ``4dd7293``
-   * - Flat timing, scan mode
-     - hold -15.9 ps at FF (TNS -98.9 ps) on the same paths as the capture
-       setting, which sign-off does not see because it times the partition
-       by its views. SS passes with +22.3 ps.
+   * - Flat timing, scan mode, with the top's mode files
+     - hold -2.1 ps at FF (TNS -18.1 ps) on the DFI inputs into
+       ``u_port_regs1`` and ``u_port_regs0``, where the mode files,
+       resolved on the flat netlist, count the port budgets from the
+       register nearest the mean over the partitions' flops as well,
+       53 ps before the DFI port registers. With the hand-off constraints
+       flat timing reads +11.6 ps there, and the top's sign-off +13.2 ps.
+       Release 1.0 read the same paths alike.
      - hold at least 0
-     - 35, ``4dd7293``
-   * - Flat timing, capture
-     - hold -15.9 ps at FF (TNS -114.5 ps) on the ring segment's
-       synchronizers in ``u_subchannel3``, whose ring flops stand 17 ps
-       after its PHY flops at FF while the trees are in step at SS. SS
-       passes with +8.7 ps.
-     - hold at least 0
-     - 35, ``4dd7293``
+     - 38, ``5e332ed``
+   * - Router markers at the notch ports
+     - 15 shorts on M5 where the ports on the notch's top edge abut the
+       notch, which the router counts as an obstruction; the sign-off DRC
+       passes. They clear only with the pins raised about one M5 spacing
+       off the edge, which changes the released pins.
+     - no marker
+     - 38, ``5e332ed``
 
 The notch and scan port placement, the PHY band (partitions 2.97 um above
 the south edge, against at most 3.0 um) and the insertion of ``scan_clk``

@@ -821,6 +821,49 @@ trees, each by the middle of its window of arrivals in ``scan`` at SS. The
 scan path of each tree is the only place where delay cells serve the
 balance between trees, so ``high`` and ``low`` keep their own latencies.
 
+In ``scan`` and the capture cycle each partition's ``dfi_clk``,
+``phy_clk`` and ``ring_clk`` pins carry ``scan_clk`` through three trees of
+the top. The top must hold the effective skew of any two of these pins
+within the budget in the following table, at each corner, and the
+partition meets hold with that budget added to every path between its
+trees. Sign-off times the typical corner as well, so it has a budget too.
+The effective skew of a pair is the capture pin's late arrival less
+the launch pin's early arrival, less the pessimism of the clock path that
+the two pins share, so it carries the derates of the paths apart. The
+budget is the worst pair measured on release 1.0's routed top (run 37),
+with at least 5 ps of margin, rounded up to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - Corner
+     - Worst pair on release 1.0
+     - Measured (ps)
+     - Budget (ps)
+   * - SS
+     - ``ring_clk`` to ``phy_clk``, ``u_subchannel2``
+     - 75.3
+     - 85
+   * - TT
+     - ``ring_clk`` to ``phy_clk``, ``u_subchannel2``
+     - 48.9
+     - 55
+   * - FF
+     - ``dfi_clk`` to ``phy_clk``, ``u_subchannel0``
+     - 34.5
+     - 40
+
+Before derates the two pins of a pair stand at most 40.0 ps apart at SS
+and 12.6 ps at FF, the PHY pin being the later one in both worst pairs.
+The rest of the effective skew is the derate on the paths apart, which
+part at the root of the scan trunk, so even a pair whose capture pin is
+the earlier one has up to 20 ps of effective skew. The partition's scan
+and capture constraints give each pin a clock of its own on the
+``scan_clk`` edge, and add the budget of the corner to the 10 ps hold
+uncertainty of every path between two of them. No path between them is
+cut or relaxed.
+
 Full scan uses the kit's ``SDFH`` flops, swapped in after floorplan and
 stitched by location after global placement. The partition has 8 chains and
 the top 4, none longer than 1,000 flops. A chain stays on one clock tree,
@@ -1102,13 +1145,13 @@ sinks of all trees stand within 53.8 ps of each other at SS.
 The PHY branches' padding is made of delay cells and the DFI and ring
 paths mostly of trunk wire, whose delays scale differently from SS to FF.
 Brought into step at SS, ``u_subchannel3``'s ring flops stand 17 ps after
-its PHY flops at FF, and the capture setting and ``scan`` miss hold by
-16.0 ps at FF on the ring segment's synchronizers between those domains
-(run 34). Brought into step at FF on the placed top's estimated wires
-(run 33), they stood 28 ps apart at SS once routed. Padding the PHY
-branches with trunk wire of matching length, or a hold margin between the
-partition's clock domains in its own scan-mode constraints, is the next
-step.
+its PHY flops at FF, and in release 1.0 the capture setting and ``scan``
+missed hold by 15.9 ps at FF on the ring segment's synchronizers between
+those domains (run 35). Brought into step at FF on the placed top's
+estimated wires (run 33), they stood 28 ps apart at SS once routed.
+Release 1.1 leaves the top's trees as they are and has the partition
+tolerate the boundary skew budget of section `14 Clock Trees, Scan and
+Clock Gating`_, by a hold ECO on its routed layout (run 37).
 
 15.5 SRAM to Partition
 ----------------------
@@ -1217,7 +1260,10 @@ for that total current.
 The results of this section were taken on the routed layout of run 35
 (commit ``4dd7293`` for the layout, with the scripts of commit
 ``d97dfb1``), from the flat timing and simulation runs in ``build/flat``
-and ``build/simchk``.
+and ``build/simchk``. Release 1.1 repeats both on the ECO netlists, in
+``build/flat_eco`` and ``build/simchk_eco``, with the same figures (run 38,
+commit ``5e332ed``), since its ECO leaves the top's clock muxes and trees
+as they are.
 
 16.1 Clock-Gating Checks
 ------------------------

@@ -25,3 +25,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 33,2026-12-20,dfi_subchannel,sign-off,327.1,0,18.9,0,0,3720.2,,"repair keeps 10% of each slew limit in hand; SIGNOFF PASS, 27 checks; surviving mutant shown equivalent at the ports"
 34,2026-12-20,dfi_gearbox,sign-off,175.6,0,11.5,0,38,3630.4,,"trees in step at SS, overshooting delay cells taken out; SIGNOFF FAIL on drc (38 V4 pairs at partition pins) and the die-area goal; flat scan hold -16.0 ps at FF"
 35,2026-12-20,dfi_gearbox,sign-off,175.3,0,11.6,0,0,3630.3,,"V3-V5 covered over the partition's pin bands; SIGNOFF OPEN, 28 checks, only the die-area goal (43,833 um2) open; flat scan and capture hold -15.9 ps at FF"
+37,2026-12-21,dfi_subchannel,sign-off,327.1,0,10.8,0,0,3806.6,,"hold ECO on release 1.0's routed partition against the boundary skew budget (85/55/40 ps at SS/TT/FF); 1,060 hold buffers, no start cell moved or removed; SIGNOFF PASS, 28 checks"
+38,2026-12-21,dfi_gearbox,sign-off,175.4,0,11.6,0,0,3630.3,,"top on the ECO partition, layout of release 1.0 (no cell added); flat timing passes every mode at SS and FF with the hand-off constraints; 15 router markers at the notch ports (listed); SIGNOFF FAIL on the die-area goal alone (29 checks pass), whose pending row then got the run's own key"
