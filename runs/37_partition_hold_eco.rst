@@ -152,3 +152,7 @@ and its 16 figures in ``runs/signoff.csv`` (setup +327.1 ps at SS, hold
 +10.8 ps, cell area 3,806.6 um2, power 7.64 mW). The frozen table against
 release 1.0 (logic, pins, outline, placement and clock tree) passed in
 all three runs.
+
+A ``--release`` run of the same configuration, with the recorded figures
+compared, gives SIGNOFF PASS with 29 checks
+(``runs/signoff/dfi_subchannel_eco_release.txt``).

@@ -26,11 +26,12 @@ is not signed off (run 38). Three floorplan attempts missed the die area,
 the 52% utilization and the 5:1 leg, because the SRAMs can only stand
 upright (run 03) and set the strip's height (runs 21 and 30). Flat timing
 across the hierarchy passes every mode at SS and FF on the ECO netlists
-with the top's hand-off constraints (run 38). The router still leaves 15 markers where the notch ports abut
-the die's notch, which cannot go without moving the pins, and flat timing
-with the top's mode files, resolved on the flat netlist, misses hold by
-2.1 ps on the scan-mode DFI inputs, as it did on release 1.0 (run 38). Every
-miss stands in `signoff/pending` with its figure and cause. RTL freeze is
+with the top's hand-off constraints (run 38). The router still leaves 15
+markers where the notch ports abut the die's notch, which cannot go
+without moving the pins, and flat timing with the top's mode files,
+resolved on the flat netlist, misses hold by 2.1 ps on the scan-mode DFI
+inputs, as it did on release 1.0 (run 38). Every miss stands in
+`signoff/pending` with its figure and cause. RTL freeze is
 declared at commit `84d6714`; later RTL changes need a reason from a
 report, a review or a failing test.
 
@@ -54,6 +55,9 @@ and add the boundary budget (85 ps at SS, 55 ps at TT, 40 ps at FF) as
 hold uncertainty between them. The top's ECO adds no cell; it takes the
 ECO partition's GDS, abstract and timing views. Both configurations hold
 a frozen table against release 1.0's routed layouts.
+
+`signoff run --release` gives SIGNOFF PASS for the ECO partition (29
+checks, its recorded figures compared, `runs/signoff/dfi_subchannel_eco_release.txt`).
 
 ## Release 1.0
 
