@@ -152,5 +152,38 @@ first run at commit ``425cddd``. The verdict lines are in
 6 Clean clone
 =============
 
-A clean clone of commit ``193cc4b``, built with ``make signoff`` alone, was
-started after the records above; its result is not recorded here yet.
+A clean clone of commit ``193cc4b``, built with ``make signoff`` alone in
+its own build folder, took 6,708 s and ended with 15 steps passed and 2
+failed, the two listed misses::
+
+    PASS  partition_layout         174 s
+    PASS  top_layout               807 s
+    PASS  partition_eco            343 s
+    PASS  top_eco                  187 s
+    PASS  partition_signoff       1130 s
+    PASS  top_signoff             1892 s
+    PASS  views                    748 s
+    PASS  partition_floorplan        3 s
+    FAIL  top_floorplan              4 s
+    PASS  reset_xcheck               3 s
+    PASS  netlist_switch           253 s
+    PASS  scan_shift                 6 s
+    PASS  flat_timing_test         358 s
+    PASS  flat_timing_mission      284 s
+    FAIL  flat_timing_mode_files   375 s
+    PASS  gating_table               0 s
+    PASS  timed_switch             141 s
+
+The partition's sign-off gave SIGNOFF PASS (28 checks) and the top's
+SIGNOFF OPEN (29 checks pass, the die-area goal open), each with its
+recorded figures matched, and the ECO came out with the same 1,060 cells.
+The top floorplan check failed on its utilization (42.6% placed against
+51 to 60%) and aspect, and the mode-file flat timing of ``scan`` at FF on
+-2.1 ps; every other flat run gave the figures of section 2. The sign-off
+command's lock check was not applicable in the clone's folder. The
+verdict lines are in ``runs/signoff/dfi_subchannel_eco_clone.txt`` and
+``runs/signoff/dfi_gearbox_eco_clone.txt``.
+
+``signoff run --release`` on the top's ECO configuration gives SIGNOFF
+FAIL on the die-area goal alone, with 30 checks passing, since a release
+allows no open item (``runs/signoff/dfi_gearbox_eco_release.txt``).

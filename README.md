@@ -44,8 +44,12 @@ partition's views (`make ... TOP_LEVEL=dfi_gearbox_eco`), runs the
 sign-off command on `signoff/dfi_subchannel_eco.toml` and
 `signoff/dfi_gearbox_eco.toml`, writes and reads back the ECO levels'
 hand-off views, and runs the project's own checks on the ECO netlists.
-A clean clone of it, built with `make signoff` alone, is recorded in run 38,
-section 6.
+A clean clone of it, built with `make signoff` alone (about 112 minutes),
+gave the figures of runs 37 and 38 unchanged: the ECO partition SIGNOFF
+PASS (28 checks) and the top SIGNOFF OPEN (29 checks pass, the die-area
+goal open), with 15 steps passed and 2 failed, the failures being the
+top's floorplan check (utilization and aspect) and flat timing with the
+top's mode files, both listed in `signoff/pending` (run 38, section 6).
 
 The partition's ECO locks every start cell and adds 1,060 hold buffers
 (747 BUFx2, 313 BUFx4) on the paths between its three clock trees, in
@@ -57,7 +61,10 @@ ECO partition's GDS, abstract and timing views. Both configurations hold
 a frozen table against release 1.0's routed layouts.
 
 `signoff run --release` gives SIGNOFF PASS for the ECO partition (29
-checks, its recorded figures compared, `runs/signoff/dfi_subchannel_eco_release.txt`).
+checks, its recorded figures compared,
+`runs/signoff/dfi_subchannel_eco_release.txt`) and SIGNOFF FAIL for the
+top on the die-area goal alone (30 checks pass,
+`runs/signoff/dfi_gearbox_eco_release.txt`).
 
 ## Release 1.0
 
