@@ -53,6 +53,10 @@ else
 # ============================================================================
 # One level
 # ============================================================================
+# Layouts are built at the default speed grade, DDR5-8000; a grade is a
+# setting of the views, the sign-off and the own checks of the same layout.
+unexport DFI_GRADE
+
 LEVEL_CONFIG ?= flow/$(LEVEL)/config.mk
 ROUTE_CONFIG ?= flow/$(LEVEL)/route.mk
 include $(LEVEL_CONFIG)
@@ -89,7 +93,7 @@ settings = $(foreach name,$(1),$(name)=$($(name)))
 LEVEL_FILES := $(LEVEL_CONFIG) $(LEVEL_INCLUDES) tools/tools.mk
 
 # The mode files source common ones, so every constraint file counts.
-SDC_FILES := $(sort $(SDC_FILE) $(wildcard $(SDC_DIR)/*.sdc) $(SDC_EXTRA_FILES))
+SDC_FILES := $(sort $(SDC_FILE) $(wildcard $(SDC_DIR)/*.sdc) $(SDC_EXTRA_FILES) constraints/grade.tcl)
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -10,6 +10,12 @@ VIEWS_RULES := flow/views.mk
 VIEWS_PARTITION ?= dfi_subchannel
 VIEWS_TOP       ?= dfi_gearbox
 VIEW_LEVELS     := $(VIEWS_PARTITION) $(VIEWS_TOP)
+# DFI_GRADE=8800 adds the DDR5-8800 grade's constraints beside the default
+# grade's, named NAME_8800_MODE_CORNER.sdc, with their own read-back checks
+# and manifest; the layout views are the same.
+DFI_GRADE       ?= 8000
+export DFI_GRADE
+GRADE_TAG       := $(if $(filter-out 8000,$(DFI_GRADE)),_$(DFI_GRADE))
 
 ifeq ($(LEVEL),)
 
@@ -61,13 +67,13 @@ CORNERS    := ss tt ff
 
 $(shell mkdir -p $(VIEW_DIR) $(CHECK_DIR) $(LOG_DIR))
 
-SDC_FILES   := $(sort $(wildcard $(SDC_DIR)/*.sdc) $(SIGNOFF_SDC_DIR)/sdc.tcl)
+SDC_FILES   := $(sort $(wildcard $(SDC_DIR)/*.sdc) $(SIGNOFF_SDC_DIR)/sdc.tcl constraints/grade.tcl)
 LEVEL_FILES := flow/$(LEVEL)/config.mk flow/$(LEVEL)/route.mk $(VIEWS_RULES)
 
 VIEW_FILES := $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v \
               $(foreach corner,$(CORNERS),$(VIEW_NAME)_$(corner).lib) \
               $(VIEW_NAME).spef \
-              $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEW_NAME)_$(mode)_$(corner).sdc))
+              $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEW_NAME)$(GRADE_TAG)_$(mode)_$(corner).sdc))
 
 # ----------------------------------------------------------------------------
 # Copies of the flow's results
@@ -118,11 +124,11 @@ endif
 
 # $(call view_sdc,MODE,CORNER,LIBRARIES)
 define view_sdc
-$(VIEW_NAME)_$(1)_$(2).sdc: $(VIEW_NAME).spef $(SCRIPTS_DIR)/view_constraints.tcl $(SDC_FILES) \
+$(VIEW_NAME)$(GRADE_TAG)_$(1)_$(2).sdc: $(VIEW_NAME).spef $(SCRIPTS_DIR)/view_constraints.tcl $(SDC_FILES) \
                            $(LEVEL_FILES)
 	MODE_SDC=$(SDC_DIR)/$(1).sdc SDC_WARNING_LIMIT=$(or $(SDC_WARNINGS_$(1)),0) LIB_FILES="$(3)" \
 	  VIEW_DB=$(RESULTS_DIR)/final.odb VIEW_SPEF=$(VIEW_NAME).spef VIEW_SDC=$$@ \
-	  $$(call run_pnr,$(SCRIPTS_DIR)/view_constraints.tcl,constraints_$(1)_$(2))
+	  $$(call run_pnr,$(SCRIPTS_DIR)/view_constraints.tcl,constraints$(GRADE_TAG)_$(1)_$(2))
 endef
 
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode),ss,$(SLOW_LIB_FILES))))
@@ -131,8 +137,9 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode),ff,$(FAST_LIB_FILES)
 # ----------------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------------
-$(VIEW_DIR)/manifest.txt: $(VIEW_FILES)
+$(VIEW_DIR)/manifest$(GRADE_TAG).txt: $(VIEW_FILES)
 	{ echo "level       $(DESIGN_NAME)"; \
+	  echo "grade       DDR5-$(DFI_GRADE)"; \
 	  echo "commit      $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
 	  echo "extraction  $(RCX_RULES), its only corner"; \
 	  $(if $(SRAM_LIB),echo "estimate    the Liberty views carry the $(SRAM_CELL) arcs of its typical-only model";) \
@@ -171,13 +178,13 @@ $(CHECK_DIR)/liberty.rpt: $(VIEW_LIBS) scripts/view_liberty.tcl
 #   routed netlist with its SDC and SPEF, each mode at SS and FF
 # $(call timing_check,MODE,CORNER,LIBRARIES)
 define timing_check
-$(CHECK_DIR)/timing_$(1)_$(2).rpt: $(VIEW_NAME).v $(VIEW_NAME)_$(1)_$(2).sdc $(VIEW_NAME).spef \
+$(CHECK_DIR)/timing$(GRADE_TAG)_$(1)_$(2).rpt: $(VIEW_NAME).v $(VIEW_NAME)$(GRADE_TAG)_$(1)_$(2).sdc $(VIEW_NAME).spef \
                                   $(filter $(VIEWS_DIR)/%,$(3)) scripts/view_timing.tcl
 	VIEW_TOP=$(DESIGN_NAME) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" \
-	  VIEW_NETLIST=$(VIEW_NAME).v VIEW_SDC=$(VIEW_NAME)_$(1)_$(2).sdc VIEW_SPEF=$(VIEW_NAME).spef \
+	  VIEW_NETLIST=$(VIEW_NAME).v VIEW_SDC=$(VIEW_NAME)$(GRADE_TAG)_$(1)_$(2).sdc VIEW_SPEF=$(VIEW_NAME).spef \
 	  VIEW_REPORT=$$@.part sta -no_splash -threads $(NUM_CORES) -exit scripts/view_timing.tcl \
-	  > $(LOG_DIR)/check_timing_$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/check_timing_$(1)_$(2).log; exit 1; }
+	  > $(LOG_DIR)/check_timing$(GRADE_TAG)_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/check_timing$(GRADE_TAG)_$(1)_$(2).log; exit 1; }
 	mv $$@.part $$@
 	tail -1 $$@
 endef
@@ -186,13 +193,13 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call timing_check,$(mode),ss,$(call view_l
 $(foreach mode,$(VIEW_MODES),$(eval $(call timing_check,$(mode),ff,$(call view_libs,$(FAST_LIB_FILES)))))
 
 CHECK_REPORTS := $(CHECK_DIR)/router.rpt $(CHECK_DIR)/liberty.rpt \
-                 $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(CHECK_DIR)/timing_$(mode)_$(corner).rpt))
+                 $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(CHECK_DIR)/timing$(GRADE_TAG)_$(mode)_$(corner).rpt))
 
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
 .PHONY: level-views level-views-check
-level-views:       $(VIEW_DIR)/manifest.txt
+level-views:       $(VIEW_DIR)/manifest$(GRADE_TAG).txt
 level-views-check: $(CHECK_REPORTS)
 
 endif

@@ -11,12 +11,15 @@ set constraints_dir [file dirname [file normalize [info script]]]
 
 array unset ::clock_period
 
+# The speed grade sets the HIGH period (1000 ps at DDR5-8000)
+source [file join [file dirname $constraints_dir] grade.tcl]
+
 #   clock       period (ps)   port
-foreach {clock period port} {
-    dfi_clk_h   1000          dfi_clk
-    phy_clk_h   1000          phy_clk
-    ring_clk    5000          ring_clk
-} {
+foreach {clock period port} [list \
+    dfi_clk_h   $::period_h   dfi_clk \
+    phy_clk_h   $::period_h   phy_clk \
+    ring_clk    5000          ring_clk \
+] {
     create_clock -name $clock -period $period [get_ports $port]
     set ::clock_period($clock) $period
 }

@@ -28,6 +28,9 @@ else
 # ============================================================================
 BUILD_DIR ?= build
 
+# Layouts are built at the default speed grade, DDR5-8000
+unexport DFI_GRADE
+
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 include flow/$(LEVEL)/route.mk
@@ -58,13 +61,15 @@ endef
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 LEVEL_FILES := flow/$(LEVEL)/config.mk $(LEVEL_INCLUDES) $(TOP_RULES) tools/tools.mk
+# The mode files source the speed grade's settings
+SDC_SOURCES := $(wildcard $(SDC_DIR)/*.sdc) constraints/grade.tcl
 VIEW_FILES  := $(PARTITION_LEF) $(PARTITION_LIB)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 # The partition is a black box by its Liberty view, and the SRAMs by theirs.
-SYNTH_FILES    := $(VERILOG_FILES) $(wildcard $(SDC_DIR)/*.sdc) tools/synth.tcl \
+SYNTH_FILES    := $(VERILOG_FILES) $(SDC_SOURCES) tools/synth.tcl \
                   $(VIEW_FILES) $(LEVEL_FILES)
 SYNTH_SETTINGS := $(call settings,DESIGN_NAME SYNTH_PARAMETERS SYNTH_EFFORT SYNTH_DONT_USE \
                     SYNTH_LIB_FILES SDC_FILE) $(TOOL_VERSIONS)
@@ -94,7 +99,7 @@ $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.hash | $(RESULTS_DIR)
 # Placement
 # ----------------------------------------------------------------------------
 PLACE_FILES := $(SCRIPTS_DIR)/top_place.tcl $(SCRIPTS_DIR)/top_scan_stitch.tcl \
-               $(SCRIPTS_DIR)/read_libraries.tcl $(SDC_FILE) $(wildcard $(SDC_DIR)/*.sdc) \
+               $(SCRIPTS_DIR)/read_libraries.tcl $(SDC_FILE) $(SDC_SOURCES) \
                $(VIEW_FILES) $(LEVEL_FILES)
 
 $(eval $(call stage_hash,3_place,$(PLACE_FILES),$(TOOL_VERSIONS),2_floorplan))
@@ -108,7 +113,7 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.hash | $(RESULTS_DIR)/2_floor
 # Timing of each mode
 # ----------------------------------------------------------------------------
 $(foreach mode,$(MODES),$(eval $(call stage_hash,timing_$(mode),$(SCRIPTS_DIR)/report_modes.tcl \
-  $(SCRIPTS_DIR)/read_libraries.tcl $(wildcard $(SDC_DIR)/*.sdc) $(LEVEL_FILES),$(TOOL_VERSIONS),3_place)))
+  $(SCRIPTS_DIR)/read_libraries.tcl $(SDC_SOURCES) $(LEVEL_FILES),$(TOOL_VERSIONS),3_place)))
 
 # $(call mode_report,MODE)
 define mode_report
@@ -127,7 +132,7 @@ $(foreach mode,$(MODES),$(eval $(call mode_report,$(mode))))
 ROUTE_FILES := flow/$(LEVEL)/route.mk $(PARTITION_DIR)/$(PARTITION_CELL)_ff.lib $(PARTITION_LATENCY) \
                $(TOP_TRUNK_ROUTING_TCL) $(TOP_ROUTED_REPAIR_TCL)
 SCENE_FILES := $(SCRIPTS_DIR)/top_scenes.tcl $(SCRIPTS_DIR)/top_modes.tcl \
-               $(wildcard $(SDC_DIR)/*.sdc) $(VIEW_FILES) $(ROUTE_FILES) $(LEVEL_FILES)
+               $(SDC_SOURCES) $(VIEW_FILES) $(ROUTE_FILES) $(LEVEL_FILES)
 
 $(eval $(call stage_hash,4_1_cts,$(SCRIPTS_DIR)/top_cts.tcl $(SCENE_FILES),$(TOOL_VERSIONS),3_place))
 
@@ -209,7 +214,7 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(RESULTS_DIR)/klayout.lyt $(
 # One session for each mode and corner, on extracted wires, as sign-off
 # times it, with the partitions by their Liberty views.
 TIMING_FINAL_FILES := $(SCRIPTS_DIR)/report_modes.tcl $(SCRIPTS_DIR)/read_libraries.tcl \
-                      $(wildcard $(SDC_DIR)/*.sdc) $(VIEW_FILES) $(ROUTE_FILES) $(LEVEL_FILES)
+                      $(SDC_SOURCES) $(VIEW_FILES) $(ROUTE_FILES) $(LEVEL_FILES)
 
 $(foreach mode,$(MODES),$(foreach corner,ss ff,$(eval $(call stage_hash,timing_final_$(mode)_$(corner), \
   $(TIMING_FINAL_FILES),$(TOOL_VERSIONS),6_final))))
@@ -237,7 +242,7 @@ ABSTRACT_COVER_LAYERS ?= $(shell seq -f M%g 1 $(patsubst M%,%,$(MAX_ROUTING_LAYE
 ABSTRACT_WINDOW_MARGIN ?= 0.2
 
 $(eval $(call stage_hash,abstract,$(SCRIPTS_DIR)/abstract.tcl $(SCRIPTS_DIR)/read_libraries.tcl \
-  scripts/abstract_lef.py $(wildcard $(SDC_DIR)/*.sdc) $(VIEW_FILES) $(ROUTE_FILES) $(LEVEL_FILES) \
+  scripts/abstract_lef.py $(SDC_SOURCES) $(VIEW_FILES) $(ROUTE_FILES) $(LEVEL_FILES) \
   $(PARTITION_DIR)/$(PARTITION_CELL)_tt.lib,$(call settings,ABSTRACT_COVER_LAYERS ABSTRACT_WINDOW_MARGIN) \
   $(TOOL_VERSIONS),6_final))
 
