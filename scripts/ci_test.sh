@@ -27,15 +27,27 @@ step function signoff_step signoff/dfi_gearbox.toml "$out/function" \
 # The bench's register map data follows the interface specification's tables
 step regmap_data python3 scripts/gen_regmap.py --check
 
-# Every sign-off configuration reads, release 1.0's and the ECOs' alike
+# Every sign-off configuration reads, release 1.0's, the ECOs' and the
+# DDR5-8800 grade's alike
 validate_configs() {
     local config
     for config in signoff/dfi_subchannel.toml signoff/dfi_gearbox.toml \
-                  signoff/dfi_subchannel_eco.toml signoff/dfi_gearbox_eco.toml; do
+                  signoff/dfi_subchannel_eco.toml signoff/dfi_gearbox_eco.toml \
+                  signoff/dfi_subchannel_8800.toml signoff/dfi_gearbox_8800.toml \
+                  signoff/dfi_subchannel_8800_bench.toml signoff/dfi_gearbox_8800_bench.toml; do
         signoff validate "$config" || return 1
     done
 }
 step configs validate_configs
+
+# The speed-grade setting and the grade's generated design descriptions, on
+# the committed files and on faulty copies
+step grade bash scripts/test_grade.sh
+
+# The bench at the DDR5-8800 grade, given the 908 ps that its clocks run at
+# for the grade's 909 ps (signoff/dfi_gearbox_8800_bench.toml)
+step function_8800 signoff_step signoff/dfi_gearbox_8800_bench.toml "$out/function_8800" \
+    --only design,bench
 
 # ----------------------------------------------------------------------------
 # Partition through global placement, and its equivalence with the RTL
@@ -53,6 +65,9 @@ step partition_early signoff_step signoff/dfi_subchannel.toml "$out/early_partit
 step partition_abstract make abstract DESIGN=dfi_subchannel ABSTRACT_SOURCE=3_place
 step top_synthesis   make synth-top
 step top_early       signoff_step signoff/dfi_gearbox.toml "$out/early_top" \
+    --early build/dfi_gearbox/1_synth.v
+# The top's constraints at the DDR5-8800 grade
+step top_early_8800  signoff_step signoff/dfi_gearbox_8800.toml "$out/early_top_8800" \
     --early build/dfi_gearbox/1_synth.v
 
 # ----------------------------------------------------------------------------

@@ -28,8 +28,14 @@ set sdc           constraints/dfi_gearbox/$mode.sdc
 # port budgets count from the reference registers that the top's own timing
 # chose. Resolved here, the mode's file would take them from the mean over
 # the partitions' flops as well.
+# A speed grade other than the default (DFI_GRADE) reads the mode files at
+# that grade, or the grade's hand-off constraints, named NAME_GRADE_MODE_CORNER.
+set grade_tag ""
+if {[info exists ::env(DFI_GRADE)] && $::env(DFI_GRADE) ne "" && $::env(DFI_GRADE) ne "8000"} {
+    set grade_tag _$::env(DFI_GRADE)
+}
 if {[info exists ::env(FLAT_SDC_DIR)] && $::env(FLAT_SDC_DIR) ne ""} {
-    set sdc $::env(FLAT_SDC_DIR)/dfi_gearbox_${mode}_${corner}.sdc
+    set sdc $::env(FLAT_SDC_DIR)/dfi_gearbox${grade_tag}_${mode}_${corner}.sdc
 }
 set partitions    {u_subchannel0 u_subchannel1 u_subchannel2 u_subchannel3}
 set name          flat/$mode/$corner

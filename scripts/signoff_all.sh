@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff_all.sh : release 1.1 layouts, sign-off and own checks
+# signoff_all.sh : release 1.2, the layouts of release 1.1 signed off and
+#                  checked at both speed grades, DDR5-8000 and DDR5-8800
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -68,6 +69,24 @@ step flat_timing_mission flat_runs gating_checks,clock_budget,clock_segments hig
 FLAT_SDC_DIR= FLAT_TAG=mode_files step flat_timing_mode_files flat_runs "" scan capture
 step gating_table        bash scripts/gating_checks.sh --reports "$FLAT_BUILD"
 step timed_switch        bash scripts/sim_timed_switch.sh
+
+# ----------------------------------------------------------------------------
+# The DDR5-8800 grade on the same layouts
+# ----------------------------------------------------------------------------
+# The grade's sign-off configurations set DFI_GRADE in their modes; the
+# views, flat timing, the gating table and the timed switch take it from the
+# environment. The netlists are those checked above, so scan shift, the
+# reset check and the netlist switch in zero delay are not repeated.
+export DFI_GRADE=8800
+step partition_signoff_8800 signoff run signoff/dfi_subchannel_8800.toml -j 6
+step top_signoff_8800       signoff run signoff/dfi_gearbox_8800.toml -j 6
+step views_8800 make views views-check VIEWS_PARTITION=dfi_subchannel_eco VIEWS_TOP=dfi_gearbox_eco
+export FLAT_TAG=grade_8800
+export SIMCHK_DIR=build/simchk_eco_8800
+step flat_timing_test_8800    flat_runs gating_checks,clock_budget,clock_segments,boundary_skew scan capture
+step flat_timing_mission_8800 flat_runs gating_checks,clock_budget,clock_segments high low
+step gating_table_8800        bash scripts/gating_checks.sh --reports "$FLAT_BUILD/$FLAT_TAG"
+step timed_switch_8800        bash scripts/sim_timed_switch.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -32,6 +32,13 @@ top_spef=${FLAT_BUILD:-build/flat}/dfi_gearbox.spef
 part_spef=${FLAT_BUILD:-build/flat}/dfi_subchannel.spef
 platform=$FLOW_HOME/platforms/asap7
 work=${SIMCHK_DIR:-build/simchk}/timed_switch_$corner
+# The speed grade (DFI_GRADE, default DDR5-8000) sets the HIGH period of the
+# bench's clocks, as the clock advance takes it from the mode files. The
+# bench toggles its clocks every period / 2 whole ps, so it is given the
+# period that its clocks run at: 908 ps at DDR5-8800 (909 ps), where the
+# grade's own period would leave its checker counting 1 ps a cycle too many.
+grade=${DFI_GRADE:-8000}
+period_ns=$(python3 scripts/grade.py period-ns --bench $grade) || { echo "FAIL unknown grade $grade"; exit 1; }
 mkdir -p $work
 start=$SECONDS
 
@@ -123,7 +130,7 @@ for channel in 0 1 2 3; do
 done
 sim_start=$SECONDS
 timeout ${SIM_TIMEOUT:-7200} tools/sim.sh fourstate --dir $run --top dfi_gearbox_tb --files $run/files.f \
-  "${scopes[@]}" --timing-checks $run/timing_checks.txt --seed $seed +test=freq_round_trip \
+  "${scopes[@]}" --timing-checks $run/timing_checks.txt --seed $seed +test=freq_round_trip +period_ns=$period_ns \
   +advance_dfi_ps=$advance_dfi +advance_phy_ps=$advance_phy +advance_ring_ps=$advance_ring \
   +crossing_window_ps=$window \
   > $run/run.log 2>&1
@@ -176,6 +183,7 @@ failed=0
   echo "run directory  $(cd $work && pwd)"
   echo "commit         $(git describe --always --dirty --abbrev=7)"
   echo "date           $(date '+%F %T')"
+  echo "grade          DDR5-$grade, bench HIGH period $period_ns ns"
   echo "netlists       $top_netlist $(date -r $top_netlist '+%F %T'), $part_netlist $(date -r $part_netlist '+%F %T')"
   echo "sdf            $top_sdf, $part_sdf ($corner, maximum delays)"
   echo "advance ps     DFI $advance_dfi, PHY $advance_phy, ring $advance_ring"

@@ -2,21 +2,8 @@
 # dfi_gearbox.common.toml : top settings of every configuration
 # ---------------------------------------------------------------------------
 
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-[[mode]]
-name = "high"
-sdc  = ["constraints/dfi_gearbox/high.sdc"]
-
-[[mode]]
-name = "low"
-sdc  = ["constraints/dfi_gearbox/low.sdc"]
-
-[[mode]]
-name = "scan"
-sdc  = ["constraints/dfi_gearbox/scan.sdc"]
+# The modes stand in each configuration, since a speed grade sets its own
+# variables in them.
 
 # ---------------------------------------------------------------------------
 # Macros

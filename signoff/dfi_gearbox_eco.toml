@@ -12,6 +12,22 @@ def   = "build/dfi_gearbox_eco/final.def"
 gds   = "build/dfi_gearbox_eco/final.gds"
 
 # ---------------------------------------------------------------------------
+# Modes, at the default speed grade (DDR5-8000)
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "high"
+sdc  = ["constraints/dfi_gearbox/high.sdc"]
+
+[[mode]]
+name = "low"
+sdc  = ["constraints/dfi_gearbox/low.sdc"]
+
+[[mode]]
+name = "scan"
+sdc  = ["constraints/dfi_gearbox/scan.sdc"]
+
+# ---------------------------------------------------------------------------
 # Partition
 # ---------------------------------------------------------------------------
 
