@@ -47,6 +47,19 @@ dfi_subchannel,setup_slack_ns,0.32711
 dfi_subchannel,synth_cells,15214
 dfi_subchannel,timed_endpoints,37134
 dfi_subchannel,wire_length_um,122745
+dfi_subchannel-8800,bench_cycles,3912
+dfi_subchannel-8800,cell_area_um2,3806.58
+dfi_subchannel-8800,core_area_um2,5790.56
+dfi_subchannel-8800,die_area_um2,6133.37
+dfi_subchannel-8800,excepted_endpoints,2152
+dfi_subchannel-8800,exceptions,17
+dfi_subchannel-8800,hold_slack_ns,0.010802
+dfi_subchannel-8800,max_delays_ns,13.159
+dfi_subchannel-8800,period_ns,0.909
+dfi_subchannel-8800,setup_slack_ns,0.236148
+dfi_subchannel-8800,synth_cells,15214
+dfi_subchannel-8800,timed_endpoints,37134
+dfi_subchannel-8800,wire_length_um,124007
 dfi_subchannel-eco,bench_cycles,1619
 dfi_subchannel-eco,bench_read_gbps,320
 dfi_subchannel-eco,bench_write_gbps,320
