@@ -38,7 +38,10 @@ set_tie_cells -per_port
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
+# The mode files read the speed grade's settings in constraints/grade.tcl,
+# one folder above their own. A file that cannot be read is only a warning
+# here, so the make rule stops on one (tools/tools.mk).
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) -read_dir [file normalize constraints] $::env(SDC_FILE)
 
 # Clock gates whose enable is constant would otherwise be removed.
 set_dont_touch [get_cells -filter "ref_name =~ ICG*"]

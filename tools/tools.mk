@@ -21,8 +21,14 @@ join_list  = $(subst $(space),$(comma)$(space),$(strip $(1)))
 # Synthesis
 # ----------------------------------------------------------------------------
 # $(call run_synth,LOG)
+# gatesyn turns a constraint command that fails into a warning (SDC-002) and
+# goes on, so a file that cannot be read, or a clock left undefined, stops
+# the rule here.
+SDC_READ_FAULTS = SDC-002.*(couldn.t read|can.t read|no such |nothing is named|must name)
 run_synth = $(SYNTH_TOOL) tools/synth.tcl > $(LOG_DIR)/$(1).log 2>&1 \
               || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }; \
+            ! grep -E '$(SDC_READ_FAULTS)' $(LOG_DIR)/$(1).log \
+              || { echo "constraints not read in full, see $(LOG_DIR)/$(1).log"; exit 1; }; \
             grep -E 'FLOW-04[0-2]|PROOF-001' $(LOG_DIR)/$(1).log || true
 
 # ----------------------------------------------------------------------------
