@@ -53,6 +53,8 @@ step function_8800 signoff_step signoff/dfi_gearbox_8800_bench.toml "$out/functi
 # Partition through global placement, and its equivalence with the RTL
 # ----------------------------------------------------------------------------
 step partition_flow  make ci-flow DESIGN=dfi_subchannel
+# Synthesis stops on a mode file that cannot read its common files
+step synth_constraints bash scripts/test_synth_constraints.sh
 step partition_equiv make ci-equiv DESIGN=dfi_subchannel
 
 # ----------------------------------------------------------------------------
