@@ -219,7 +219,7 @@ are mutually asynchronous for timing.
      - Condition
    * - ``dfi_clk_h``
      - controller
-     - 1.000 ns
+     - 1.000 ns (0.909 ns at DDR5-8800, section `5.1 DDR5-8800 Grade`_)
      - runs whenever the block is out of reset, and during ``rst_dfi_n``
    * - ``dfi_clk_l``
      - controller
@@ -227,7 +227,7 @@ are mutually asynchronous for timing.
      - runs while LOW is in use and through a switch to or from it
    * - ``phy_clk_h0`` to ``phy_clk_h3``
      - PHY PLL
-     - 1.000 ns
+     - 1.000 ns (0.909 ns at DDR5-8800)
      - same reference as ``dfi_clk_h``, any fixed phase
    * - ``phy_clk_l0`` to ``phy_clk_l3``
      - PHY PLL
@@ -456,6 +456,52 @@ asynchronous and have no budget. Inside the block they are bounded to
 the reference register of each clock from procedures that the sign-off
 command installs, so a chip flow without them must name the reference
 pins itself.
+
+5.1 DDR5-8800 Grade
+-------------------
+
+The DDR5-8800 grade runs the same layout with ``dfi_clk_h`` and
+``phy_clk_h0`` to ``phy_clk_h3`` at 1.1 GHz, timed with a period of 909 ps.
+LOW, ``ring_clk`` and ``scan_clk`` are unchanged. One setting selects the
+grade: ``DFI_GRADE=8800``, read by ``constraints/grade.tcl`` from a Tcl
+variable or the environment (DDR5-8000 is the default). The mode files take
+the HIGH period from it, and the setup uncertainty of the 1.1 GHz clocks
+stays 30 ps, although 3% of 909 ps is 27.3 ps. The grade's constraints are
+handed off beside the default grade's (section `11 Hand-off Views`_). The
+port budgets in HIGH at both grades are listed in the following table, as
+written into the hand-off constraints of run 39. LOW, ``scan`` and capture
+keep the figures of the table above at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports in ``high``
+     - Share
+     - DDR5-8000 (1,000 ps)
+     - DDR5-8800 (909 ps)
+   * - ``dfi<c>_*``, input and output
+     - 40%
+     - 400 ps
+     - 363.6 ps
+   * - ``phy<c>_*``, input and output
+     - 35%
+     - 350 ps
+     - 318.15 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 50% of ``ring_clk``
+     - 2,500 ps
+     - 2,500 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 40% of ``scan_clk``
+     - 4,000 ps
+     - 4,000 ps
+
+Inside the top, the partition's own constraints keep their budgets in ps
+for the DFI side (200 ps in, 300 ps out) and the write FIFO words (300 ps
+in, 400 ps out), which are delays of top cells and wires that do not
+scale with the period. Its PHY-edge ports have 35% of the period, 318.15 ps
+at the grade.
 
 6 Resets
 ========
@@ -698,6 +744,17 @@ drops lie at the SRAMs, ``u_write_fifo2.u_sram1`` on VDD and
 ``u_write_fifo3.u_sram3`` on VSS. The recorded sign-off figures hold no IR
 drop, so these figures are taken from the sign-off reports.
 
+At the DDR5-8800 grade the workload runs the HIGH clocks at 908 ps, the
+period that the bench's clocks run at for the grade's 909 ps (section
+`5.1 DDR5-8800 Grade`_). The top's drop is then 1.18% on VDD (8.27 mV) and
+1.11% on VSS (7.78 mV), at the same SRAMs, and the partition's 0.12% and
+0.14% (run 39). The top's VDD drop passes its 1.2% share with 0.13 mV in
+hand, the grade's tightest margin. Against 0.63 V it is 1.31%, 0.7 mV over
+the top's 7.6 mV share. With the partition's worst drops (0.83 mV on VDD,
+0.96 mV on VSS) the block comes to 9.10 mV on VDD and 8.74 mV on VSS,
+within its 12.6 mV. The block's power in that run is
+229.4 mW, with 8.38 mW for each partition.
+
 The power of the whole block in the workload run (``test=workload``, in
 the ``high`` mode at the typical corner) is 213.66 mW (run 35, sign-off
 recorded at commit ``7d21d7f``), from the figures line of its sign-off
@@ -777,7 +834,13 @@ repository and are listed in the following table.
 Release 1.1's views come from the ECO levels (``make views views-check
 VIEWS_PARTITION=dfi_subchannel_eco VIEWS_TOP=dfi_gearbox_eco``, which
 ``make signoff`` runs), so the GDS holds the ECO partition and the
-partition's Liberty views its hold buffers. The top's LEF, pins and
+partition's Liberty views its hold buffers. With ``DFI_GRADE=8800`` the
+same command adds the DDR5-8800 grade's constraints beside them, named
+``<level>_8800_<mode>_<corner>.sdc``, with their read-back in the timer on
+the routed netlist and a manifest of their own (``manifest_8800.txt``).
+The other views serve both grades unchanged. The grade's constraints were
+written and read back at commit ``74062cc`` (run 39): 16 timing checks,
+all passing, with the worst setup 84.4 ps in ``high`` at SS at the top. The top's LEF, pins and
 outline are those of release 1.0. They were written and read back in the
 router and the timer at commit ``5e332ed`` (run 38), with every read-back
 check passing. No check at the chip level has read the top's views yet.
@@ -799,7 +862,10 @@ IR drop at the SRAMs, where the top's worst drop lies.
 The partition of release 1.1 gives SIGNOFF PASS (run 37, sign-off
 recorded at commit ``af481ba``). The top on it passes every check of the
 sign-off command but its die-area goal, so its verdict is SIGNOFF OPEN and
-it is not signed off (run 38, sign-off recorded at commit ``425cddd``).
+it is not signed off (run 38, verdict of the clean clone of ``193cc4b``).
+At the DDR5-8800 grade both levels are SIGNOFF OPEN (run 39): every
+timing, layout and constraint check passes, and the checks that rest on
+the bench are open for the bench's own clock rounding.
 That goal and the project's own checks still miss the targets listed in
 the following table, each of which is held with its figure in the
 sign-off configuration's pending list.
@@ -849,6 +915,16 @@ sign-off configuration's pending list.
        off the edge, which changes the released pins.
      - no marker
      - 38, ``5e332ed``
+   * - The bench at the DDR5-8800 grade, with the sign-off checks that
+       rest on it
+     - every HIGH run fails at 909 ps (9 of 10 at the partition, 11 of 12
+       at the top), because the locked bench runs its clocks at 908 ps
+       while its checkers count 909. Gate simulation fails alike;
+       coverage, mutants, power and IR cannot run; the top's throughput
+       goals have no figure. All pass at 908 ps, where the bench's clocks
+       and checkers agree (352.4 Gb/s write and read).
+     - every run passes at 909 ps
+     - 39
 
 The notch and scan port placement, the PHY band (partitions 2.97 um above
 the south edge, against at most 3.0 um) and the insertion of ``scan_clk``
@@ -856,3 +932,39 @@ the south edge, against at most 3.0 um) and the insertion of ``scan_clk``
 35 (commit ``4dd7293``). The SRAMs stand upright in one row per partition
 with their pins to the west, as the Yambol-DFI Specification, section
 13 Floorplan, now describes them.
+
+14 Releases
+===========
+
+Each release rebuilds from its own commit with ``make signoff``, on a
+machine with the tools of ``tools/README.rst``. The releases are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Release
+     - Commit
+     - Content
+   * - 1.2
+     - ``7335109``
+     - The DDR5-8800 grade on release 1.1's layouts, with no layout
+       change: both grades' sign-off configurations, the grade's
+       constraints beside the default's, and the own checks at both grades
+       (run 39). ``make signoff`` rebuilds release 1.1 and signs off both
+       grades.
+   * - 1.1
+     - ``193cc4b``
+     - A hold ECO on release 1.0's routed partition, against the stated
+       boundary skew budget (85 ps SS, 55 ps TT, 40 ps FF), which closes
+       flat hold in ``scan`` and capture; the top on it, with release
+       1.0's placement and routing (runs 37 and 38). The partition gives
+       SIGNOFF PASS; the top is SIGNOFF OPEN on the die area.
+   * - 1.0
+     - ``d97dfb1``
+     - The first full layout of both levels (runs 33 and 35). The
+       partition gives SIGNOFF PASS; the top is SIGNOFF OPEN on the die
+       area, and flat hold missed by 15.9 ps at FF in ``scan`` and
+       capture.
+

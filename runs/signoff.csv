@@ -15,6 +15,19 @@ dfi_gearbox,setup_slack_ns,0.175323
 dfi_gearbox,synth_cells,10853
 dfi_gearbox,timed_endpoints,44409
 dfi_gearbox,wire_length_um,229117
+dfi_gearbox-8800,bench_cycles,3912
+dfi_gearbox-8800,cell_area_um2,3630.26
+dfi_gearbox-8800,core_area_um2,43832.9
+dfi_gearbox-8800,die_area_um2,43832.9
+dfi_gearbox-8800,excepted_endpoints,1088
+dfi_gearbox-8800,exceptions,32
+dfi_gearbox-8800,hold_slack_ns,0.011556
+dfi_gearbox-8800,max_delays_ns,13.159
+dfi_gearbox-8800,period_ns,0.909
+dfi_gearbox-8800,setup_slack_ns,0.084383
+dfi_gearbox-8800,synth_cells,10853
+dfi_gearbox-8800,timed_endpoints,44409
+dfi_gearbox-8800,wire_length_um,229117
 dfi_gearbox-eco,bench_cycles,1619
 dfi_gearbox-eco,bench_read_gbps,320
 dfi_gearbox-eco,bench_write_gbps,320
