@@ -9,6 +9,27 @@ the DDR5-8800 grade, with ``dfi_clk_h`` and ``phy_clk_h0`` to
 ``scan_clk`` are unchanged. No layout, netlist or view was changed: the
 figures below are those of the same silicon at both grades.
 
+The main figures of both grades are listed in the following table; the
+sections below give each by mode and corner, with its source.
+
+================================================ ===================== =====================
+Figure                                           DDR5-8000 (37, 38)    DDR5-8800 (39)
+================================================ ===================== =====================
+Sign-off setup at SS, partition / top (ps)       +327.1 / +175.4       +236.1 / +84.4
+Sign-off hold, partition / top (ps)              +10.8 / +11.6         +10.8 / +11.6
+Flat setup at SS, high / low, scan, capture (ps) +176.1 / +235.1       +85.1 / +144.1
+Flat hold at FF / SS, every setting (ps)         +11.6 / +41.4         +11.6 / +41.4
+Gating checks, least slack (ps)                  160 of 160, 40.2      160 of 160, 40.2
+Timed switch HIGH-LOW / LOW-HIGH (ns)            16.375 / 14.375       15.893 / 13.453 (a)
+Throughput, write and read (Gb/s)                320 / 320             352.4 / 352.4 (a)
+IR drop, top, VDD / VSS                          1.111% / 1.045%       1.182% / 1.112% (a)
+IR drop, partition, VDD / VSS                    0.108% / 0.124%       0.119% / 0.137% (a)
+Power, top / partition, workload at TT (mW)      214.2 / 7.64          229.4 / 8.38 (a)
+================================================ ===================== =====================
+
+(a) with the bench's clocks at 908 ps, the period that they run at when
+the bench is given the grade's 909 ps (section 5).
+
 1 The grade setting
 ===================
 
