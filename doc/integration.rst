@@ -948,7 +948,7 @@ the following table.
      - Commit
      - Content
    * - 1.2
-     - ``7335109``
+     - ``3b1a945``
      - The DDR5-8800 grade on release 1.1's layouts, with no layout
        change: both grades' sign-off configurations, the grade's
        constraints beside the default's, and the own checks at both grades

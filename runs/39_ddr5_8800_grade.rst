@@ -258,7 +258,61 @@ now names that folder, and the synthesis rule stops on such a warning
 stopping on a mode file copied away from its common files. The
 partition's netlist then equals release 1.1's byte for byte.
 
-8 What was not checked
+8 Clean clone
+=============
+
+A clean clone of commit ``7335109``, built with ``make signoff`` alone in
+its own build folder, took 11,605 s and ended with 23 steps passed and 3
+failed::
+
+    PASS  partition_layout          154 s
+    PASS  top_layout                911 s
+    PASS  partition_eco             200 s
+    PASS  top_eco                   198 s
+    PASS  partition_signoff        1202 s
+    PASS  top_signoff              1702 s
+    PASS  views                     548 s
+    PASS  partition_floorplan         1 s
+    FAIL  top_floorplan               2 s
+    PASS  reset_xcheck                2 s
+    PASS  netlist_switch            200 s
+    PASS  scan_shift                  6 s
+    PASS  flat_timing_test          303 s
+    PASS  flat_timing_mission       300 s
+    FAIL  flat_timing_mode_files    399 s
+    PASS  gating_table                0 s
+    PASS  timed_switch              188 s
+    PASS  partition_signoff_8800   1014 s
+    FAIL  top_signoff_8800         1885 s
+    PASS  partition_bench_8800      531 s
+    PASS  top_bench_8800            515 s
+    PASS  views_8800                621 s
+    PASS  flat_timing_test_8800     265 s
+    PASS  flat_timing_mission_8800  311 s
+    PASS  gating_table_8800           0 s
+    PASS  timed_switch_8800         147 s
+
+Release 1.0's netlists, DEFs and partition views came out byte for byte
+as those of the clean clone of ``193cc4b``. At DDR5-8000 the ECO partition
+gave SIGNOFF PASS (28 checks, 18 recorded figures matched) and the top
+SIGNOFF OPEN (29 checks pass, the die-area goal open), as in runs 37 and
+38. Flat timing, the gating table and the timed switch repeated the
+figures of both grades given above, and the 908 ps runs repeated theirs
+(the top's drop 1.1819%, 229.37 mW). Two failures are the listed misses
+of run 38: the top's floorplan targets and the mode-file flat timing in
+``scan``. The third was the top's sign-off at the grade, which ended FAIL
+on its record check alone, because the clone's commit did not yet hold
+the grade's recorded figures for the top (they were committed at
+``da00ad5``). The clone was brought to commit ``3b1a945``, whose
+``make signoff`` inputs differ from ``7335109``'s only in those rows.
+The top's grade sign-off, run again in the same build folder, then gave
+SIGNOFF OPEN with 21 checks passing and its 15 recorded figures matched,
+the open checks being those of section 7. The partition's grade sign-off
+gave the same verdict, with its 15 recorded figures matched. The verdict
+lines are in ``runs/signoff/dfi_subchannel_8800_clone.txt`` and
+``runs/signoff/dfi_gearbox_8800_clone.txt``.
+
+9 What was not checked
 ======================
 
 - No configuration signs off function, power or IR at exactly 909 ps. The

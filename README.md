@@ -60,12 +60,14 @@ are estimates.
 
 | Release | Commit | Content |
 |---|---|---|
-| 1.2 | `7335109` | the DDR5-8800 grade on release 1.1's layouts, both grades' sign-off configurations (run 39) |
+| 1.2 | `3b1a945` | the DDR5-8800 grade on release 1.1's layouts, both grades' sign-off configurations (run 39) |
 | 1.1 | `193cc4b` | hold ECO on 1.0's routed partition, top on it (runs 37, 38) |
 | 1.0 | `d97dfb1` | first full layout of both levels (runs 33, 35) |
 
 Each release rebuilds from its own commit: `git checkout COMMIT && make
-signoff`. Release 1.2's `make signoff` rebuilds release 1.0's layouts,
+signoff`. Later commits than release 1.2's change documents only. A clean
+clone of release 1.2's flow reproduced the sign-off, flat timing, gating and switch figures of both grades
+(run 39, section 8). Release 1.2's `make signoff` rebuilds release 1.0's layouts,
 applies release 1.1's ECOs, and signs off and checks them at both grades.
 The history is in `runs/` and in the Yambol-DFI Integration Notes, section
 14 Releases.
@@ -81,7 +83,7 @@ floorplan checks with their bad-input tests.
 
 | Command | Result |
 |---|---|
-| `make signoff` | every layout, both grades' sign-off, the hand-off views and the own checks (about two hours) |
+| `make signoff` | every layout, both grades' sign-off, the hand-off views and the own checks (11,605 s in a clean clone, run 39) |
 | `make gds DESIGN=dfi_subchannel_eco`, `make gds-top TOP_LEVEL=dfi_gearbox_eco` | release 1.1's layouts |
 | `make views DFI_GRADE=8800 VIEWS_PARTITION=dfi_subchannel_eco VIEWS_TOP=dfi_gearbox_eco` | the grade's constraints beside the default's |
 | `signoff run signoff/dfi_gearbox_8800.toml` | the top's sign-off at DDR5-8800 |
