@@ -247,10 +247,11 @@ No check failed for a reason that the layout could mend, so no ECO was
 made: release 1.1's layout serves both grades, and its views, Liberty and
 LEF are handed off unchanged.
 
-A first clean clone of ``9f889e0`` stopped at the top's floorplan. gatesyn
-reads a mode file only in the folders that it is given, so it could not
-read ``constraints/grade.tcl`` and went on with part of the constraints,
-on warnings alone. The partition then came out at 16,020 cells instead of
+A first clean clone of ``9f889e0`` stopped at the top's floorplan. The
+synthesis tool reads a mode file only in the folders that it is given
+(``tools/README.rst``, section 3 Files), so it could not read
+``constraints/grade.tcl`` and went on with part of the constraints, on
+warnings alone. The partition then came out at 16,020 cells instead of
 15,214, and the top's floorplan check found one of its pins 0.072 um from
 a supply stub. ``tools/synth.tcl``
 now names that folder, and the synthesis rule stops on such a warning
