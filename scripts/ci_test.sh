@@ -33,8 +33,7 @@ validate_configs() {
     local config
     for config in signoff/dfi_subchannel.toml signoff/dfi_gearbox.toml \
                   signoff/dfi_subchannel_eco.toml signoff/dfi_gearbox_eco.toml \
-                  signoff/dfi_subchannel_8800.toml signoff/dfi_gearbox_8800.toml \
-                  signoff/dfi_subchannel_8800_bench.toml signoff/dfi_gearbox_8800_bench.toml; do
+                  signoff/dfi_subchannel_8800.toml signoff/dfi_gearbox_8800.toml; do
         signoff validate "$config" || return 1
     done
 }
@@ -44,9 +43,9 @@ step configs validate_configs
 # the committed files and on faulty copies
 step grade bash scripts/test_grade.sh
 
-# The bench at the DDR5-8800 grade, given the 908 ps that its clocks run at
-# for the grade's 909 ps (signoff/dfi_gearbox_8800_bench.toml)
-step function_8800 signoff_step signoff/dfi_gearbox_8800_bench.toml "$out/function_8800" \
+# The bench at the DDR5-8800 grade's 909 ps, where its clock check measures
+# every clock's period
+step function_8800 signoff_step signoff/dfi_gearbox_8800.toml "$out/function_8800" \
     --only design,bench
 
 # ----------------------------------------------------------------------------

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff_all.sh : release 1.2, the layouts of release 1.1 signed off and
-#                  checked at both speed grades, DDR5-8000 and DDR5-8800
+# signoff_all.sh : releases 1.2 and 1.2.1, the layouts of release 1.1 signed
+#                  off and checked at both speed grades, DDR5-8000 and DDR5-8800
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -80,14 +80,6 @@ step timed_switch        bash scripts/sim_timed_switch.sh
 export DFI_GRADE=8800
 step partition_signoff_8800 signoff run signoff/dfi_subchannel_8800.toml -j 6
 step top_signoff_8800       signoff run signoff/dfi_gearbox_8800.toml -j 6
-# The locked bench fails at 909 ps on its own clock rounding (listed in
-# signoff/pending); the function, power and IR checks are run again with the
-# 908 ps that its clocks run at, each level in a folder of its own.
-bench_checks=bench,gatesim,coverage,mutants,power,ir,placement,goals
-step partition_bench_8800   signoff run signoff/dfi_subchannel_8800_bench.toml --only $bench_checks \
-    --out build/signoff_bench_8800/dfi_subchannel -j 6
-step top_bench_8800         signoff run signoff/dfi_gearbox_8800_bench.toml --only $bench_checks \
-    --out build/signoff_bench_8800/dfi_gearbox -j 6
 step views_8800 make views views-check VIEWS_PARTITION=dfi_subchannel_eco VIEWS_TOP=dfi_gearbox_eco
 export FLAT_TAG=grade_8800
 export SIMCHK_DIR=build/simchk_eco_8800

@@ -33,12 +33,9 @@ part_spef=${FLAT_BUILD:-build/flat}/dfi_subchannel.spef
 platform=$FLOW_HOME/platforms/asap7
 work=${SIMCHK_DIR:-build/simchk}/timed_switch_$corner
 # The speed grade (DFI_GRADE, default DDR5-8000) sets the HIGH period of the
-# bench's clocks, as the clock advance takes it from the mode files. The
-# bench toggles its clocks every period / 2 whole ps, so it is given the
-# period that its clocks run at: 908 ps at DDR5-8800 (909 ps), where the
-# grade's own period would leave its checker counting 1 ps a cycle too many.
+# bench's clocks, as the clock advance takes it from the mode files.
 grade=${DFI_GRADE:-8000}
-period_ns=$(python3 scripts/grade.py period-ns --bench $grade) || { echo "FAIL unknown grade $grade"; exit 1; }
+period_ns=$(python3 scripts/grade.py period-ns $grade) || { echo "FAIL unknown grade $grade"; exit 1; }
 mkdir -p $work
 start=$SECONDS
 
