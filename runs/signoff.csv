@@ -15,7 +15,9 @@ dfi_gearbox,setup_slack_ns,0.175323
 dfi_gearbox,synth_cells,10853
 dfi_gearbox,timed_endpoints,44409
 dfi_gearbox,wire_length_um,229117
-dfi_gearbox-8800,bench_cycles,3912
+dfi_gearbox-8800,bench_cycles,1631
+dfi_gearbox-8800,bench_read_gbps,352
+dfi_gearbox-8800,bench_write_gbps,352
 dfi_gearbox-8800,cell_area_um2,3630.26
 dfi_gearbox-8800,core_area_um2,43832.9
 dfi_gearbox-8800,die_area_um2,43832.9
@@ -24,6 +26,7 @@ dfi_gearbox-8800,exceptions,32
 dfi_gearbox-8800,hold_slack_ns,0.011556
 dfi_gearbox-8800,max_delays_ns,13.159
 dfi_gearbox-8800,period_ns,0.909
+dfi_gearbox-8800,power_mw,229.16
 dfi_gearbox-8800,setup_slack_ns,0.084383
 dfi_gearbox-8800,synth_cells,10853
 dfi_gearbox-8800,timed_endpoints,44409
@@ -60,7 +63,9 @@ dfi_subchannel,setup_slack_ns,0.32711
 dfi_subchannel,synth_cells,15214
 dfi_subchannel,timed_endpoints,37134
 dfi_subchannel,wire_length_um,122745
-dfi_subchannel-8800,bench_cycles,3912
+dfi_subchannel-8800,bench_cycles,1631
+dfi_subchannel-8800,bench_read_gbps,352
+dfi_subchannel-8800,bench_write_gbps,352
 dfi_subchannel-8800,cell_area_um2,3806.58
 dfi_subchannel-8800,core_area_um2,5790.56
 dfi_subchannel-8800,die_area_um2,6133.37
@@ -69,6 +74,7 @@ dfi_subchannel-8800,exceptions,17
 dfi_subchannel-8800,hold_slack_ns,0.010802
 dfi_subchannel-8800,max_delays_ns,13.159
 dfi_subchannel-8800,period_ns,0.909
+dfi_subchannel-8800,power_mw,8.36549
 dfi_subchannel-8800,setup_slack_ns,0.236148
 dfi_subchannel-8800,synth_cells,15214
 dfi_subchannel-8800,timed_endpoints,37134
