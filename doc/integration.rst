@@ -744,16 +744,20 @@ drops lie at the SRAMs, ``u_write_fifo2.u_sram1`` on VDD and
 ``u_write_fifo3.u_sram3`` on VSS. The recorded sign-off figures hold no IR
 drop, so these figures are taken from the sign-off reports.
 
-At the DDR5-8800 grade the workload runs the HIGH clocks at 908 ps, the
-period that the bench's clocks run at for the grade's 909 ps (section
-`5.1 DDR5-8800 Grade`_). The top's drop is then 1.18% on VDD (8.27 mV) and
-1.11% on VSS (7.78 mV), at the same SRAMs, and the partition's 0.12% and
-0.14% (run 39). The top's VDD drop passes its 1.2% share with 0.13 mV in
-hand, the grade's tightest margin. Against 0.63 V it is 1.31%, 0.7 mV over
-the top's 7.6 mV share. With the partition's worst drops (0.83 mV on VDD,
-0.96 mV on VSS) the block comes to 9.10 mV on VDD and 8.74 mV on VSS,
-within its 12.6 mV. The block's power in that run is
-229.4 mW, with 8.38 mW for each partition.
+At the DDR5-8800 grade the workload runs the HIGH clocks at the grade's
+909 ps (run 40, sign-off recorded at commit ``d420dbc``). The top's drop
+is then 1.18% of 0.70 V on VDD (8.27 mV) and 1.11% on VSS (7.78 mV), at
+the same SRAMs, and the partition's 0.12% (0.83 mV) and 0.14% (0.96 mV).
+The sign-off passes the top's VDD drop against its 1.2% share with
+0.13 mV in hand. Against the 0.63 V on which the specification sets the
+budget, the top's VDD drop is 1.31%, 0.71 mV over the top's 7.56 mV share,
+and its VSS drop 1.23%. The two levels added give 9.10 mV on VDD and
+8.74 mV on VSS, 1.44% and 1.39% of 0.63 V; the worst rail of each level
+added (the top's VDD and the partition's VSS) gives 9.23 mV, 1.46% of
+0.63 V. All are within the 2% (12.6 mV) of each rail. The top's share at
+0.63 V is a risk for the next layout of the top (section `13 Open
+Misses`_), not a pass. The block's power in that run is 229.2 mW, with
+8.37 mW for each partition.
 
 The power of the whole block in the workload run (``test=workload``, in
 the ``high`` mode at the typical corner) is 213.66 mW (run 35, sign-off
@@ -863,9 +867,9 @@ The partition of release 1.1 gives SIGNOFF PASS (run 37, sign-off
 recorded at commit ``af481ba``). The top on it passes every check of the
 sign-off command but its die-area goal, so its verdict is SIGNOFF OPEN and
 it is not signed off (run 38, verdict of the clean clone of ``193cc4b``).
-At the DDR5-8800 grade both levels are SIGNOFF OPEN (run 39): every
-timing, layout and constraint check passes, and the checks that rest on
-the bench are open for the bench's own clock rounding.
+At the DDR5-8800 grade the partition gives SIGNOFF PASS and the top
+SIGNOFF OPEN on the same die-area goal alone, with the bench at the
+grade's 909 ps (run 40).
 That goal and the project's own checks still miss the targets listed in
 the following table, each of which is held with its figure in the
 sign-off configuration's pending list.
@@ -915,16 +919,14 @@ sign-off configuration's pending list.
        off the edge, which changes the released pins.
      - no marker
      - 38, ``5e332ed``
-   * - The bench at the DDR5-8800 grade, with the sign-off checks that
-       rest on it
-     - every HIGH run fails at 909 ps (9 of 10 at the partition, 11 of 12
-       at the top), because the locked bench runs its clocks at 908 ps
-       while its checkers count 909. Gate simulation fails alike;
-       coverage, mutants, power and IR cannot run; the top's throughput
-       goals have no figure. All pass at 908 ps, where the bench's clocks
-       and checkers agree (352.4 Gb/s write and read).
-     - every run passes at 909 ps
-     - 39
+
+One risk is not a miss of the sign-off and stands in no pending row. At
+the DDR5-8800 grade the top's VDD drop is 8.27 mV, 1.31% of 0.63 V and
+0.71 mV over the top's 7.56 mV share on that basis; the sign-off judges it
+as 1.18% of 0.70 V against 1.2% and passes it with 0.13 mV in hand (run
+40, sign-off at ``d420dbc``). The two levels added stay within 2% of
+0.63 V on each rail (section `10 Supply, IR Drop and Power`_). The next layout of the top
+should take the share at 0.63 V as its target.
 
 The notch and scan port placement, the PHY band (partitions 2.97 um above
 the south edge, against at most 3.0 um) and the insertion of ``scan_clk``
@@ -947,6 +949,14 @@ the following table.
    * - Release
      - Commit
      - Content
+   * - 1.2.1
+     - ``b6f72c9``
+     - The bench runs every clock at exactly the period it is given and
+       checks each clock's period; the DDR5-8800 grade signed off on
+       release 1.1's layouts at 909 ps, with no layout, RTL, constraint or
+       limit change (run 40). The partition gives SIGNOFF PASS at both
+       grades; the top is SIGNOFF OPEN on the die area alone at both.
+       ``make signoff`` rebuilds release 1.1 and signs off both grades.
    * - 1.2
      - ``3b1a945``
      - The DDR5-8800 grade on release 1.1's layouts, with no layout

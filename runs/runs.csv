@@ -29,3 +29,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 38,2026-12-21,dfi_gearbox,sign-off,175.4,0,11.6,0,0,3630.3,,"top on the ECO partition, layout of release 1.0 (no cell added); flat timing passes every mode at SS and FF with the hand-off constraints; 15 router markers at the notch ports (listed); SIGNOFF FAIL on the die-area goal alone (29 checks pass), whose pending row then got the run's own key"
 39,2026-12-21,dfi_subchannel,sign-off,236.1,0,10.8,0,0,3806.6,,"DDR5-8800 grade (909 ps) on release 1.1's ECO partition, no change; SIGNOFF OPEN, 21 checks pass, the bench-driven checks open because the locked bench runs its clocks at 908 ps while counting 909; all 8 pass at 908 ps (IR 0.14%, 8.38 mW)"
 39,2026-12-21,dfi_gearbox,sign-off,84.4,0,11.6,0,0,3630.3,,"DDR5-8800 grade on release 1.1's top, no change; flat setup +85.1 ps at SS, hold +11.6 ps at FF; timed switch 15.893/13.453 ns; gating 160 of 160; at 908 ps 352.4 Gb/s, IR 1.18% VDD, 229.4 mW; SIGNOFF OPEN on die area and the bench-driven checks"
+40,2026-12-21,dfi_subchannel,sign-off,236.1,0,10.8,0,0,3806.6,,"DDR5-8800 grade with the bench at exactly 909 ps (454/455 ps halves) and its own clock check; release 1.1's ECO partition, no change; SIGNOFF PASS, 27 checks; 352.0 Gb/s, 8.37 mW, IR 0.14%; DDR5-8000 sign-off repeated (PASS, record 18 of 18)"
+40,2026-12-21,dfi_gearbox,sign-off,84.4,0,11.6,0,0,3630.3,,"DDR5-8800 grade with the bench at 909 ps on release 1.1's top, no change; SIGNOFF OPEN on die area alone (28 checks pass, levels reading the partition's PASS); 352.0 Gb/s; IR 1.18% of 0.70 V, 1.31% of 0.63 V (risk); 229.2 mW; timed switch 16.267/13.590 ns; DDR5-8000 sign-off repeated (OPEN on die area, record 18 of 18)"

@@ -14,63 +14,55 @@ its leveling offset (Yambol-DFI Specification, section 1 Design).
 
 ![Routed top dfi_gearbox: the strip with the SRAMs and top logic above the four partitions, the notch at the south-east](runs/layout_dfi_gearbox_eco.png)
 
-**Status: release 1.2, not signed off at the top.** The partition gives
-SIGNOFF PASS at DDR5-8000. The top is SIGNOFF OPEN at both grades on the
-die-area goal (43,833 um2 against 38,600), which three floorplans missed.
-At DDR5-8800 every timing, layout and constraint check of the sign-off
-command passes at both levels on release 1.1's layout, with no ECO. The
-locked bench fails there on its own clock rounding: given 909 ps it runs
-its clocks at 908 ps while its checker counts 909. The bench-driven checks
-(bench, gate simulation, coverage, mutants, power, IR, the throughput
-goals) therefore stand open at the grade, as does the top's check of the
-partition's verdict, and they run again at 908 ps, where all of them pass.
-Every open item is in `signoff/pending` with its figure and cause.
+**Status: release 1.2.1, not signed off at the top.** The partition gives
+SIGNOFF PASS at both grades, DDR5-8000 and DDR5-8800. The top is SIGNOFF
+OPEN at both grades on the die-area goal alone (43,833 um2 against
+38,600), which three floorplans missed. The DDR5-8800 grade runs release
+1.1's layouts with no ECO, and the bench runs its clocks at the grade's
+909 ps. Every open item is in `signoff/pending` with its figure and cause.
+The top's IR drop at DDR5-8800 passes the sign-off with 0.13 mV in hand
+and exceeds its share when taken against 0.63 V (IR row below); the next
+layout of the top carries that risk.
 
 ## Targets and measured results
 
 Figures are from the runs named, recorded in `runs/` (run 38 is the top
-on release 1.1's partition, run 39 the DDR5-8800 grade, both on commit
-`193cc4b`'s layouts). Slacks are worst over modes and corners unless a
-corner is named. Figures that rest on the SRAM's typical-only timing view
-are estimates.
+on release 1.1's partition, run 39 the DDR5-8800 grade's timing and run
+40 its sign-off with the bench at 909 ps, all on commit `193cc4b`'s
+layouts). Slacks are worst over modes and corners unless a corner is
+named. Figures that rest on the SRAM's typical-only timing view are
+estimates.
 
 | Target | Specification | DDR5-8000 | DDR5-8800 |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (37) | SIGNOFF OPEN, bench-driven checks listed; 908 ps run: all 8 pass (39) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on die area alone (38, clean clone) | SIGNOFF OPEN on die area and the bench-driven checks (39) |
-| Setup at SS, partition / top | at least 0 | +327.1 / +175.4 ps (37 / 38) | +236.1 / +84.4 ps (39) |
-| Hold, partition / top | at least 0 | +10.8 / +11.6 ps (37 / 38) | +10.8 / +11.6 ps (39) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (37) | SIGNOFF PASS, 27 checks (40) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on die area alone (38, clean clone) | SIGNOFF OPEN on die area alone, 28 checks pass (40) |
+| Setup at SS, partition / top | at least 0 | +327.1 / +175.4 ps (37 / 38) | +236.1 / +84.4 ps (40) |
+| Hold, partition / top | at least 0 | +10.8 / +11.6 ps (37 / 38) | +10.8 / +11.6 ps (40) |
 | Flat timing, four instances, setup SS / hold FF | at least 0 | +176.1 / +11.6 ps (38) | +85.1 / +11.6 ps (39) |
-| Write and read throughput, HIGH, lowest subchannel | 320 Gb/s; 352 Gb/s at DDR5-8800 | 320 / 320 Gb/s (38) | 352.4 / 352.4 Gb/s at 908 ps (39) |
-| Command and write-data latency, pipes at zero | equal, at most 10 cycles | equal, 9 + phase (bench, `cefddb4`) | the bench's latency checks pass at 908 ps (39) |
-| Frequency switch HIGH-LOW-HIGH, SS delays | 20 ns, no loss | 16.375 / 14.375 ns (38) | 15.893 / 13.453 ns, bench at 908 ps (39) |
+| Write and read throughput, HIGH, lowest subchannel | 320 Gb/s; 352 Gb/s at DDR5-8800 | 320 / 320 Gb/s (38) | 352.0 / 352.0 Gb/s (40) |
+| Command and write-data latency, pipes at zero | equal, at most 10 cycles | equal, 9 + phase (bench, `cefddb4`) | the bench's latency checks pass at 909 ps (40) |
+| Frequency switch HIGH-LOW-HIGH, SS delays | 20 ns, no loss | 16.375 / 14.375 ns (38) | 16.267 / 13.590 ns (40) |
 | Gating checks, five muxes, all modes, SS and FF | pass | 160 of 160, least 40.2 ps (38) | 160 of 160, least 40.2 ps (39) |
-| Static IR drop, worst rail, partition / top | 0.8% / 1.2% | 0.12% / 1.11% (37 / 38) | 0.14% / 1.18% at 908 ps (39) |
-| Power, partition / top, workload at TT | - | 7.64 / 214.2 mW (37 / 38) | 8.38 / 229.4 mW at 908 ps (39) |
+| Static IR drop, worst rail, partition / top, of 0.70 V | 0.8% / 1.2% | 0.12% / 1.11% (37 / 38) | 0.14% / 1.18% (40) |
+| The same of 0.63 V; both levels added, worst rails | 0.8% / 1.2%; 2% | 0.14% / 1.23%; 1.37% (37 / 38) | 0.15% / 1.31%, over the top's share (risk); 1.46% (40) |
+| Power, partition / top, workload at TT | - | 7.64 / 214.2 mW (37 / 38) | 8.37 / 229.2 mW (40) |
 | Clock skew per domain / insertion | 80 ps / 600 ps | 49.1 ps / 495 ps worst (27, 35) | same trees (39) |
 | Boundary skew at the partitions, scan | 85 ps SS, 40 ps FF | 75.3 / 34.5 ps (37) | 75.3 / 34.5 ps (39) |
-| Coverage, lines / branches | 90% | 100% / 99.6% (38) | 100% / 99.6% at 908 ps (39) |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (38) | 30 of 30, 20 of 20 at 908 ps (39) |
+| Coverage, top, lines / branches | 90% | 100% / 99.6% (38) | 100% / 99.6% (40) |
+| Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (38) | 30 of 30, 20 of 20 (40) |
 | Die area, partition / top | 6,300 / 38,600 um2 | 6,133 / 43,833 um2, top missed (33, 35) | same layout |
 | Top utilization / leg aspect | 52% / 4.5 to 5.5 | 42.6% / 3.98, missed (35) | same layout |
 | Cells, partition / top | 30,400 / 21,700 | 15,214 / 10,853 synthesized (01, 35) | same netlists |
 | Router markers, top | none | 15 at the notch ports, listed (38) | same layout |
 
-## Releases
+## Release
 
-| Release | Commit | Content |
-|---|---|---|
-| 1.2 | `3b1a945` | the DDR5-8800 grade on release 1.1's layouts, both grades' sign-off configurations (run 39) |
-| 1.1 | `193cc4b` | hold ECO on 1.0's routed partition, top on it (runs 37, 38) |
-| 1.0 | `d97dfb1` | first full layout of both levels (runs 33, 35) |
-
-Each release rebuilds from its own commit: `git checkout COMMIT && make
-signoff`. Later commits than release 1.2's change documents only. A clean
-clone of release 1.2's flow reproduced the sign-off, flat timing, gating and switch figures of both grades
-(run 39, section 8). Release 1.2's `make signoff` rebuilds release 1.0's layouts,
-applies release 1.1's ECOs, and signs off and checks them at both grades.
-The history is in `runs/` and in the Yambol-DFI Integration Notes, section
-14 Releases.
+Release 1.2.1 is commit `b6f72c9`. It rebuilds from that commit with
+`git checkout b6f72c9 && make signoff`, which builds release 1.0's
+layouts, applies release 1.1's ECOs, and signs off and checks them at both
+grades. Later commits change documents and run records only. The release
+history is in the Yambol-DFI Integration Notes, section 14 Releases.
 
 ## Building and testing
 
@@ -103,6 +95,14 @@ project's sign-off: only its SIGNOFF PASS counts as signed off. It also
 needs OpenROAD, KLayout, Verilator and the ASAP7 platform of
 OpenROAD-flow-scripts. The synthesis, layout, simulation and equivalence
 tools of the flow, with their versions, are listed in `tools/README.rst`.
-The folders hold `rtl/`, `tb/` (locked), `model/`, `tests/`,
+The sign-off compares the specification's fixed bench parts with fixed
+copies (`signoff lock`): the bench's reference package, DFI controller,
+scoreboard, PHY responder, ring master, protocol checker and case player
+(`tb/dfi_ref_pkg.sv`, `tb/dfi_controller.sv`, `tb/dfi_scoreboard.sv`,
+`tb/phy_responder.sv`, `tb/ring_master.sv`, `tb/dfi_protocol_checker.sv`,
+`tb/case_player.sv`), the 22 directed-case files in `tests/cases/` and both
+levels' limits files. The bench's top, `tb/dfi_gearbox_tb.sv`, with its
+clock generation, clock check and test sequences, is the project's own.
+The folders hold `rtl/`, `tb/`, `model/`, `tests/`,
 `constraints/`, `flow/`, `tools/`, `scripts/`, `signoff/`, `designs/`,
 `doc/` (specification, interface, integration notes, review) and `runs/`.
