@@ -956,7 +956,9 @@ the following table.
        release 1.1's layouts at 909 ps, with no layout, RTL, constraint or
        limit change (run 40). The partition gives SIGNOFF PASS at both
        grades; the top is SIGNOFF OPEN on the die area alone at both.
-       ``make signoff`` rebuilds release 1.1 and signs off both grades.
+       ``make signoff`` rebuilds release 1.1 and signs off both grades;
+       a clean clone gave the same verdicts and sign-off figures, with its steps
+       run in two sequences on a slower machine (run 40, section 7).
    * - 1.2
      - ``3b1a945``
      - The DDR5-8800 grade on release 1.1's layouts, with no layout

@@ -1436,4 +1436,9 @@ clock at exactly the period it is given (454 and 455 ps halves at 909 ps)
 and checks each clock's period in every run. The timed switch and the
 throughput (720 words of 320 bits in 720 cycles of 909 ps) are taken at
 909 ps in run 40; run 39 took them with the bench's clocks at 908 ps.
+The DDR5-8000 switch time in the table is that of run 38, with release
+1.2's bench. With release 1.2.1's bench the same netlists switch in
+16.625 / 14.375 ns at seed 1 and 16.125 / 14.625 ns at seed 2 (run 40,
+section 7): the time moves by 250 ps with the simulator's random start
+state of the flops without a reset.
 

@@ -387,4 +387,103 @@ empty HOME and a bare PATH, 16 of 16 steps.
 =============
 
 A clean clone of release 1.2.1 (commit ``b6f72c9``), with its own build
-folder, runs ``make signoff``. Its result is added here when it ends.
+folder, was built and checked on a new machine of the same kind as run
+39's. That machine ran each step about 1.9 times slower than run 39's
+(``partition_signoff`` 2,334 s against 1,202 s), so one ``make signoff``
+(about 20,000 s there) would not have ended inside the session.
+``make signoff`` therefore ran in the clone through its sixth step,
+``top_signoff``; its shell was held before the seventh step and ended
+when that step's sign-off had finished, so the step's own line was not
+printed, and its time is taken from its log (14:13:21 to 15:19:43). The
+remaining steps ran in the same build folder with the lines of
+``scripts/signoff_all.sh`` and the environment that ``make signoff``
+gave it, in two sequences side by side: the own checks of both grades,
+from ``views`` on, started while ``top_signoff`` ran; the two grade
+sign-offs, one after the other, started when ``top_signoff`` ended. No
+two sign-offs ran at once. A single uninterrupted ``make signoff`` of
+release 1.2.1 was not run; run 39's clone of release 1.2 was one.
+
+The steps and their times (seconds on this machine, with the two
+sequences sharing it from ``views`` on)::
+
+    PASS  partition_layout          303 s
+    PASS  top_layout               1290 s
+    PASS  partition_eco             314 s
+    PASS  top_eco                   246 s
+    PASS  partition_signoff        2334 s
+    PASS  top_signoff              3982 s   (time from its log)
+    PASS  views                    1361 s
+    PASS  partition_floorplan         4 s
+    FAIL  top_floorplan               7 s
+    PASS  reset_xcheck                4 s
+    PASS  netlist_switch            398 s
+    PASS  scan_shift                 20 s
+    PASS  flat_timing_test          958 s
+    PASS  flat_timing_mission       865 s
+    FAIL  flat_timing_mode_files   1163 s
+    PASS  gating_table                0 s
+    PASS  timed_switch              488 s
+    PASS  partition_signoff_8800   3049 s
+    PASS  top_signoff_8800        4185 s
+    PASS  views_8800               1524 s
+    PASS  flat_timing_test_8800     800 s
+    PASS  flat_timing_mission_8800  806 s
+    PASS  gating_table_8800           0 s
+    PASS  timed_switch_8800         436 s
+
+A step of a sign-off passes when the command ends without a fault; its
+verdict is in its log. The verdicts:
+
+======================== ========================================= ==================================
+Configuration            Verdict in the clone                      Against the README
+======================== ========================================= ==================================
+``dfi_subchannel_eco``   SIGNOFF PASS, 28 checks, record 18 of 18  as run 37
+``dfi_gearbox_eco``      SIGNOFF OPEN on goals (die area) alone,   as run 38
+                         29 checks, record 18 of 18
+``dfi_subchannel_8800``  SIGNOFF PASS, 27 checks, record 18 of 18  as section 3
+``dfi_gearbox_8800``     SIGNOFF OPEN on goals (die area) alone,   as section 3
+                         28 checks, levels reading the
+                         partition's PASS, record 18 of 18
+======================== ========================================= ==================================
+
+Every figure in the README's table was compared with the clone's logs.
+The sign-off figures of both levels at both grades are the same: setup
++327.1 and +175.4 ps, hold +10.8 and +11.6 ps at DDR5-8000; +236.1 and
++84.4 ps, +10.8 and +11.6 ps at DDR5-8800; 320 / 320 Gb/s and 352 / 352
+Gb/s; power 7.64 and 214.2 mW, and 8.37 and 229.2 mW at DDR5-8800; the
+top's IR drop at DDR5-8800 1.181% (VDD, 8.27 mV) and 1.111% (VSS) of
+0.70 V, the partition's 0.119% and 0.137%.
+Flat timing with the hand-off constraints gives +176.1 ps setup at SS in
+``high`` and +11.6 ps hold at FF at DDR5-8000, and +85.1 and +11.6 ps at
+DDR5-8800; the boundary skew 75.3 ps at SS and 34.5 ps at FF; the gating
+table 160 of 160 at both grades, least 40.2 ps. The two failed steps are
+the listed misses: the top's floorplan check (utilization 42.6% placed
+against 51 to 60%, and the leg's aspect 3.98 against 4.5 to 5.5) and flat timing with the mode
+files in ``scan`` (hold -2.1 ps at FF, TNS -18.1 ps). The hand-off views
+were read back at both grades (``views``, ``views_8800``). Excerpts of the
+four sign-off logs are in ``runs/signoff/*_clone_run40.txt``.
+
+The timed switch at DDR5-8800 gave 16.267 / 13.590 ns, as in section 4.
+At DDR5-8000 it gave 16.625 / 14.375 ns on every subchannel, where the
+README gave 16.375 / 14.375 ns from run 38, taken with release 1.2's
+bench. Both runs use seed 1 of the simulator's random start state, on
+the same netlists and clock edges. Two scratch runs on the clone's
+netlists and parasitics, outside the repository, gave:
+
+===================================== ====== ======================
+Bench                                 Seed   HIGH-LOW / LOW-HIGH
+===================================== ====== ======================
+Release 1.2's ``tb/dfi_gearbox_tb.sv`` 1      16.375 / 14.375 ns
+Release 1.2.1's                       1      16.625 / 14.375 ns (clone)
+Release 1.2.1's                       2      16.125 / 14.625 ns
+===================================== ====== ======================
+
+The switch time therefore moves by 250 ps with the start state that the
+seed draws for the flops without a reset, and the bench's added variables
+are the likely reason why the same seed draws another start state; this
+was not traced further. Every switch stays within the specification's
+20 ns with no beat or credit lost. The clone's run at seed 1 reported 8
+timing-check violations later than 10 ns after the resets, all at the
+first stages of synchronizers (4 in ``u_subchannel3`` and 4 in the top),
+where release 1.2's bench at seed 1 reported 4. The README now gives the
+DDR5-8000 switch time of release 1.2.1 at both seeds.

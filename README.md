@@ -29,21 +29,21 @@ layout of the top carries that risk.
 Figures are from the runs named, recorded in `runs/` (run 38 is the top
 on release 1.1's partition, run 39 the DDR5-8800 grade's timing and run
 40 its sign-off with the bench at 909 ps, all on commit `193cc4b`'s
-layouts). Slacks are worst over modes and corners unless a corner is
-named. Figures that rest on the SRAM's typical-only timing view are
+layouts; run 40's clean clone is of commit `b6f72c9`). Slacks are worst
+over modes and corners unless a corner is named. Figures that rest on the SRAM's typical-only timing view are
 estimates.
 
 | Target | Specification | DDR5-8000 | DDR5-8800 |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (37) | SIGNOFF PASS, 27 checks (40) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on die area alone (38, clean clone) | SIGNOFF OPEN on die area alone, 28 checks pass (40) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (37; 40 clean clone) | SIGNOFF PASS, 27 checks (40; 40 clean clone) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on die area alone (38; 40 clean clone) | SIGNOFF OPEN on die area alone, 28 checks pass (40; 40 clean clone) |
 | Setup at SS, partition / top | at least 0 | +327.1 / +175.4 ps (37 / 38) | +236.1 / +84.4 ps (40) |
 | Hold, partition / top | at least 0 | +10.8 / +11.6 ps (37 / 38) | +10.8 / +11.6 ps (40) |
-| Flat timing, four instances, setup SS / hold FF | at least 0 | +176.1 / +11.6 ps (38) | +85.1 / +11.6 ps (39) |
+| Flat timing, four instances, setup SS / hold FF | at least 0 | +176.1 / +11.6 ps (38) | +85.1 / +11.6 ps (39; 40 clean clone) |
 | Write and read throughput, HIGH, lowest subchannel | 320 Gb/s; 352 Gb/s at DDR5-8800 | 320 / 320 Gb/s (38) | 352.0 / 352.0 Gb/s (40) |
 | Command and write-data latency, pipes at zero | equal, at most 10 cycles | equal, 9 + phase (bench, `cefddb4`) | the bench's latency checks pass at 909 ps (40) |
-| Frequency switch HIGH-LOW-HIGH, SS delays | 20 ns, no loss | 16.375 / 14.375 ns (38) | 16.267 / 13.590 ns (40) |
-| Gating checks, five muxes, all modes, SS and FF | pass | 160 of 160, least 40.2 ps (38) | 160 of 160, least 40.2 ps (39) |
+| Frequency switch HIGH-LOW-HIGH, SS delays | 20 ns, no loss | 16.625 / 14.375 ns at seed 1, 16.125 / 14.625 ns at seed 2 (40) | 16.267 / 13.590 ns (40) |
+| Gating checks, five muxes, all modes, SS and FF | pass | 160 of 160, least 40.2 ps (38) | 160 of 160, least 40.2 ps (39; 40 clean clone) |
 | Static IR drop, worst rail, partition / top, of 0.70 V | 0.8% / 1.2% | 0.12% / 1.11% (37 / 38) | 0.14% / 1.18% (40) |
 | The same of 0.63 V; both levels added, worst rails | 0.8% / 1.2%; 2% | 0.14% / 1.23%; 1.37% (37 / 38) | 0.15% / 1.31%, over the top's share (risk); 1.46% (40) |
 | Power, partition / top, workload at TT | - | 7.64 / 214.2 mW (37 / 38) | 8.37 / 229.2 mW (40) |
@@ -75,7 +75,7 @@ floorplan checks with their bad-input tests.
 
 | Command | Result |
 |---|---|
-| `make signoff` | every layout, both grades' sign-off, the hand-off views and the own checks (11,605 s in a clean clone, run 39) |
+| `make signoff` | every layout, both grades' sign-off, the hand-off views and the own checks (11,605 s in a clean clone, run 39; run 40 gives the steps of release 1.2.1's clean clone) |
 | `make gds DESIGN=dfi_subchannel_eco`, `make gds-top TOP_LEVEL=dfi_gearbox_eco` | release 1.1's layouts |
 | `make views DFI_GRADE=8800 VIEWS_PARTITION=dfi_subchannel_eco VIEWS_TOP=dfi_gearbox_eco` | the grade's constraints beside the default's |
 | `signoff run signoff/dfi_gearbox_8800.toml` | the top's sign-off at DDR5-8800 |
