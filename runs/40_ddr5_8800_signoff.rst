@@ -470,13 +470,13 @@ bench. Both runs use seed 1 of the simulator's random start state, on
 the same netlists and clock edges. Two scratch runs on the clone's
 netlists and parasitics, outside the repository, gave:
 
-===================================== ====== ======================
-Bench                                 Seed   HIGH-LOW / LOW-HIGH
-===================================== ====== ======================
-Release 1.2's ``tb/dfi_gearbox_tb.sv`` 1      16.375 / 14.375 ns
-Release 1.2.1's                       1      16.625 / 14.375 ns (clone)
-Release 1.2.1's                       2      16.125 / 14.625 ns
-===================================== ====== ======================
+======================================== ====== ==========================
+Bench                                    Seed   HIGH-LOW / LOW-HIGH
+======================================== ====== ==========================
+Release 1.2's ``tb/dfi_gearbox_tb.sv``   1      16.375 / 14.375 ns
+Release 1.2.1's                          1      16.625 / 14.375 ns (clone)
+Release 1.2.1's                          2      16.125 / 14.625 ns
+======================================== ====== ==========================
 
 The switch time therefore moves by 250 ps with the start state that the
 seed draws for the flops without a reset, and the bench's added variables
