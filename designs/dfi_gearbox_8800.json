@@ -19,6 +19,7 @@
     "rtl/ring_segment.sv",
     "rtl/select_sync.sv",
     "rtl/sram_64x64.sv",
+    "rtl/sram_64x64_gated.sv",
     "rtl/sync_cell.sv",
     "rtl/test_clock_mux.sv",
     "rtl/write_fifo.sv",

@@ -885,6 +885,59 @@ with the test enable on ``scan_en``) on the crossing entries, the delay
 pipes, the shifter and aligner lanes, the read FIFO entries and output, and
 the ring registers.
 
+14.1 SRAM Clock Gates
+---------------------
+
+From release 1.3 each write FIFO's SRAMs are clocked only in the cycles
+that use them. The SRAM's typical Liberty view charges energy on its
+``wclk`` and ``rclk`` pins at every rising edge, whether or not the cycle
+writes or reads, and the top's power report of run 35 gave the 20 SRAMs
+110.32 mW of the block's 213.66 mW in the workload, in which the write
+stream and the read stream leave each FIFO's ports idle for about half of
+the time, and longer in LOW and at idle. The change was made after RTL
+freeze for that reason; run 41 records it.
+
+``sram_64x64_gated`` wraps the macro (``u_macro``, as in ``sram_64x64``)
+with one integrated clock gate per port, 40 in all:
+
+- **Cell.** ``ICGx2_ASAP7_75t_R`` (``u_wclk_gate``, ``u_rclk_gate``): a
+  latch that is open while its clock is low, and an AND of the clock with
+  the latched enable. The size is used nowhere else in the design, so the
+  layout finds the gates by cell. The clock muxes keep ``ICGx1``.
+- **Enable.** The write gate's enable is the FIFO's ``push`` (the DFI port
+  registers' write enable, in the ``dfi_clk`` domain) and the read gate's
+  is ``pop`` (the partition's ``wrfifo_pop``, in the subchannel's
+  ``phy_clk`` domain). Each is a register output of its own domain and must
+  settle before the rising edge of its gate's clock, by the cell's
+  clock-gating setup, and stay after it by its hold; sign-off and the flow
+  time both at SS and FF in every mode, as they time the SRAM's
+  ``wen_in`` and ``ren_in``. The macro still takes ``wen_in`` and
+  ``ren_in``, and it writes or reads only on an edge where they are high,
+  which is exactly an edge that the gate lets through. The FIFO therefore
+  behaves cycle for cycle as before, and a gate stuck open changes nothing
+  at the ports (it only costs power).
+- **Reset.** The gates have no reset of their own. ``push`` and ``pop`` are
+  synchronously reset registers, low from the first edge of their domain's
+  reset, so the gates stay closed and the SRAMs are not clocked while the
+  FIFO is in reset. Memory contents stay undefined after reset, as before:
+  the pointers start at zero and no word is read before it is written.
+- **Frequency change.** The gates stand behind the clock muxes, on the
+  taps' leaves. The sequencer switches only with every subchannel drained
+  and idle (section 11), so ``push`` and ``pop`` are low and the gates
+  closed while a mux stops one side and starts the other; the glitch-free
+  mux gives them whole pulses only, and a gate's latch holds its state
+  while the clock is stopped. The first push or pop after the switch opens
+  them on the new clock.
+- **Scan.** The test enable of both gates is ``test_mode``, so in the scan
+  mode (shift and capture) the SRAMs are clocked on every ``scan_clk``
+  edge, as they were before release 1.3.
+- **Layout.** Each gate stands beside its SRAM's clock pin, where releases
+  1.0 to 1.2.1 placed a copy of the register leaf cell that drove the pin,
+  and is fed from that leaf's input; its output net is the SRAM's clock pin
+  alone. The SRAM's clock arrival therefore stays within a few ps of the
+  copy's, so the SRAM inputs need no more hold padding than before and the
+SRAM-to-partition path of section 15.5 keeps its budget.
+
 15 Sizes and Margins
 ====================
 

@@ -524,7 +524,8 @@ module dfi_gearbox
     .pop_data      (wrfifo_data[0]),
     .empty_pop     (empty_pop[0]),
     .clear_request (clear_request[0]),
-    .clear_ack     (clear_ack[0])
+    .clear_ack     (clear_ack[0]),
+    .test_en       (test_mode)
   );
 
   dfi_subchannel u_subchannel0 (
@@ -637,7 +638,8 @@ module dfi_gearbox
     .pop_data      (wrfifo_data[1]),
     .empty_pop     (empty_pop[1]),
     .clear_request (clear_request[1]),
-    .clear_ack     (clear_ack[1])
+    .clear_ack     (clear_ack[1]),
+    .test_en       (test_mode)
   );
 
   dfi_subchannel u_subchannel1 (
@@ -750,7 +752,8 @@ module dfi_gearbox
     .pop_data      (wrfifo_data[2]),
     .empty_pop     (empty_pop[2]),
     .clear_request (clear_request[2]),
-    .clear_ack     (clear_ack[2])
+    .clear_ack     (clear_ack[2]),
+    .test_en       (test_mode)
   );
 
   dfi_subchannel u_subchannel2 (
@@ -863,7 +866,8 @@ module dfi_gearbox
     .pop_data      (wrfifo_data[3]),
     .empty_pop     (empty_pop[3]),
     .clear_request (clear_request[3]),
-    .clear_ack     (clear_ack[3])
+    .clear_ack     (clear_ack[3]),
+    .test_en       (test_mode)
   );
 
   dfi_subchannel u_subchannel3 (

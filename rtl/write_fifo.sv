@@ -20,7 +20,10 @@ module write_fifo
   output logic [WORD_BITS-1:0] pop_data,
   output logic                 empty_pop,
   input  logic                 clear_request,
-  output logic                 clear_ack
+  output logic                 clear_ack,
+
+  // Test
+  input  logic                 test_en
 );
 
   localparam int PTR_BITS = FIFO_PTR + 1;
@@ -93,7 +96,11 @@ module write_fifo
   // Lane memories
   // --------------------------------------------------------------------------
 
-  sram_64x64 u_sram0 (
+  // Each memory's write clock is gated by push and its read clock by pop, so
+  // an idle port draws no clock power (sram_64x64_gated); test_en keeps both
+  // running in scan.
+
+  sram_64x64_gated u_sram0 (
     .wclk  (clk_dfi),
     .wen   (push),
     .waddr (write_ptr[FIFO_PTR-1:0]),
@@ -101,10 +108,11 @@ module write_fifo
     .rclk  (clk_phy),
     .ren   (pop),
     .raddr (read_ptr[FIFO_PTR-1:0]),
-    .rdata (pop_data[0*LANE_BITS +: LANE_BITS])
+    .rdata (pop_data[0*LANE_BITS +: LANE_BITS]),
+    .test_en (test_en)
   );
 
-  sram_64x64 u_sram1 (
+  sram_64x64_gated u_sram1 (
     .wclk  (clk_dfi),
     .wen   (push),
     .waddr (write_ptr[FIFO_PTR-1:0]),
@@ -112,10 +120,11 @@ module write_fifo
     .rclk  (clk_phy),
     .ren   (pop),
     .raddr (read_ptr[FIFO_PTR-1:0]),
-    .rdata (pop_data[1*LANE_BITS +: LANE_BITS])
+    .rdata (pop_data[1*LANE_BITS +: LANE_BITS]),
+    .test_en (test_en)
   );
 
-  sram_64x64 u_sram2 (
+  sram_64x64_gated u_sram2 (
     .wclk  (clk_dfi),
     .wen   (push),
     .waddr (write_ptr[FIFO_PTR-1:0]),
@@ -123,10 +132,11 @@ module write_fifo
     .rclk  (clk_phy),
     .ren   (pop),
     .raddr (read_ptr[FIFO_PTR-1:0]),
-    .rdata (pop_data[2*LANE_BITS +: LANE_BITS])
+    .rdata (pop_data[2*LANE_BITS +: LANE_BITS]),
+    .test_en (test_en)
   );
 
-  sram_64x64 u_sram3 (
+  sram_64x64_gated u_sram3 (
     .wclk  (clk_dfi),
     .wen   (push),
     .waddr (write_ptr[FIFO_PTR-1:0]),
@@ -134,10 +144,11 @@ module write_fifo
     .rclk  (clk_phy),
     .ren   (pop),
     .raddr (read_ptr[FIFO_PTR-1:0]),
-    .rdata (pop_data[3*LANE_BITS +: LANE_BITS])
+    .rdata (pop_data[3*LANE_BITS +: LANE_BITS]),
+    .test_en (test_en)
   );
 
-  sram_64x64 u_sram4 (
+  sram_64x64_gated u_sram4 (
     .wclk  (clk_dfi),
     .wen   (push),
     .waddr (write_ptr[FIFO_PTR-1:0]),
@@ -145,7 +156,8 @@ module write_fifo
     .rclk  (clk_phy),
     .ren   (pop),
     .raddr (read_ptr[FIFO_PTR-1:0]),
-    .rdata (pop_data[4*LANE_BITS +: LANE_BITS])
+    .rdata (pop_data[4*LANE_BITS +: LANE_BITS]),
+    .test_en (test_en)
   );
 
   // --------------------------------------------------------------------------

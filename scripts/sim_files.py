@@ -71,8 +71,10 @@ module DLLx{strength}_ASAP7_75t_R (Q, D, CLK);
 endmodule
 """
 
-SEQUENTIAL_MODELS += """
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+# ICGx1 gates the clock muxes and ICGx2 the write FIFOs' register files
+for strength in (1, 2):
+    SEQUENTIAL_MODELS += f"""
+module ICGx{strength}_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg open;
