@@ -61,6 +61,7 @@
       "rtl/ring_decoder.sv",
       "rtl/select_sync.sv",
       "rtl/sram_64x64.sv",
+      "rtl/sram_64x64_gated.sv",
       "rtl/test_clock_mux.sv",
       "rtl/write_fifo.sv",
       "tb/dfi_ref_pkg.sv",
