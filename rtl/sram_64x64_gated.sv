@@ -12,8 +12,10 @@
 // settles before the rising edge lets exactly that edge through; the macro
 // then writes or reads as it would ungated, since it acts only on edges
 // where its enable is high. test_en opens both gates in scan. The gates are
-// ICGx2 cells, a size that the design uses nowhere else, so that the layout
-// finds them by cell and places each beside its macro's clock pin.
+// ICGx5 cells: the macro's clock pin loads a gate with about 25 fF, which an
+// ICGx2 drove with an 84 ps slew and 47 ps of delay at FF (run 41). The size
+// is used nowhere else in the design, so that the layout finds the gates by
+// cell and places each beside its macro's clock pin.
 
 module sram_64x64_gated (
   input  logic        wclk,
@@ -30,14 +32,14 @@ module sram_64x64_gated (
   logic wclk_gated;
   logic rclk_gated;
 
-  ICGx2_ASAP7_75t_R u_wclk_gate (
+  ICGx5_ASAP7_75t_R u_wclk_gate (
     .CLK  (wclk),
     .ENA  (wen),
     .SE   (test_en),
     .GCLK (wclk_gated)
   );
 
-  ICGx2_ASAP7_75t_R u_rclk_gate (
+  ICGx5_ASAP7_75t_R u_rclk_gate (
     .CLK  (rclk),
     .ENA  (ren),
     .SE   (test_en),

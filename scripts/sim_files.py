@@ -71,8 +71,8 @@ module DLLx{strength}_ASAP7_75t_R (Q, D, CLK);
 endmodule
 """
 
-# ICGx1 gates the clock muxes and ICGx2 the write FIFOs' register files
-for strength in (1, 2):
+# ICGx1 gates the clock muxes and ICGx5 the write FIFOs' register files
+for strength in (1, 5):
     SEQUENTIAL_MODELS += f"""
 module ICGx{strength}_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
