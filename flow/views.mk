@@ -5,8 +5,8 @@
 BUILD_DIR   ?= build
 VIEWS_DIR   ?= $(BUILD_DIR)/views
 VIEWS_RULES := flow/views.mk
-# VIEWS_PARTITION=dfi_subchannel_eco VIEWS_TOP=dfi_gearbox_eco hands off the
-# hold ECO's levels.
+# VIEWS_PARTITION=dfi_subchannel_eco hands off release 1.3: the ECO partition
+# and the top laid out on it.
 VIEWS_PARTITION ?= dfi_subchannel
 VIEWS_TOP       ?= dfi_gearbox
 VIEW_LEVELS     := $(VIEWS_PARTITION) $(VIEWS_TOP)

@@ -56,6 +56,7 @@ TOP_TARGETS = {
     "partition_keepout":     0.5,                 # um, around every partition
     "max_routing_layer":     "M7",
     "notch_corner_reach":    8.0,                 # um, clock ports from the notch's inner corner
+    "notch_pin_gap":         0.3,                 # um, notch ports at most this far above its edge
     "scan_pin_reach":        2.0,                 # um, top scan ports beyond the partition's own
     "scan_pin_tolerance":    0.5,                 # um
     "scan_chains":           4,
@@ -1436,8 +1437,12 @@ def check_top(report, level, settings, synchronizers, stage, targets):
         def on_south(rects):
             return any(r[2] <= y_min and r[3] <= notch_x for r in rects)
 
+        # Notch ports may stand a little above the edge, clear of the
+        # router's obstruction over the notch
+        notch_gap = round(targets["notch_pin_gap"] * dbu)
+
         def on_notch(rects):
-            return any((r[2] <= notch_y <= r[4] and r[1] >= notch_x) or
+            return any((r[2] <= notch_y + notch_gap and notch_y <= r[4] + notch_gap and r[1] >= notch_x) or
                        (r[1] <= notch_x <= r[3] and r[2] < notch_y) for r in rects)
 
         def on_leg_east(rects):

@@ -26,7 +26,8 @@ export SRAM_LEF       = $(PLATFORM_DIR)/lef/$(SRAM_CELL).lef
 export SRAM_LIB       = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_CELL).lib
 
 export PARTITION_CELL = dfi_subchannel
-export PARTITION_DIR ?= $(BUILD_DIR)/$(PARTITION_CELL)
+# Release 1.1's ECO partition, as released
+export PARTITION_DIR ?= $(BUILD_DIR)/$(PARTITION_CELL)_eco
 export PARTITION_LEF ?= $(PARTITION_DIR)/$(PARTITION_CELL).lef
 export PARTITION_LIB ?= $(PARTITION_DIR)/$(PARTITION_CELL)_ss.lib
 
@@ -39,7 +40,7 @@ export ADDITIONAL_LIBS += $(SRAM_LIB) $(PARTITION_LIB)
 # The partition and the SRAM stay out of the sources: their Liberty views
 # stand for them.
 export VERILOG_FILES = $(addprefix rtl/,dfi_pkg.sv dfi_gearbox.sv dfi_port_regs.sv write_fifo.sv \
-                         sram_64x64.sv clock_mux.sv select_sync.sv test_clock_mux.sv \
+                         sram_64x64.sv sram_64x64_gated.sv clock_mux.sv select_sync.sv test_clock_mux.sv \
                          freq_switch.sv ring_decoder.sv reset_sync.sv sync_cell.sv clock_gate.sv)
 
 export SDC_DIR        = constraints/dfi_gearbox
@@ -125,6 +126,8 @@ export PDN_SRAM_M5_WIDTH  = 0.216
 export TAP_DISTANCE       = 25
 export TAP_CELL           = $(TAP_CELL_NAME)
 export ROW_MIN_WIDTH      = 3.0
+# The PHY band's rows stop this far short of the notch (um)
+export ROW_NOTCH_SETBACK  = 0.216
 # Channel rows keep this far from the partitions (um)
 export CHANNEL_ROW_HALO   = 0.3
 
@@ -132,6 +135,11 @@ export CHANNEL_ROW_HALO   = 0.3
 export NOTCH_PIN_TRACKS   = 6
 export NOTCH_PIN_SETBACK  = 4.0
 export NOTCH_PIN_WIDTH    = 0.120
+# The notch ports stand this far above the notch's edge (um). Abutting it,
+# each left the router an M5 short against the notch, which it counts as
+# an obstruction (15 markers, runs 35 and 38); a probe on the routed top
+# cleared 14 of them at 0.072 and none below.
+export NOTCH_PIN_EDGE_GAP = 0.192
 # Partition scan ports stand within this reach of the partition's scan pins (um)
 export SCAN_PIN_REACH     = 2.0
 export RING_PIN_SPAN      = 12
@@ -164,6 +172,16 @@ export SCAN_CHAINS       = 4
 export SCAN_MAX_LENGTH   = 1000
 export SCAN_COLUMN       = 5
 export SCAN_LOCKUP_CELL  = DLLx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Spare cells, for a later metal-only change
+# ----------------------------------------------------------------------------
+# About 1% of the top's cells: groups of a tie-low cell, two inverters, a
+# NAND2, a NOR2, an AO22 as a 2:1 multiplexer and a flop (role:cell)
+export SPARE_GROUPS      = 28
+export SPARE_TIE_CELL    = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS       = inv0:INVx2_ASAP7_75t_R inv1:INVx2_ASAP7_75t_R nand2:NAND2x1_ASAP7_75t_R \
+                           nor2:NOR2x1_ASAP7_75t_R mux:AO22x1_ASAP7_75t_R dff:DFFHQNx1_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -38,6 +38,20 @@ export SCAN_CLOCK_PORT    = scan_clk
 # Latency inside the partition from each clock pin to its registers
 export PARTITION_LATENCY  = $(PARTITION_DIR)/$(PARTITION_CELL)_latency_ss.txt
 export SRAM_CLOCK_PINS    = wclk rclk
+# Each SRAM port's clock gate stands in for the leaf copy at its pin
+export SRAM_GATE_CELL       = ICGx5_ASAP7_75t_R
+export SRAM_GATE_CLOCK_PIN  = CLK
+export SRAM_GATE_OUTPUT_PIN = GCLK
+# Tree levels above the register leaf's input that feed each gate; the
+# ICGx5's clock to output into the SRAM pin is close to the leaf cell's
+export SRAM_GATE_LEVELS_UP  = 0
+
+#   DFI input port registers, clocked ahead of their taps' other sinks
+#   (ps, scan at SS, as the trees are brought into step)
+export DFI_INPUT_REGISTERS = u_port_regs*.push_data* u_port_regs*.address* u_port_regs*.cs* \
+                             u_port_regs*.wrdata_en* u_port_regs*.rddata_en* \
+                             u_port_regs*.wrdata_cs* u_port_regs*.rddata_cs*
+export DFI_INPUT_ADVANCE   = 0
 
 #   trees brought into step, one delay cell at a time
 export SCAN_BALANCE_BUFFER = BUFx2_ASAP7_75t_L

@@ -15,7 +15,6 @@ TOP_STEPS := synth-top floorplan-top place-top timing-top sram-trial-top cts-top
              route-top final-top gds-top timing-final-top image-top abstract-top check-floorplan-top
 
 .PHONY: $(TOP_STEPS)
-# TOP_LEVEL=dfi_gearbox_eco takes the steps of the top's hold ECO.
 TOP_LEVEL ?= $(TOP_DESIGN)
 
 $(TOP_STEPS):
@@ -98,7 +97,7 @@ $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.hash | $(RESULTS_DIR)
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_FILES := $(SCRIPTS_DIR)/top_place.tcl $(SCRIPTS_DIR)/top_scan_stitch.tcl \
+PLACE_FILES := $(SCRIPTS_DIR)/top_place.tcl $(SCRIPTS_DIR)/top_scan_stitch.tcl $(SCRIPTS_DIR)/top_spares.tcl \
                $(SCRIPTS_DIR)/read_libraries.tcl $(SDC_FILE) $(SDC_SOURCES) \
                $(VIEW_FILES) $(LEVEL_FILES)
 
@@ -160,22 +159,11 @@ $(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/5_1_grt.hash | $(RESULTS_DIR)/4_cts.o
 	$(call run_pnr,$(SCRIPTS_DIR)/top_global_route.tcl,5_1_grt)
 	cat $(REPORTS_DIR)/5_1_grt.txt
 
-ifeq ($(ECO_START),)
 $(eval $(call stage_hash,5_route,$(SCRIPTS_DIR)/top_detail_route.tcl $(SCENE_FILES),$(TOOL_VERSIONS),5_1_grt))
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.hash | $(RESULTS_DIR)/5_1_grt.odb
 	$(call run_pnr,$(SCRIPTS_DIR)/top_detail_route.tcl,5_route)
 	grep -E '^scene' $(LOG_DIR)/5_route.log
-else
-# The ECO starts from the released top's routed database, which the top's
-# own make builds first. The start's stage hash stands for its content.
-$(eval $(call stage_hash,5_route,$(SCRIPTS_DIR)/top_eco.tcl $(ECO_REPAIR_TCL) $(ROUTE_MARKERS_TCL) \
-  $(SCENE_FILES) $(ECO_START)/5_route.hash,$(call settings,ECO_HOLD_MARGIN) $(TOOL_VERSIONS)))
-
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.hash | $(ECO_START)/5_route.odb
-	$(call run_pnr,$(SCRIPTS_DIR)/top_eco.tcl,5_route)
-	grep -E '^eco' $(LOG_DIR)/5_route.log
-endif
 
 # ----------------------------------------------------------------------------
 # Final views

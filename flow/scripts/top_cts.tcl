@@ -76,7 +76,9 @@ proc nearest_tap {x} {
 
 # They go back onto the register leaves once the trees stand. Left on, the
 # builder would give them a macro tree of their own, clocked well ahead of
-# the registers.
+# the registers. Where a port's clock passes its clock gate (SRAM_GATE_CELL),
+# the gate's clock pin comes off instead, and the gate alone drives the
+# SRAM's pin.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![string match $::env(SRAM_CELL) [[$inst getMaster] getName]]} { continue }
@@ -84,8 +86,16 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm $pin]
     set net   [$iterm getNet]
     if {$net eq "NULL"} { continue }
-    lappend sram_pins $iterm
-    $iterm disconnect
+    set driver [$net getFirstOutput]
+    set gate   ""
+    if {$driver ne "NULL" && [string match $::env(SRAM_GATE_CELL) [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      set sink [$gate findITerm $::env(SRAM_GATE_CLOCK_PIN)]
+    } else {
+      set sink $iterm
+    }
+    lappend sram_pins [list $iterm $sink $gate]
+    $sink disconnect
   }
 }
 
@@ -176,11 +186,38 @@ foreach side {west east} first [list 0 $half] {
   }
 }
 
+# The DFI input port registers of each tap hang on a sibling of the tap
+# cell, fed from the same net, so that they can be clocked a little ahead
+# of the tap's other sinks (see "DFI input registers ahead" below).
+set input_nets(dfi) {}
+foreach net $tap_nets(dfi) {
+  set tap_cell [[$net getFirstOutput] getInst]
+  lassign [$tap_cell getLocation] tap_x tap_y
+  set name [string map {dfi_tap dfi_input_tap} [$tap_cell getName]]
+  lappend input_nets(dfi) [add_buffer $name [to_um $tap_x] [expr {[to_um $tap_y] + $row}] \
+    [[$tap_cell findITerm A] getNet]]
+}
+proc dfi_input_register {iterm} {
+  set name [[$iterm getInst] getName]
+  foreach pattern $::env(DFI_INPUT_REGISTERS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 # Registers go to the nearest tap, and each partition's clock pin to the
 # cell above its own
+set dfi_inputs 0
 foreach iterm $dfi_load {
-  hang $iterm [lindex $tap_nets(dfi) [nearest_tap [pin_x $iterm]]]
+  set tap [nearest_tap [pin_x $iterm]]
+  if {[dfi_input_register $iterm]} {
+    $iterm connect [lindex $input_nets(dfi) $tap]
+    incr dfi_inputs
+  } else {
+    hang $iterm [lindex $tap_nets(dfi) $tap]
+  }
 }
+puts "cts: $dfi_inputs DFI input port registers on the taps' siblings"
 set dfi_root_x $mux_x
 
 # ------------------------------------------------------------------------------
@@ -275,7 +312,7 @@ set_dont_touch [get_cells $trunk_cells]
 # ------------------------------------------------------------------------------
 
 # Only the tap nets get trees.
-set tree_nets [lmap net [concat $tap_nets(dfi) $tap_nets(phy) $tap_nets(ring)] {$net getName}]
+set tree_nets [lmap net [concat $tap_nets(dfi) $input_nets(dfi) $tap_nets(phy) $tap_nets(ring)] {$net getName}]
 clock_tree_synthesis \
   -clk_nets  $tree_nets \
   -root_buf  $::env(CTS_ROOT_BUFFER) \
@@ -312,6 +349,8 @@ proc leaf_nets {root} {
     foreach iterm [loads $net] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} { continue }
+      # An SRAM's clock gate already hung here is no register
+      if {[string match $::env(SRAM_GATE_CELL) [[$inst getMaster] getName]]} { continue }
       if {[$inst findITerm CLK] ne "NULL"} {
         incr registers
       } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
@@ -329,15 +368,21 @@ proc driver_location {net} {
 }
 
 set sram_cells {}
-foreach iterm $sram_pins {
+set sram_gate_cells {}
+foreach entry $sram_pins {
+  lassign $entry iterm sink gate
   set sram  [$iterm getInst]
   set box   [$iterm getBBox]
   set px    [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set py    [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
   set kind  [expr {[[$iterm getMTerm] getName] eq "wclk" ? "dfi" : "phy"}]
+  # A write clock joins the leaves of the DFI input registers, which launch
+  # its write data, so that the two stay in step when those registers are
+  # clocked ahead of the rest of their tap.
+  set roots [expr {$kind eq "dfi" ? $input_nets(dfi) : $tap_nets($kind)}]
   set best  ""
   set best_distance 1e9
-  foreach net [leaf_nets [lindex $tap_nets($kind) [nearest_tap $px]]] {
+  foreach net [leaf_nets [lindex $roots [nearest_tap $px]]] {
     lassign [driver_location $net] dx dy
     set distance [expr {abs($dx - $px) + abs($dy - $py)}]
     if {$distance < $best_distance} {
@@ -348,6 +393,24 @@ foreach iterm $sram_pins {
   if {$best eq ""} { error "no register leaf for [$sram getName]/[[$iterm getMTerm] getName]" }
 
   set leaf  [[$best getFirstOutput] getInst]
+  if {$gate ne ""} {
+    # The gate stands where the leaf's copy would, fed SRAM_GATE_LEVELS_UP
+    # tree levels above the leaf's input (none, where the gate's clock to
+    # output is close to the leaf cell's), so that the SRAM's clock arrives
+    # about as it would from the copy and its pins keep their hold window.
+    $gate setLocation [um [expr {$px - 1.5}]] [um $py]
+    $gate setPlacementStatus PLACED
+    set feed [[$leaf findITerm A] getNet]
+    for {set level 0} {$level < $::env(SRAM_GATE_LEVELS_UP)} {incr level} {
+      set driver [[$feed getFirstOutput] getInst]
+      if {[lsearch -exact $trunk_cells [$driver getName]] >= 0 || [$driver findITerm A] eq "NULL"} { break }
+      set feed [[$driver findITerm A] getNet]
+    }
+    $sink connect $feed
+    [[$gate findITerm $::env(SRAM_GATE_OUTPUT_PIN)] getNet] setSigType CLOCK
+    lappend sram_gate_cells [$gate getName]
+    continue
+  }
   set name  sram_clock_[llength $sram_cells]
   set inst  [odb::dbInst_create $block [$leaf getMaster] $name]
   $inst setLocation [um [expr {$px - 1.5}]] [um $py]
@@ -360,8 +423,8 @@ foreach iterm $sram_pins {
   lappend sram_cells $name
 }
 detailed_placement
-set_dont_touch [get_cells $sram_cells]
-puts "cts: [llength $sram_cells] SRAM clock pins on copies of register leaf cells"
+if {[llength $sram_cells]} { set_dont_touch [get_cells $sram_cells] }
+puts "cts: [expr {[llength $sram_cells] + [llength $sram_gate_cells]}] SRAM clock pins on register leaves, [llength $sram_gate_cells] of them through their clock gates"
 
 # ------------------------------------------------------------------------------
 # Partition clock pins onto their taps
@@ -473,6 +536,9 @@ proc tree_sinks {root} {
         set pin_name [[$iterm getMTerm] getName]
         if {![info exists ::internal(ss,$pin_name)]} { error "no internal latency for $pin_name" }
         lappend found [list $pin $pin_name]
+      } elseif {[string match $::env(SRAM_GATE_CELL) [$master getName]]} {
+        # An SRAM's clock gate passes the clock on: its SRAM pin is the sink
+        lappend queue [[$inst findITerm $::env(SRAM_GATE_OUTPUT_PIN)] getNet]
       } elseif {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
         lappend found [list $pin ""]
       } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
@@ -588,6 +654,20 @@ foreach kind {dfi ring} {
   }
 }
 
+# DFI input registers ahead: each tap's input registers land
+# DFI_INPUT_ADVANCE ps before the middle of the tap's other sinks. Their
+# hold from the DFI ports is counted from the register nearest the mean
+# arrival, with the derates on both whole clock paths, and padded with hold
+# cells; the port budgets' setup leaves far more than this (specification
+# section 15.6), and the registers stay within 30 ps of the mean.
+foreach net $tap_nets(dfi) input $input_nets(dfi) {
+  set target [expr {[middle [tree_sinks $net]] - $::env(DFI_INPUT_ADVANCE)}]
+  set before [middle [tree_sinks $input]]
+  set added  [pad [other_loads $input {}] input_advance [list middle [tree_sinks $input]] $target 12]
+  puts [format "balance: inputs %-21s %2d cells, %6.1f -> %6.1f ps, target %6.1f ps" \
+    [$input getName] $added $before [middle [tree_sinks $input]] $target]
+}
+
 # The trees, on the scan path into each test mux
 set groups [list $::env(DFI_CLOCK_MUX) [output_net $::env(DFI_CLOCK_MUX)]]
 foreach mux $::env(PHY_CLOCK_MUXES) {
@@ -601,7 +681,9 @@ foreach {mux net} $groups {
   puts [format "balance: %-28s %2d cells, %6.1f -> %6.1f ps, target %6.1f ps" \
     $mux $added $before [middle [tree_sinks $net]] $target]
 }
-set_dont_touch [get_cells [concat $balance_cells $skew_cells $port_cells]]
+# The SRAM clock gates join them only now, since balancing delays every
+# load of a tap, the gates among them. The gates' cell is never resized.
+set_dont_touch [get_cells [concat $balance_cells $skew_cells $port_cells $sram_gate_cells]]
 
 # ------------------------------------------------------------------------------
 # Trunk wiring rules

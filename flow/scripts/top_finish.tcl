@@ -56,6 +56,18 @@ close $report
 report_wire_length -summary
 report_design_area
 
+# Spare cells and their places, for the integration notes
+set dbu    [$block getDbUnitsPerMicron]
+set spares [open $::env(REPORTS_DIR)/6_spares.txt w]
+puts $spares [format "%-22s %-22s %9s %9s" instance cell x_um y_um]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match spare_g* [$inst getName]]} { continue }
+  lassign [$inst getLocation] x y
+  puts $spares [format "%-22s %-22s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $spares
+
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------

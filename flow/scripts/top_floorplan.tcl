@@ -125,6 +125,25 @@ foreach row [$block getRows] {
   }
 }
 
+# The band's rows end ROW_NOTCH_SETBACK short of the notch. Ending on it,
+# the M2 rail at the die's south edge broke the end-of-line keep-out
+# against the notch, which the router counts as an obstruction (one marker
+# in runs 35, 38 and 41).
+set setback_sites [expr {int(ceil($::env(ROW_NOTCH_SETBACK) / [to_um [[[lindex [$block getRows] 0] getSite] getWidth]]))}]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[to_um [$row_box yMin]] >= $notch_height - 1e-6} { continue }
+  if {[to_um [$row_box xMax]] < $leg_width - 0.5} { continue }
+  set row_site   [$row getSite]
+  set row_sites  [expr {[$row getSiteCount] - $setback_sites}]
+  set row_name   [$row getName]
+  set row_orient [$row getOrient]
+  set row_x      [$row_box xMin]
+  set row_y      [$row_box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $row_name $row_site $row_x $row_y $row_orient HORIZONTAL $row_sites [$row_site getWidth]
+}
+
 # ------------------------------------------------------------------------------
 # Write-FIFO SRAMs over their lanes
 # ------------------------------------------------------------------------------
@@ -396,7 +415,7 @@ foreach port $notch_ports {
   if {$x + $pin_width / 2.0 > $die_width - 0.5} {
     error "notch edge holds no more ports ($port)"
   }
-  place_pin -pin_name $port -layer M5 -location [list $x [expr {$notch_height + 0.096}]] \
+  place_pin -pin_name $port -layer M5 -location [list $x [expr {$notch_height + $::env(NOTCH_PIN_EDGE_GAP) + 0.096}]] \
     -pin_size [list $pin_width 0.192]
   set x [expr {$x + $pin_pitch}]
 }
@@ -561,8 +580,35 @@ dict for {prefix ports} $mux_ports {
 set band_middle [expr {($band_height + $partition_y) / 2.0}]
 set ::env(PDN_BAND_M6_OFFSET) [format %.3f [expr {$band_middle - (0.288 + 0.096) / 2.0}]]
 
+# The strip's second M6 pairs stand midway between the core's, from the
+# first clear of the partitions' north edge to the last under the die's.
+set strip_m6_y [expr {fmod($::env(PDN_M6_OFFSET) + $::env(PDN_M6_PITCH) / 2.0, $::env(PDN_M6_PITCH))}]
+while {$strip_m6_y < $strip_floor} { set strip_m6_y [expr {$strip_m6_y + $::env(PDN_M6_PITCH)}] }
+set strip_m6_pairs 0
+while {$strip_m6_y + $strip_m6_pairs * $::env(PDN_M6_PITCH) + $::env(PDN_M6_SPAN) < $die_height - 0.5} {
+  incr strip_m6_pairs
+}
+set ::env(PDN_STRIP_M6_OFFSET) [format %.3f $strip_m6_y]
+set ::env(PDN_STRIP_M6_STRAPS) [expr {2 * $strip_m6_pairs}]
+
 source $::env(SCRIPTS_DIR)/top_pdn.tcl
 pdngen
+
+# The M6 straps over one SRAM, to the log, so that the macro grid's stripes
+# are seen to stand between the core's
+set probe [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [lmap inst [$block getInsts] {expr {[string match $::env(SRAM_CELL) [[$inst getMaster] getName]] ? $inst : [continue]}}]] 0]
+set probe_box [$probe getBBox]
+set m6_ys {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M6"} { continue }
+    if {[$sbox xMax] < [$probe_box xMin] || [$sbox xMin] > [$probe_box xMax]} { continue }
+    if {[$sbox yMin] < [$probe_box yMin] || [$sbox yMax] > [$probe_box yMax]} { continue }
+    lappend m6_ys [format %.3f [to_um [$sbox yMin]]]
+  }
+}
+puts "floorplan: VDD M6 straps over [$probe getName] at y [lsort -real -unique $m6_ys]; strip pairs at $::env(PDN_STRIP_M6_OFFSET) um, $::env(PDN_STRIP_M6_STRAPS) straps"
 
 # ------------------------------------------------------------------------------
 # Supply wires clear of the partitions

@@ -30,6 +30,16 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -o
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) \
   -offset $::env(PDN_BAND_M6_OFFSET) -number_of_straps 2
 
+# Over the strip a second M6 pair stands midway between each two of the
+# core's, from the partitions' north edge to the die's. The SRAMs draw most
+# of the top's current, and the M7 straps, 10.8 um apart, miss most of
+# them, so their current runs along M6 from the nearest M7 strap to their M5
+# straps. With the core's pairs alone the drop at the SRAMs was 1.31% of
+# 0.63 V at DDR5-8800 (run 40); the strip's pairs halve that M6 path.
+# (A macro grid's M6 would cut the core's straps at each SRAM instead.)
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) \
+  -offset $::env(PDN_STRIP_M6_OFFSET) -number_of_straps $::env(PDN_STRIP_M6_STRAPS)
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
