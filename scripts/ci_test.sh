@@ -27,13 +27,15 @@ step function signoff_step signoff/dfi_gearbox.toml "$out/function" \
 # The bench's register map data follows the interface specification's tables
 step regmap_data python3 scripts/gen_regmap.py --check
 
-# Every sign-off configuration reads, release 1.0's, the ECOs' and the
-# DDR5-8800 grade's alike
+# Every sign-off configuration reads: the partition's of release 1.0, its
+# ECO and the DDR5-8800 grade, the top's of release 1.3 at both grades and
+# the top's IR analyses with the SRAM clock gates held open
 validate_configs() {
     local config
-    for config in signoff/dfi_subchannel.toml signoff/dfi_gearbox.toml \
-                  signoff/dfi_subchannel_eco.toml signoff/dfi_gearbox_eco.toml \
-                  signoff/dfi_subchannel_8800.toml signoff/dfi_gearbox_8800.toml; do
+    for config in signoff/dfi_subchannel.toml signoff/dfi_subchannel_eco.toml \
+                  signoff/dfi_subchannel_8800.toml signoff/dfi_gearbox.toml \
+                  signoff/dfi_gearbox_8800.toml signoff/dfi_gearbox_sram_clocks_on.toml \
+                  signoff/dfi_gearbox_sram_clocks_on_8800.toml; do
         signoff validate "$config" || return 1
     done
 }
@@ -62,14 +64,15 @@ step partition_equiv make ci-equiv DESIGN=dfi_subchannel
 step partition_early signoff_step signoff/dfi_subchannel.toml "$out/early_partition" \
     --early build/dfi_subchannel/3_1_place_gp.def
 # The top is synthesized against the partition's abstract, which CI takes
-# from the placed partition rather than the routed one.
+# from the placed partition rather than the routed ECO partition; both have
+# the same pins and outline.
 step partition_abstract make abstract DESIGN=dfi_subchannel ABSTRACT_SOURCE=3_place
-step top_synthesis   make synth-top
+step top_synthesis   make synth-top PARTITION_DIR=build/dfi_subchannel
 step top_early       signoff_step signoff/dfi_gearbox.toml "$out/early_top" \
-    --early build/dfi_gearbox/1_synth.v
+    --early build/dfi_gearbox/1_synth.v -D partition=build/dfi_subchannel
 # The top's constraints at the DDR5-8800 grade
 step top_early_8800  signoff_step signoff/dfi_gearbox_8800.toml "$out/early_top_8800" \
-    --early build/dfi_gearbox/1_synth.v
+    --early build/dfi_gearbox/1_synth.v -D partition=build/dfi_subchannel
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets, and the check's own bad-input test

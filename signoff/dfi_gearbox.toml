@@ -1,9 +1,16 @@
 # ---------------------------------------------------------------------------
-# dfi_gearbox.toml : top-level sign-off configuration, release 1.0
+# dfi_gearbox.toml : top-level sign-off configuration, release 1.3
 # ---------------------------------------------------------------------------
 
+# Release 1.3's layout of the top, on release 1.1's ECO partition and its
+# views, at the default speed grade (DDR5-8000)
 include = ["signoff/dfi_gearbox.limits.toml", "signoff/dfi_gearbox.common.toml"]
 design  = "design.json"
+
+# The partition's views; CI's early run points this at the placed
+# partition's abstract, whose pins and outline are the ECO partition's
+[vars]
+partition = "build/dfi_subchannel_eco"
 
 [files]
 synth = "build/dfi_gearbox/1_synth.v"
@@ -27,11 +34,12 @@ name = "scan"
 sdc  = ["constraints/dfi_gearbox/scan.sdc"]
 
 # ---------------------------------------------------------------------------
-# Partition
+# Partition: release 1.1's ECO partition, whose own sign-off at this grade
+# the levels check reads
 # ---------------------------------------------------------------------------
 
 [[macro]]
 name = "dfi_subchannel"
-lef  = "build/dfi_subchannel/dfi_subchannel.lef"
-gds  = "build/dfi_subchannel/final.gds"
-lib  = { slow = "build/dfi_subchannel/dfi_subchannel_ss.lib", typical = "build/dfi_subchannel/dfi_subchannel_tt.lib", fast = "build/dfi_subchannel/dfi_subchannel_ff.lib" }
+lef  = "$partition/dfi_subchannel.lef"
+gds  = "$partition/final.gds"
+lib  = { slow = "$partition/dfi_subchannel_ss.lib", typical = "$partition/dfi_subchannel_tt.lib", fast = "$partition/dfi_subchannel_ff.lib" }
