@@ -129,9 +129,17 @@ done
 # Summary
 # ----------------------------------------------------------------------------
 
-prefix=${FLAT_SUMMARY:-flat}
-passed=$(grep -c "^PASS $prefix/" $results)
-failed=$(grep -c "^FAIL $prefix/" $results)
+# FLAT_SUMMARY names the one check that the count holds; without it every
+# check of the run counts (flat timing and FLAT_ALSO's), so that a miss of
+# the gating checks, the clock budget, the segments or the boundary skew
+# fails the run as a timing miss does.
+if [ -n "${FLAT_SUMMARY:-}" ]; then
+    passed=$(grep -c "^PASS $FLAT_SUMMARY/" $results)
+    failed=$(grep -c "^FAIL $FLAT_SUMMARY/" $results)
+else
+    passed=$(grep -c "^PASS " $results)
+    failed=$(grep -c "^FAIL " $results)
+fi
 echo "$passed passed, $failed failed"
 rm -f $results
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
