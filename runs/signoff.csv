@@ -2,35 +2,35 @@ name,figure,value
 dfi_gearbox,bench_cycles,1619
 dfi_gearbox,bench_read_gbps,320
 dfi_gearbox,bench_write_gbps,320
-dfi_gearbox,cell_area_um2,3630.26
+dfi_gearbox,cell_area_um2,3697.17
 dfi_gearbox,core_area_um2,43832.9
 dfi_gearbox,die_area_um2,43832.9
 dfi_gearbox,excepted_endpoints,1088
 dfi_gearbox,exceptions,32
-dfi_gearbox,hold_slack_ns,0.011556
+dfi_gearbox,hold_slack_ns,0.001826
 dfi_gearbox,max_delays_ns,12.25
 dfi_gearbox,period_ns,1
-dfi_gearbox,power_mw,213.658
-dfi_gearbox,setup_slack_ns,0.175323
-dfi_gearbox,synth_cells,10853
-dfi_gearbox,timed_endpoints,44409
-dfi_gearbox,wire_length_um,229117
+dfi_gearbox,power_mw,154.627
+dfi_gearbox,setup_slack_ns,0.163654
+dfi_gearbox,synth_cells,10891
+dfi_gearbox,timed_endpoints,44529
+dfi_gearbox,wire_length_um,233497
 dfi_gearbox-8800,bench_cycles,1631
 dfi_gearbox-8800,bench_read_gbps,352
 dfi_gearbox-8800,bench_write_gbps,352
-dfi_gearbox-8800,cell_area_um2,3630.26
+dfi_gearbox-8800,cell_area_um2,3697.17
 dfi_gearbox-8800,core_area_um2,43832.9
 dfi_gearbox-8800,die_area_um2,43832.9
 dfi_gearbox-8800,excepted_endpoints,1088
 dfi_gearbox-8800,exceptions,32
-dfi_gearbox-8800,hold_slack_ns,0.011556
+dfi_gearbox-8800,hold_slack_ns,0.001826
 dfi_gearbox-8800,max_delays_ns,13.159
 dfi_gearbox-8800,period_ns,0.909
-dfi_gearbox-8800,power_mw,229.16
-dfi_gearbox-8800,setup_slack_ns,0.084383
-dfi_gearbox-8800,synth_cells,10853
-dfi_gearbox-8800,timed_endpoints,44409
-dfi_gearbox-8800,wire_length_um,229117
+dfi_gearbox-8800,power_mw,163.236
+dfi_gearbox-8800,setup_slack_ns,0.072654
+dfi_gearbox-8800,synth_cells,10891
+dfi_gearbox-8800,timed_endpoints,44529
+dfi_gearbox-8800,wire_length_um,233497
 dfi_gearbox-eco,bench_cycles,1619
 dfi_gearbox-eco,bench_read_gbps,320
 dfi_gearbox-eco,bench_write_gbps,320

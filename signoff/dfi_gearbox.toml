@@ -35,11 +35,13 @@ sdc  = ["constraints/dfi_gearbox/scan.sdc"]
 
 # ---------------------------------------------------------------------------
 # Partition: release 1.1's ECO partition, whose own sign-off at this grade
-# the levels check reads
+# the levels check reads and whose power the top counts; named, since a
+# later run of the partition at DDR5-8800 would otherwise be taken
 # ---------------------------------------------------------------------------
 
 [[macro]]
-name = "dfi_subchannel"
+name   = "dfi_subchannel"
+report = "build/signoff/dfi_subchannel-eco/report.json"
 lef  = "$partition/dfi_subchannel.lef"
 gds  = "$partition/final.gds"
 lib  = { slow = "$partition/dfi_subchannel_ss.lib", typical = "$partition/dfi_subchannel_tt.lib", fast = "$partition/dfi_subchannel_ff.lib" }

@@ -39,7 +39,8 @@ name = "scan"
 sdc  = ["constraints/dfi_gearbox/scan.sdc"]
 
 [[macro]]
-name = "dfi_subchannel"
+name   = "dfi_subchannel"
+report = "build/signoff/dfi_subchannel-eco/report.json"
 lef  = "$partition/dfi_subchannel.lef"
 gds  = "$partition/final.gds"
 lib  = { slow = "$partition/dfi_subchannel_ss.lib", typical = "$partition/dfi_subchannel_tt.lib", fast = "$partition/dfi_subchannel_ff.lib" }

@@ -176,7 +176,8 @@ export SCAN_LOCKUP_CELL  = DLLx1_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Spare cells, for a later metal-only change
 # ----------------------------------------------------------------------------
-# About 1% of the top's cells: groups of a tie-low cell, two inverters, a
+# 196 cells, 1.8% of the top's synthesized cells (0.6% of all its cells
+# after repair): groups of a tie-low cell, two inverters, a
 # NAND2, a NOR2, an AO22 as a 2:1 multiplexer and a flop (role:cell)
 export SPARE_GROUPS      = 28
 export SPARE_TIE_CELL    = TIELOx1_ASAP7_75t_R

@@ -46,8 +46,10 @@ export SRAM_GATE_OUTPUT_PIN = GCLK
 # ICGx5's clock to output into the SRAM pin is close to the leaf cell's
 export SRAM_GATE_LEVELS_UP  = 0
 
-#   DFI input port registers, clocked ahead of their taps' other sinks
-#   (ps, scan at SS, as the trees are brought into step)
+#   DFI input port registers and the SRAMs' write clocks on a sibling tree
+#   of each DFI tap, set this far ahead of the tap's other sinks (ps, scan
+#   at SS, as the trees are brought into step). 25 ps saved 300 more hold
+#   cells but cost 56 ps of setup in HIGH at SS (run 41), so 0.
 export DFI_INPUT_REGISTERS = u_port_regs*.push_data* u_port_regs*.address* u_port_regs*.cs* \
                              u_port_regs*.wrdata_en* u_port_regs*.rddata_en* \
                              u_port_regs*.wrdata_cs* u_port_regs*.rddata_cs*
