@@ -201,7 +201,12 @@ north edge (run 35, commit ``4dd7293``).
 
 The west edge and the notch's west side carry no pin. North and south pins
 are 0.024 um wide M5 shapes, the pins on the notch's top edge 0.120 um wide
-M5 shapes, and the top's chain ports on the east edge M4 shapes.
+M5 shapes, and the top's chain ports on the east edge M4 shapes. From
+release 1.3 the pins on the notch's top edge stand 0.192 um above the
+edge (their shapes span 0.192 to 0.384 um above it), since the router
+counts the notch as an obstruction and left a short on M5 at each pin
+that abutted it (15 of the 16 markers in releases 1.0 to 1.2.1). A PHY master in the
+notch reaches them on M5 over that gap.
 
 4 Clocks
 ========
@@ -249,6 +254,16 @@ crossing, the write FIFO and the read FIFO accept any phase, but the fixed
 command and write latency and the depth of the read FIFO rely on equal
 rates. A drift shows as the ``CROSSING_SLIP`` or ``RDFIFO_OVERFLOW`` status
 bit.
+
+Release 1.3's trees (run 41, flat timing of the top of commit
+``096c33b`` with the ECO partition) reach every register and SRAM within
+484.6 ps in ``high`` and ``low`` and 508.3 ps in the capture setting at SS,
+against 600 ps. The skew within a domain is at most 32.9 ps over the
+top's registers and 43.2 ps over a partition's flops with its own SRAMs
+(limits 80 and 100 ps), and 20.9 and 17.5 ps at FF. The skew over every
+tree in ``scan`` and the capture setting is 82.2 and 84.3 ps at SS,
+over its 80 ps (section `13 Open Misses`_), and 43.1 ps at FF. The table
+below gives the trees of releases 1.0 to 1.2.1.
 
 The insertion delay and spread of each clock port are given in the
 following table, from the flat timing of both routed levels with
@@ -649,7 +664,9 @@ synchronizers are not scanned. The chains are stitched by location after
 placement, so their order is fixed only in the hand-off netlist. The hold
 ECO of release 1.1 adds buffers only and keeps every chain as released.
 ``make signoff`` simulates the scan shift of all 36 chains on the final
-netlists, and all 36 passed on release 1.1's (run 38, commit ``5e332ed``).
+netlists, and all 36 passed on release 1.1's (run 38, commit ``5e332ed``)
+and on release 1.3's (run 41), whose top chains hold 877 and 878 flops;
+release 1.3's spare flops stand on no chain.
 
 The ports are used as follows. ``test_mode`` is 1 for the whole scan test
 and switches every internal clock to ``scan_clk``. ``scan_en`` is 1 for
@@ -669,14 +686,21 @@ boundary budget of section `4 Clocks`_ apart, which the partition's
 constraints did not carry. Release 1.1's partition meets hold with the
 budget, and flat timing of its netlists with the top's hand-off
 constraints passes ``scan`` and the capture setting at SS and FF (run 38,
-commit ``5e332ed``). With the top's mode files instead, the scan mode's
-DFI inputs miss hold by 2.1 ps at FF (section `13 Open Misses`_).
+commit ``5e332ed``; run 41 for release 1.3, hold +2.3 ps at FF). With the
+top's mode files instead, the scan mode's DFI inputs miss hold by 4.5 ps
+at FF in release 1.3 (2.1 ps in release 1.2.1; section `13 Open
+Misses`_).
 
 10 Supply, IR Drop and Power
 ============================
 
 The supply pins are the block's M7 straps, where the chip grid lands. They
-are listed in the following table (run 35, commit ``4dd7293``). The straps
+are listed in the following table (run 35, commit ``4dd7293``; release
+1.3's straps are the same, run 41). Below them, release 1.3 adds a second
+M6 pair over the strip midway between each two core pairs, from the
+partitions' north edge to the die's, since the M7 straps stand over few of
+the SRAMs, whose current otherwise runs along M6 from the nearest strap
+(Yambol-DFI Specification, section 15.8 IR Drop). The straps
 over the short leg start at the notch's top edge. The off-pitch straps
 stand in the channels between partitions and stop at y = 69.4 to 69.7 um.
 
@@ -709,101 +733,107 @@ top's grid, from the M7 straps to the partition pins, its own cells and
 the SRAMs, and 0.8% (5.0 mV) inside each partition, from its M6 supply
 pins. The drop of the chip grid up to the straps is outside this budget
 and adds to it. The block's analysis feeds every strap as a supply pin, so
-the chip grid must land on all of them. The measured drops are given in
-the following table, from the IR check of each level's sign-off.
+the chip grid must land on all of them. The measured drops of release 1.3 are given in the following table (mV,
+and the share of 0.63 V on which the specification sets the budget), from
+the IR check of each level's sign-off and, with every SRAM clocked on
+every cycle as in the write-stream phase, from the sign-off's power and IR
+checks in the configurations ``dfi_gearbox_sram_clocks_on`` and
+``dfi_gearbox_sram_clocks_on_8800`` (run 41, configurations of commit
+``cf7d7b6``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 22 22 32
+   :widths: 30 10 30 30
 
-   * - Level
+   * - Level, case
      - Share
-     - VDD
-     - VSS
-     - Run, commit
-   * - top
+     - DDR5-8000, VDD / VSS
+     - DDR5-8800, VDD / VSS
+   * - top, SRAM clock gates working
      - 1.2%
-     - 1.11% (7.77 mV)
-     - 1.04% (7.31 mV)
-     - 35, sign-off at ``7d21d7f``
+     - 3.33 / 3.34 mV, 0.53% / 0.53%
+     - 3.64 / 3.66 mV, 0.58% / 0.58%
+   * - top, every SRAM clocked on every cycle
+     - 1.2%
+     - 4.50 / 3.98 mV, 0.71% / 0.63%
+     - 4.94 / 4.23 mV, 0.78% / 0.67%
    * - partition
      - 0.8%
-     - 0.11% (0.76 mV)
-     - 0.12% (0.87 mV)
-     - 33, ``3484eb3``
+     - 0.76 / 0.87 mV, 0.12% / 0.14%
+     - 0.83 / 0.96 mV, 0.13% / 0.15%
+   * - both levels added, every SRAM on
+     - 2%
+     - 5.26 / 4.85 mV, 0.83% / 0.77%
+     - 5.77 / 5.19 mV, 0.92% / 0.82%
 
 The sign-off analyses the drop at the typical supply of 0.70 V with the
-workload power, and gives each percentage as a share of 0.70 V. Taken
-against the 0.63 V on which the specification sets the budget, the top's
-worst VDD drop of 7.77 mV is 1.23%, which is 0.2 mV over the top's 7.6 mV
-share, while the sign-off judges it as 1.11% against 1.2% and passes it.
-Added together, the worst drops of the two levels give 8.53 mV on VDD and
-8.18 mV on VSS (1.22% and 1.17% of 0.70 V), within the block's 12.6 mV
-(runs 35 and 33, commits ``7d21d7f`` and ``3484eb3``). The top's worst
-drops lie at the SRAMs, ``u_write_fifo2.u_sram1`` on VDD and
-``u_write_fifo3.u_sram3`` on VSS. The recorded sign-off figures hold no IR
-drop, so these figures are taken from the sign-off reports.
-
-At the DDR5-8800 grade the workload runs the HIGH clocks at the grade's
-909 ps (run 40, sign-off recorded at commit ``d420dbc``). The top's drop
-is then 1.18% of 0.70 V on VDD (8.27 mV) and 1.11% on VSS (7.78 mV), at
-the same SRAMs, and the partition's 0.12% (0.83 mV) and 0.14% (0.96 mV).
-The sign-off passes the top's VDD drop against its 1.2% share with
-0.13 mV in hand. Against the 0.63 V on which the specification sets the
-budget, the top's VDD drop is 1.31%, 0.71 mV over the top's 7.56 mV share,
-and its VSS drop 1.23%. The two levels added give 9.10 mV on VDD and
-8.74 mV on VSS, 1.44% and 1.39% of 0.63 V; the worst rail of each level
-added (the top's VDD and the partition's VSS) gives 9.23 mV, 1.46% of
-0.63 V. All are within the 2% (12.6 mV) of each rail. The top's share at
-0.63 V is a risk for the next layout of the top (section `13 Open
-Misses`_), not a pass. The block's power in that run is 229.2 mW, with
-8.37 mW for each partition.
+workload power and judges each percentage as a share of 0.70 V; the top
+passes it with at least 4.7 mV in hand. Taken against 0.63 V, the top's
+worst rail stays within its 7.56 mV share at both grades in both cases,
+with 2.6 mV in hand at DDR5-8800 with every SRAM on. In release 1.2.1 the
+top's VDD drop was 7.77 mV at DDR5-8000 and 8.27 mV at DDR5-8800 (1.23%
+and 1.31% of 0.63 V, the latter over the share; runs 38 and 40), at the
+SRAMs, whose current ran along the core's M6 pairs from the M7 straps;
+the strip's second M6 pair brings it to the figures above. The worst drops
+still lie at the SRAMs.
 
 The power of the whole block in the workload run (``test=workload``, in
-the ``high`` mode at the typical corner) is 213.66 mW (run 35, sign-off
-recorded at commit ``7d21d7f``), from the figures line of its sign-off
-verdict. The partition's own figure is 7.50 mW (run 33, commit
-``3484eb3``). The breakdown of both from the sign-off reports is given in
-the following table (mW).
+the ``high`` mode at the typical corner), from the sign-offs of run 41
+(commit ``cf7d7b6``) and, for release 1.2.1, from power-only runs of the
+sign-off on its top rebuilt from commit ``e8c0dd8`` with each partition at
+its own sign-off's power, is broken down in the following table (mW). The
+macros' figure holds the four partitions at their own power (7.64 mW each
+at DDR5-8000, 8.37 mW at DDR5-8800) and each of the 20 SRAMs at both its
+typical Liberty view and the set 3 mW (60 mW together); the SRAMs' Liberty
+share is listed alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Group
-     - Top, run 35
-     - Partition, run 33
+     - 1.2.1, DDR5-8000
+     - 1.3, DDR5-8000
+     - 1.2.1, DDR5-8800
+     - 1.3, DDR5-8800
    * - Clock network
      - 2.98
-     - 1.47
+     - 2.94
+     - 3.27
+     - 3.22
    * - Sequential cells
      - 5.01
-     - 4.10
+     - 5.01
+     - 5.49
+     - 5.50
    * - Combinational cells
      - 5.33
-     - 1.93
+     - 5.40
+     - 5.83
+     - 5.91
    * - Macros
-     - 200.34
-     - 0.00
+     - 200.88
+     - 141.28
+     - 214.59
+     - 148.61
+   * - Of which the SRAMs' Liberty view
+     - 110.32
+     - 50.72
+     - 121.11
+     - 55.15
    * - Total
-     - 213.66
-     - 7.50
-   * - Internal, of the cells and SRAM views
-     - 116.21
-     - 4.96
-   * - Switching, of the cells and SRAM views
-     - 4.85
-     - 2.54
-   * - Leakage, of the cells and SRAM views
-     - 2.58
-     - 0.01
+     - 214.21
+     - 154.63
+     - 229.18
+     - 163.24
 
-The top's macro power holds the four partitions at their own 7.50 mW each
-(30.01 mW) and each of the 20 SRAMs at both the 5.52 mW of its typical
-Liberty view (110.32 mW together) and the set 3 mW (60.00 mW together).
-The internal, switching and leakage figures cover the cells and the SRAMs'
-Liberty power, and leave out the set figures of the partitions and SRAMs
-(90.01 mW).
+The SRAM clock gates (Yambol-DFI Specification, section 14.1) leave the
+SRAMs clocked only in the cycles that write or read: their Liberty share
+falls by 54% at DDR5-8000. With every SRAM clocked on every cycle the
+block takes 214.6 mW at DDR5-8000 and 229.6 mW at DDR5-8800, which the
+grid carries within its share (above). The partition's own breakdown is
+clock 1.47, sequential 4.11 and combinational 2.06 mW at DDR5-8000 and
+1.62, 4.50 and 2.25 mW at DDR5-8800 (run 41).
 
 11 Hand-off Views
 =================
@@ -835,19 +865,19 @@ repository and are listed in the following table.
      - the constraints of the modes ``high``, ``low`` and ``scan``, and of
        the capture setting
 
-Release 1.1's views come from the ECO levels (``make views views-check
-VIEWS_PARTITION=dfi_subchannel_eco VIEWS_TOP=dfi_gearbox_eco``, which
-``make signoff`` runs), so the GDS holds the ECO partition and the
-partition's Liberty views its hold buffers. With ``DFI_GRADE=8800`` the
-same command adds the DDR5-8800 grade's constraints beside them, named
-``<level>_8800_<mode>_<corner>.sdc``, with their read-back in the timer on
-the routed netlist and a manifest of their own (``manifest_8800.txt``).
-The other views serve both grades unchanged. The grade's constraints were
-written and read back at commit ``74062cc`` (run 39): 16 timing checks,
-all passing, with the worst setup 84.4 ps in ``high`` at SS at the top. The top's LEF, pins and
-outline are those of release 1.0. They were written and read back in the
-router and the timer at commit ``5e332ed`` (run 38), with every read-back
-check passing. No check at the chip level has read the top's views yet.
+Release 1.3's views come from the ECO partition and the new top
+(``make views views-check VIEWS_PARTITION=dfi_subchannel_eco``, which
+``make signoff`` runs), so the GDS holds the ECO partition and the top of
+run 41, and the partition's Liberty views its hold buffers. With
+``DFI_GRADE=8800`` the same command adds the DDR5-8800 grade's constraints
+beside them, named ``<level>_8800_<mode>_<corner>.sdc``, with their
+read-back in the timer on the routed netlist and a manifest of their own
+(``manifest_8800.txt``). The other views serve both grades unchanged.
+They were written and read back in the router and the timer in run 41
+(commit ``096c33b``), every read-back check passing (20 of 20: router and Liberty reads and the timing of each mode and the capture setting at SS and FF of both levels; the top's worst setup 162.2 ps in ``high`` at SS, its worst hold 3.1 ps in ``scan`` at FF). The top's
+outline and pins are those of release 1.0 but for the nine clock and six
+test pins on the notch's top edge, which stand 0.192 um higher (section
+`3 Pin Map`_). No check at the chip level has read the top's views yet.
 
 12 SRAM Estimates
 =================
@@ -863,13 +893,8 @@ IR drop at the SRAMs, where the top's worst drop lies.
 13 Open Misses
 ==============
 
-The partition of release 1.1 gives SIGNOFF PASS (run 37, sign-off
-recorded at commit ``af481ba``). The top on it passes every check of the
-sign-off command but its die-area goal, so its verdict is SIGNOFF OPEN and
-it is not signed off (run 38, verdict of the clean clone of ``193cc4b``).
-At the DDR5-8800 grade the partition gives SIGNOFF PASS and the top
-SIGNOFF OPEN on the same die-area goal alone, with the bench at the
-grade's 909 ps (run 40).
+The partition of release 1.1 gives SIGNOFF PASS at both grades (run 41's
+sign-offs; runs 37 and 40 alike). The top of release 1.3 on it passes every check of the sign-off command but its die-area goal at both grades, so its verdict is SIGNOFF OPEN and it is not signed off (run 41).
 That goal and the project's own checks still miss the targets listed in
 the following table, each of which is held with its figure in the
 sign-off configuration's pending list.
@@ -888,58 +913,71 @@ sign-off configuration's pending list.
        a 30 um strip (run 21, global route overflowed on 10,568 edges) and
        the strip sized from the routed demand at 36 um (run 31). Under a
        432.9 um wide die the 28 um upright SRAMs alone give at least
-       40,300 um2.
+       40,300 um2. Release 1.3 keeps that outline.
      - at most 38,600 um2
-     - 35, sign-off at ``7d21d7f``
+     - 41, ``e4f7062``
    * - Top utilization
-     - 36.0% at the floorplan and 42.6% placed, after the same three
+     - 36.0% at the floorplan and 42.8% placed, after the same three
        attempts, because the upright SRAMs set the strip's height
      - 52%
-     - 35, ``4dd7293``
+     - 41, ``e4f7062``
    * - Long leg aspect
      - 3.98 to 1, after the same three attempts, because a longer leg at
        the same partition area needs a strip lower than the upright SRAMs
        allow
      - about 5 to 1 (4.5 to 5.5)
-     - 35, ``4dd7293``
+     - 41, ``e4f7062``
+   * - Skew over every tree, ``scan`` and capture at SS
+     - 82.2 ps in ``scan`` and 84.3 ps in the capture setting, from the
+       flat clock budget; release 1.2.1 gave 70 ps or less. The DFI input
+       registers' own trees join the window of the scan path, and their
+       delay cells land up to 9 ps off their target. At FF 43.1 ps.
+     - at most 80 ps
+     - 41, ``096c33b``
+   * - Timed frequency switch, timing checks
+     - the switch passes (16.625 / 14.375 ns on every subchannel, no
+       loss), but the simulation with SS delays shows 6 setup and hold
+       violations at ``u_ring_decoder.segment_wdata[13]`` outside the reset
+       window and the synchronizers. Not traced; the sign-off's timing of
+       that register passes at every corner.
+     - no violation there
+     - 41, ``096c33b``
    * - Flat timing, scan mode, with the top's mode files
-     - hold -2.1 ps at FF (TNS -18.1 ps) on the DFI inputs into
-       ``u_port_regs1`` and ``u_port_regs0``, where the mode files,
-       resolved on the flat netlist, count the port budgets from the
-       register nearest the mean over the partitions' flops as well,
-       53 ps before the DFI port registers. With the hand-off constraints
-       flat timing reads +11.6 ps there, and the top's sign-off +13.2 ps.
-       Release 1.0 read the same paths alike.
+     - hold -4.5 ps at FF in ``scan`` (TNS -19.9 ps) and -3.6 ps in the
+       capture setting (TNS -15.4 ps), on 5 DFI inputs into
+       ``u_port_regs1``, where the mode files, resolved on the flat
+       netlist, count the port budgets from the register nearest the mean
+       over the partitions' flops as well. With the hand-off constraints
+       flat timing reads +2.3 ps there, and the top's sign-off +1.8 ps.
+       Release 1.2.1 read -2.1 ps on the same kind of paths.
      - hold at least 0
-     - 38, ``5e332ed``
-   * - Router markers at the notch ports
-     - 15 shorts on M5 where the ports on the notch's top edge abut the
-       notch, which the router counts as an obstruction; the sign-off DRC
-       passes. They clear only with the pins raised about one M5 spacing
-       off the edge, which changes the released pins.
-     - no marker
-     - 38, ``5e332ed``
+     - 41, ``096c33b``
 
-One risk is not a miss of the sign-off and stands in no pending row. At
-the DDR5-8800 grade the top's VDD drop is 8.27 mV, 1.31% of 0.63 V and
-0.71 mV over the top's 7.56 mV share on that basis; the sign-off judges it
-as 1.18% of 0.70 V against 1.2% and passes it with 0.13 mV in hand (run
-40, sign-off at ``d420dbc``). The two levels added stay within 2% of
-0.63 V on each rail (section `10 Supply, IR Drop and Power`_). The next layout of the top
-should take the share at 0.63 V as its target.
+Two figures of the work of release 1.3 are not misses of a check and
+stand in no pending row. The top's hold cells total 10,791 against
+10,348 in release 1.2.1: the DFI inputs' padding fell by 2,413 cells, and
+the SRAM inputs, the PHY outputs and the scan inputs took more (run 41,
+section 2). The skew over every tree and the hold cells are the next
+layout's first targets.
+
+The top's IR drop, which release 1.2.1 left over its share at 0.63 V,
+meets it at both grades with every SRAM clocked on every cycle (section
+`10 Supply, IR Drop and Power`_), and the router's checker ends with no
+marker (run 41, section 3).
 
 The notch and scan port placement, the PHY band (partitions 2.97 um above
-the south edge, against at most 3.0 um) and the insertion of ``scan_clk``
-(at most 495.2 ps at SS), which run 29 missed, meet their targets in run
-35 (commit ``4dd7293``). The SRAMs stand upright in one row per partition
-with their pins to the west, as the Yambol-DFI Specification, section
-13 Floorplan, now describes them.
+the south edge, against at most 3.0 um) and the insertion of ``scan_clk``,
+which run 29 missed, meet their targets in run 41's floorplan checks. The
+SRAMs stand upright in one row per partition with their pins to the west,
+as the Yambol-DFI Specification, section 13 Floorplan, describes them.
 
 14 Releases
 ===========
 
-Each release rebuilds from its own commit with ``make signoff``, on a
-machine with the tools of ``tools/README.rst``. The releases are listed in
+Each release rebuilds from its own commit with ``make signoff``
+(``git checkout <commit> && make signoff``), on a machine with the tools of
+``tools/README.rst``; a later commit's ``make signoff`` builds only its own
+release. The releases are listed in
 the following table.
 
 .. list-table::
@@ -949,6 +987,17 @@ the following table.
    * - Release
      - Commit
      - Content
+   * - 1.3
+     - ``cf7d7b6``
+     - A new layout of the top on release 1.1's ECO partition as released:
+       clock gates on the write FIFOs' SRAM ports (Yambol-DFI
+       Specification, section 14.1 SRAM Clock Gates), the DFI input port registers and the SRAMs' write clocks on
+       trees of their own under each DFI tap, a second M6 pair over the
+       strip, the notch pins 0.192 um above the notch and 28 spare-cell
+       groups (run 41). The partition gives SIGNOFF PASS at both grades;
+       the top is SIGNOFF OPEN on the die area alone at both. ``make signoff`` builds the partition chain as released
+       and the new top, and signs off and checks both grades; it was not
+       run whole from a clean clone in release 1.3 (run 41, section 8).
    * - 1.2.1
      - ``b6f72c9``
      - The bench runs every clock at exactly the period it is given and
@@ -980,3 +1029,156 @@ the following table.
        area, and flat hold missed by 15.9 ps at FF in ``scan`` and
        capture.
 
+
+15 Spare Cells
+==============
+
+From release 1.3 the top's standard-cell area holds 28 spare-cell groups
+for a later change in metal only, 196 cells: 0.6% of the top's 33,781 cells
+without fillers and taps, 1.8% of its 10,891 synthesized cells (run 41).
+Each group is a tie-low cell (``TIELOx1``), two inverters (``INVx2``), a
+``NAND2x1``, a ``NOR2x1``, an ``AO22x1`` and a flop (``DFFHQNx1``). The
+kit has no 2:1 multiplexer cell; the group's ``AO22x1`` with one of its
+inverters on the select forms one. Every input is tied to the group's
+tie-low cell and every output is left open, so a change cuts the tie and
+routes its own nets to the pins. The cells are named
+``spare_g<group>_<role>`` (roles ``tielo``, ``inv0``, ``inv1``, ``nand2``,
+``nor2``, ``mux``, ``dff``). They are placed after the scan chains are
+stitched, so no chain passes them, and after timing repair; every spare
+but the flop and every spare net is ``dont_touch``, which keeps later
+repair and resizing off them. The flop is left free, since the tree
+builder stops on a ``dont_touch`` flop; with its clock tied low no tree
+reaches it.
+
+The groups stand on the rows of the PHY band and of the strip, spread
+across the die's width. Their places in the routed top are given in the
+following table, the span of each group's cells by their lower-left
+corners (um), from the finish step's list ``reports/6_spares.txt`` of run
+41 (the layout of commit ``e4f7062``).
+``scripts/spare_table.py`` generates the table from that list and checks
+it against these notes (``--check``).
+
+.. spare table begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Group
+     - x (um)
+     - y (um)
+     - Cells (role: cell)
+   * - ``spare_g00``
+     - 303.210 to 304.074
+     - 1.080 to 1.620
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g01``
+     - 203.040 to 204.444
+     - 1.350 to 1.620
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g02``
+     - 102.222 to 103.950
+     - 1.350 to 1.620
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g03``
+     - 303.858 to 306.450
+     - 1.620 to 1.620
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g04``
+     - 205.794 to 208.008
+     - 66.960 to 67.230
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g05``
+     - 103.518 to 104.814
+     - 66.690 to 67.500
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g06``
+     - 206.388 to 207.306
+     - 66.420 to 67.230
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g07``
+     - 102.222 to 105.894
+     - 66.960 to 67.230
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g08``
+     - 419.634 to 421.632
+     - 66.960 to 66.960
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g09``
+     - 160.056 to 161.622
+     - 68.580 to 69.120
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g10``
+     - 323.460 to 324.054
+     - 69.390 to 70.200
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g11``
+     - 57.294 to 58.644
+     - 71.820 to 72.090
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g12``
+     - 221.508 to 222.048
+     - 72.630 to 73.170
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g13``
+     - 424.548 to 425.520
+     - 73.980 to 74.250
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g14``
+     - 136.620 to 137.646
+     - 75.600 to 76.140
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g15``
+     - 321.948 to 323.514
+     - 76.950 to 77.760
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g16``
+     - 73.710 to 74.952
+     - 78.570 to 79.110
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g17``
+     - 221.238 to 221.778
+     - 79.650 to 80.190
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g18``
+     - 428.868 to 429.570
+     - 81.270 to 81.810
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g19``
+     - 141.156 to 142.074
+     - 83.160 to 83.430
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g20``
+     - 322.920 to 323.946
+     - 84.240 to 84.780
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g21``
+     - 72.630 to 74.088
+     - 85.590 to 86.130
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g22``
+     - 221.562 to 222.318
+     - 86.670 to 88.020
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g23``
+     - 430.812 to 432.378
+     - 88.830 to 89.100
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g24``
+     - 145.530 to 146.880
+     - 90.450 to 90.720
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g25``
+     - 323.892 to 324.432
+     - 92.070 to 95.580
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g26``
+     - 74.628 to 75.330
+     - 93.690 to 95.310
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+   * - ``spare_g27``
+     - 256.554 to 257.094
+     - 94.500 to 95.040
+     - dff: DFFHQNx1, inv0: INVx2, inv1: INVx2, mux: AO22x1, nand2: NAND2x1, nor2: NOR2x1, tielo: TIELOx1
+
+.. spare table end

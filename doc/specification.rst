@@ -799,6 +799,12 @@ middle of the south edge. The pin edges are listed in the following table.
      - partition south edge, on the top's south edge, where the top's
        ``phy<c>_*`` pins take the same shapes
 
+The pins on the notch's top edge stand 0.192 um above it from release 1.3,
+since the router counts the notch as an obstruction and left a short on
+M5 at each pin that abutted it. For the same reason the PHY band's rows
+stop 0.216 um short of the notch, where the M2 rail at the die's south edge
+broke the end-of-line keep-out against it.
+
 The partition routes on M1 to M6 and the top on M1 to M7. The top crosses
 the partitions on M7 only and routes horizontally only in the strip, so the
 channels between partitions carry no top logic. The partition's supply pins
@@ -821,6 +827,15 @@ buffers on M6 with double-width, double-spaced routing. This is the
 multi-source tree of "Optimization in physical design of 3200 Mbps DDR4
 PHY", section 3.2, reduced to one level of taps, which keeps the common
 path long and the OCV between taps small.
+
+From release 1.3 each ``dfi_clk`` tap has a sibling cell, fed from the
+same trunk net, whose tree clocks the tap's DFI input port registers
+(``push_data``, ``address``, ``cs``, the enables and the chip selects)
+and the write clocks of its SRAMs, which those registers feed. The
+sibling's tree is brought into line with the tap's other sinks by the same
+delay cells that bring the trees into step (``DFI_INPUT_ADVANCE`` sets an
+offset; it is 0, since 25 ps ahead cost 56 ps of setup in ``high`` for
+300 fewer hold cells, run 41).
 
 The partitions' clock pins stay off the top's leaf trees and are joined to
 their taps directly. The partition's abstract step writes the latency from
@@ -900,10 +915,13 @@ freeze for that reason; run 41 records it.
 ``sram_64x64_gated`` wraps the macro (``u_macro``, as in ``sram_64x64``)
 with one integrated clock gate per port, 40 in all:
 
-- **Cell.** ``ICGx2_ASAP7_75t_R`` (``u_wclk_gate``, ``u_rclk_gate``): a
+- **Cell.** ``ICGx5_ASAP7_75t_R`` (``u_wclk_gate``, ``u_rclk_gate``): a
   latch that is open while its clock is low, and an AND of the clock with
-  the latched enable. The size is used nowhere else in the design, so the
-  layout finds the gates by cell. The clock muxes keep ``ICGx1``.
+  the latched enable. The SRAM's clock pin loads the gate with about
+  25 fF; an ``ICGx2`` drove it with an 84 ps slew and 47 ps of delay at FF
+  (run 41), where the leaf buffer of earlier releases took about 25 ps.
+  The size is used nowhere else in the design, so the layout finds the
+  gates by cell. The clock muxes keep ``ICGx1``.
 - **Enable.** The write gate's enable is the FIFO's ``push`` (the DFI port
   registers' write enable, in the ``dfi_clk`` domain) and the read gate's
   is ``pop`` (the partition's ``wrfifo_pop``, in the subchannel's
@@ -934,9 +952,11 @@ with one integrated clock gate per port, 40 in all:
 - **Layout.** Each gate stands beside its SRAM's clock pin, where releases
   1.0 to 1.2.1 placed a copy of the register leaf cell that drove the pin,
   and is fed from that leaf's input; its output net is the SRAM's clock pin
-  alone. The SRAM's clock arrival therefore stays within a few ps of the
-  copy's, so the SRAM inputs need no more hold padding than before and the
-SRAM-to-partition path of section 15.5 keeps its budget.
+  alone. The write clocks hang on the leaves of the DFI input registers'
+  own trees (section 14). The gate's clock to output into the SRAM pin,
+  33.2 ps at FF, is about 10 ps longer than the copy's, so the SRAM inputs
+  take more hold padding than before (run 41); the SRAM-to-partition path
+  of section 15.5 keeps its budget.
 
 15 Sizes and Margins
 ====================
@@ -1318,6 +1338,15 @@ from its workload run, at that partition's supply pins, which the sign-off
 configuration of a hardened block does by default. The M7 straps are sized
 for that total current.
 
+The top's share is met with every SRAM clocked on every cycle, as in the
+write-stream phase, and not only with the SRAM clock gates of section 14.1
+saving their idle cycles. The SRAMs draw most of the top's current, and
+the M7 straps, 10.8 um apart, stand over few of them, so their current
+runs along M6 from the nearest M7 strap to the SRAMs' own M5 straps. From
+release 1.3 the strip carries a second M6 pair midway between each two
+core pairs, from the partitions' north edge to the die's, which halves that
+path and doubles the M6 to M7 cuts over the SRAMs.
+
 16 Results
 ==========
 
@@ -1328,6 +1357,14 @@ and ``build/simchk``. Release 1.1 repeats both on the ECO netlists, in
 ``build/flat_eco`` and ``build/simchk_eco``, with the same figures (run 38,
 commit ``5e332ed``), since its ECO leaves the top's clock muxes and trees
 as they are.
+
+Release 1.3's new layout of the top (run 41) gives, on the same checks:
+160 of 160 gating checks passing at both grades, the least hold 37.8 ps;
+the timed switch at DDR5-8000 16.625 / 14.375 ns and at DDR5-8800
+15.017 / 13.590 ns on every subchannel with no loss, at seed 1, where the
+DDR5-8000 simulation also shows six timing-check violations at one ring
+register outside the reset window and the synchronizers, which are
+listed as open. The tables below keep release 1.0's figures.
 
 16.1 Clock-Gating Checks
 ------------------------
