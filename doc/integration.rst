@@ -233,7 +233,9 @@ are mutually asynchronous for timing.
    * - ``phy_clk_h0`` to ``phy_clk_h3``
      - PHY PLL
      - 1.000 ns (0.909 ns at DDR5-8800)
-     - same reference as ``dfi_clk_h``, any fixed phase
+     - same reference as ``dfi_clk_h``, any fixed phase; runs while HIGH is
+       in use, through a switch to or from it, and during and after
+       ``rst_dfi_n``, and may stop while LOW is in use
    * - ``phy_clk_l0`` to ``phy_clk_l3``
      - PHY PLL
      - 1.250 ns
@@ -245,7 +247,8 @@ are mutually asynchronous for timing.
    * - ``scan_clk``
      - tester
      - 10.000 ns
-     - used only with ``test_mode`` at 1
+     - used only with ``test_mode`` at 1, and may run or stop while
+       ``test_mode`` is 0
 
 The reference condition is an integration requirement in both ratios. Each
 PHY clock must run at exactly the rate of the DFI clock of the same ratio,

@@ -435,7 +435,7 @@ following table. The DFI side connects to the top's port registers and
 The write FIFO timing is as follows. The partition launches ``wrfifo_pop``
 at PHY edge k. The top reads the five SRAMs at edge k+1 with the read
 pointer as address and advances the pointer, and the partition captures
-``wrfifo_data`` at edge k+2.
+``wrfifo_data`` at edge k+2. ``wrfifo_data`` is free in other cycles.
 
 The partition's PHY ports pass straight to the top's ``phy<c>_`` pins and
 are listed in the following table. Their meanings are those of the top's
@@ -613,7 +613,13 @@ the ratio in force. After ``rst_dfi_n`` the ratio is HIGH.
 **Slots.** In HIGH, ``phy<c>_ca_sN`` is ``dfi<c>_address_pN`` of one DFI
 word for N = 0 to 3. In LOW, slots 0 and 1 carry phases p0 and p1, and
 slots 2 and 3 are 0 in CA, chip select and parity. Every slot carries its
-CA whether or not a chip select is asserted.
+CA whether or not a chip select is asserted, except from the raising of
+``dfi<c>_init_start`` until ``dfi<c>_init_complete`` rises (below).
+
+**Frequency change and re-initialization.** From the raising of
+``dfi<c>_init_start`` until ``dfi<c>_init_complete`` rises, no chip
+select, write or read enable or rank is driven, and CA and write data are
+free, in LOW slots 2 and 3 as well.
 
 **Chip select.** A slot whose chip select is asserted and whose CA[1] is 0
 opens a two-cycle command, unless it is itself the second cycle of one. The
@@ -822,7 +828,8 @@ The top's registers (target 0) are listed in the following table.
      - 0x00000002
      - ratio in force (2'b10 HIGH, 2'b01 LOW), HIGH after ``rst_dfi_n``.
        The code takes the target ratio when a switch starts, and [4] stays
-       1 until every subchannel has restarted.
+       1 until every subchannel has restarted. [4] is also 1 while a
+       re-initialization runs.
    * - 0x02
      - FIFO_STATUS
      - [c] EMPTY_POP of subchannel c
@@ -906,9 +913,7 @@ violation that the block can see.
    * - Pop of the empty write FIFO
      - ``FIFO_STATUS[c]`` is set. The read pointer stays, the SRAMs return
        the stale contents of that entry, which leave with the enables, and
-       no credit returns. Every later pop then takes the word meant for the
-       pop before it, and the FIFO never drains, until a reset of the
-       subchannel.
+       no credit returns. Later pops take the words pushed after it.
    * - Push into a read FIFO entry not yet read (overflow)
      - ``RDFIFO_OVERFLOW`` is set. The newer word is delivered in place of
        the overwritten one. With equal clock rates this cannot happen.
