@@ -219,8 +219,8 @@ module ring_segment
   // ==========================================================================
   // Each transfer takes a snapshot of the shadow registers, which stays
   // unchanged until the PHY side has taken it, and then runs a four-phase
-  // handshake. Transfers start on a write of UPDATE.apply and on the reload
-  // request that the PHY side raises after each of its resets.
+  // handshake. Transfers start on a write of UPDATE.apply and while the PHY
+  // side asks for a reload after one of its resets.
   logic [CFG_BITS-1:0] shadow_cfg;
   logic [CFG_BITS-1:0] transfer_cfg;
   logic                transfer_clk;
@@ -230,27 +230,29 @@ module ring_segment
   logic                transfer_ack_ring;
   logic                apply_wait;
   logic                pending;
+  logic                phy_armed;
+  logic                phy_armed_ring;
   logic                reload_request;
   logic                reload_ring;
-  logic                reload_last;
-  logic                reload_rise;
+  logic                unloaded_ring;
 
   assign shadow_cfg = {shadow_rd_offset_r1, shadow_rd_offset_r0,
                        shadow_wr_offset_r1, shadow_wr_offset_r0,
                        shadow_rd_delay, shadow_wr_delay};
 
-  assign reload_rise    = reload_ring & ~reload_last;
-  assign transfer_start = apply_wait & ~transfer_req & ~transfer_ack_ring;
-  assign pending        = apply_wait | transfer_req | transfer_ack_ring;
+  assign transfer_start = (apply_wait | reload_ring) & ~transfer_req & ~transfer_ack_ring;
+  assign pending        = apply_wait | transfer_req | transfer_ack_ring | unloaded_ring;
 
+  // A ring reset keeps a request up until the PHY side has answered it, so
+  // a transfer that has taken its copy still completes. The request is
+  // dropped at once only while the PHY side is in reset or has not yet
+  // seen the request low since, which also clears it at power-up.
   always_ff @(posedge ring_clk) begin
     if (rst_ring) begin
       apply_wait   <= 1'b0;
-      transfer_req <= 1'b0;
-      reload_last  <= 1'b0;
+      transfer_req <= transfer_req & ~transfer_ack_ring & phy_armed_ring;
     end else begin
-      apply_wait  <= (write_update & request_wdata[0]) | reload_rise | (apply_wait & ~transfer_start);
-      reload_last <= reload_ring;
+      apply_wait <= (write_update & request_wdata[0]) | (apply_wait & ~transfer_start);
       if (transfer_start) begin
         transfer_req <= 1'b1;
       end else if (transfer_ack_ring) begin
@@ -297,10 +299,11 @@ module ring_segment
   assign clear_busy  = clear_req | clear_ack_ring;
   assign clear_start = (|clear_wait) & ~clear_busy;
 
+  // held through a ring reset like the transfer request
   always_ff @(posedge ring_clk) begin
     if (rst_ring) begin
       clear_wait <= '0;
-      clear_req  <= 1'b0;
+      clear_req  <= clear_req & ~clear_ack_ring & phy_armed_ring;
     end else begin
       clear_wait <= clear_write | (clear_start ? '0 : clear_wait);
       if (clear_start) begin
@@ -311,7 +314,6 @@ module ring_segment
     end
   end
 
-  // held through a ring reset like the transfer copy
   always_ff @(posedge ring_clk) begin
     if (rst_ring) begin
       if (!clear_req) begin
@@ -329,19 +331,24 @@ module ring_segment
   logic [STATUS_BITS-1:0] status_ring;
   logic                   transfer_req_phy;
   logic                   clear_req_phy;
+  logic                   request_valid_phy;
+  logic                   unloaded;
 
-  sync_cell #(.WIDTH(2)) u_request_sync (
+  // The constant bit marks when the other two have passed the full depth
+  // since the PHY-side reset.
+  sync_cell #(.WIDTH(3)) u_request_sync (
     .clk (clk_phy),
     .rst (rst_phy),
-    .d   ({clear_req, transfer_req}),
-    .q   ({clear_req_phy, transfer_req_phy})
+    .d   ({1'b1, clear_req, transfer_req}),
+    .q   ({request_valid_phy, clear_req_phy, transfer_req_phy})
   );
 
-  sync_cell #(.WIDTH(3)) u_ack_sync (
+  // Not reset by the ring reset, which must still see the answers
+  sync_cell #(.WIDTH(5)) u_ack_sync (
     .clk (ring_clk),
-    .rst (rst_ring),
-    .d   ({reload_request, clear_ack, transfer_ack}),
-    .q   ({reload_ring, clear_ack_ring, transfer_ack_ring})
+    .rst (1'b0),
+    .d   ({phy_armed, unloaded, reload_request, clear_ack, transfer_ack}),
+    .q   ({phy_armed_ring, unloaded_ring, reload_ring, clear_ack_ring, transfer_ack_ring})
   );
 
   sync_cell #(.WIDTH(STATUS_BITS)) u_status_sync (
@@ -354,31 +361,44 @@ module ring_segment
   // ==========================================================================
   // PHY side (clk_phy)
   // ==========================================================================
+  // After a PHY-side reset a request that is already up may be one that
+  // was taken before the reset. It is answered without a load, and only a
+  // request raised after the PHY side has seen the request low is taken.
+  // Each PHY-side reset therefore gets exactly one reload.
   logic                take;
+  logic                discard;
   logic                clear_take;
   logic                working_clk;
   logic [CFG_BITS-1:0] working_cfg;
 
-  assign take       = transfer_req_phy & ~transfer_ack & phy_quiet;
+  assign take       = phy_armed & transfer_req_phy & ~transfer_ack & phy_quiet;
+  assign discard    = ~phy_armed & request_valid_phy & transfer_req_phy & ~transfer_ack;
   assign clear_take = clear_req_phy & ~clear_ack;
+  assign unloaded   = ~cfg_loaded;
 
   always_ff @(posedge clk_phy) begin
     if (rst_phy) begin
-      transfer_ack <= 1'b0;
-      cfg_loaded   <= 1'b0;
-      cfg_apply    <= 1'b0;
+      transfer_ack   <= 1'b0;
+      cfg_loaded     <= 1'b0;
+      cfg_apply      <= 1'b0;
+      phy_armed      <= 1'b0;
+      reload_request <= 1'b0;
     end else begin
-      if (take) begin
+      if (take || discard) begin
         transfer_ack <= 1'b1;
-        cfg_loaded   <= 1'b1;
       end else if (!transfer_req_phy) begin
         transfer_ack <= 1'b0;
       end
-      cfg_apply <= take;
+      if (take) begin
+        cfg_loaded <= 1'b1;
+      end
+      if (request_valid_phy && !transfer_req_phy) begin
+        phy_armed <= 1'b1;
+      end
+      reload_request <= phy_armed & ~cfg_loaded & ~take;
+      cfg_apply      <= take;
     end
   end
-
-  assign reload_request = ~cfg_loaded;
 
   // --------------------------------------------------------------------------
   // Working copy
