@@ -257,13 +257,14 @@ module dfi_gearbox
   logic [SUBCHANNELS-1:0]                      dfi_ready;
   logic [SUBCHANNELS-1:0]                      dfi_restart;
   logic [SUBCHANNELS-1:0]                      fifo_drained;
-  logic                                        switch_busy;
+  logic [1:0]                                  freq_view;
 
   logic [SUBCHANNELS-1:0]                      wrfifo_pop;
   logic [SUBCHANNELS-1:0][WORD_BITS-1:0]       wrfifo_data;
   logic [SUBCHANNELS-1:0]                      empty_pop;
   logic [SUBCHANNELS-1:0]                      clear_request;
   logic [SUBCHANNELS-1:0]                      clear_ack;
+  logic [SUBCHANNELS-1:0]                      clear_ready;
 
   logic [SUBCHANNELS-1:0]                      segment_valid;
   logic                                        segment_write;
@@ -443,7 +444,7 @@ module dfi_gearbox
     .ratio_low     (ratio_low),
     .dfi_restart   (dfi_restart),
     .init_complete (init_complete),
-    .busy          (switch_busy)
+    .freq_view     (freq_view)
   );
 
   // --------------------------------------------------------------------------
@@ -465,11 +466,11 @@ module dfi_gearbox
     .segment_wdata     (segment_wdata),
     .segment_out_valid (segment_out_valid),
     .segment_out_rdata (segment_out_rdata),
-    .ratio_low         (ratio_low),
-    .switch_busy       (switch_busy),
+    .freq_view         (freq_view),
     .init_complete     (init_complete_pin),
     .empty_pop         (empty_pop),
     .clear_ack         (clear_ack),
+    .clear_ready       (clear_ready),
     .clear_request     (clear_request)
   );
 
@@ -525,6 +526,7 @@ module dfi_gearbox
     .empty_pop     (empty_pop[0]),
     .clear_request (clear_request[0]),
     .clear_ack     (clear_ack[0]),
+    .clear_ready   (clear_ready[0]),
     .test_en       (test_mode)
   );
 
@@ -639,6 +641,7 @@ module dfi_gearbox
     .empty_pop     (empty_pop[1]),
     .clear_request (clear_request[1]),
     .clear_ack     (clear_ack[1]),
+    .clear_ready   (clear_ready[1]),
     .test_en       (test_mode)
   );
 
@@ -753,6 +756,7 @@ module dfi_gearbox
     .empty_pop     (empty_pop[2]),
     .clear_request (clear_request[2]),
     .clear_ack     (clear_ack[2]),
+    .clear_ready   (clear_ready[2]),
     .test_en       (test_mode)
   );
 
@@ -867,6 +871,7 @@ module dfi_gearbox
     .empty_pop     (empty_pop[3]),
     .clear_request (clear_request[3]),
     .clear_ack     (clear_ack[3]),
+    .clear_ready   (clear_ready[3]),
     .test_en       (test_mode)
   );
 

@@ -24,7 +24,7 @@ module freq_switch
   output logic       ratio_low,
   output logic [3:0] dfi_restart,
   output logic [3:0] init_complete,
-  output logic       busy
+  output logic [1:0] freq_view
 );
 
   // Switch time in cycles of the slower clock, from the request on the pins
@@ -67,6 +67,8 @@ module freq_switch
   logic [SUBCHANNELS-1:0] settle_first;
   logic [SUBCHANNELS-1:0] settle_second;
   logic [SUBCHANNELS-1:0] done;
+  logic                   ratio_low_next;
+  logic                   busy_next;
 
   // --------------------------------------------------------------------------
   // Mux status
@@ -130,23 +132,28 @@ module freq_switch
   assign done          = running & ~restart_due & ~settle_first & ~settle_second & phy_on_target & dfi_ready;
   assign init_complete = dfi_ready & (~running | done);
 
+  // FREQ for the ring, Gray-coded as {code ^ busy, code}. The code and the
+  // busy flag change at the same edge when a switch starts or a subchannel
+  // restarts, and the coding makes that a change of one bit, so the ring
+  // side never sees the new code without the busy flag.
+  assign ratio_low_next = ratio_low ^ start_switch;
+  assign busy_next      = |((running | started) & ~done);
+
   // All state is on the muxed DFI clock. That clock stops for a few cycles
   // during a switch and the state simply holds, since every step after the
   // select change waits for the new clock anyway.
   always_ff @(posedge clk) begin
     if (rst) begin
       ratio_low     <= 1'b0;
-      busy          <= 1'b0;
+      freq_view     <= '0;
       armed         <= '1;
       running       <= '0;
       restart_due   <= '0;
       settle_first  <= '0;
       settle_second <= '0;
     end else begin
-      if (start_switch) begin
-        ratio_low <= ~ratio_low;
-      end
-      busy          <= |running;
+      ratio_low     <= ratio_low_next;
+      freq_view     <= {ratio_low_next ^ busy_next, ratio_low_next};
       armed         <= (armed & ~started) | ~init_start;
       running       <= (running | started) & ~done;
       restart_due   <= (restart_due | started) & ~dfi_restart;

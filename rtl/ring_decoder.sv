@@ -25,18 +25,18 @@ module ring_decoder
   input  logic [4*RING_DATA_BITS-1:0] segment_out_rdata,
 
   // Status from other domains, raw
-  input  logic                        ratio_low,
-  input  logic                        switch_busy,
+  input  logic [1:0]                  freq_view,
   input  logic [3:0]                  init_complete,
   input  logic [3:0]                  empty_pop,
   input  logic [3:0]                  clear_ack,
+  input  logic [3:0]                  clear_ready,
   output logic [3:0]                  clear_request
 );
 
   // Input register, decode register, SEG_LATENCY cycles in the segment,
   // then the collect register and the rest of RING_LATENCY as output stages
   localparam int SUBCHANNELS   = 4;
-  localparam int STATUS_BITS   = 2 + 3 * SUBCHANNELS;
+  localparam int STATUS_BITS   = 2 + 2 * SUBCHANNELS;
   localparam int OUTPUT_STAGES = RING_LATENCY - SEG_LATENCY - 2;
 
   logic                                         in_valid;
@@ -49,11 +49,13 @@ module ring_decoder
   logic                                         request_top;
 
   logic [STATUS_BITS-1:0]                       status;
+  logic [1:0]                                   freq_seen;
   logic                                         ratio_low_seen;
   logic                                         busy_seen;
   logic [3:0]                                   init_seen;
   logic [3:0]                                   empty_pop_seen;
   logic [3:0]                                   clear_ack_seen;
+  logic [3:0]                                   clear_ready_seen;
   logic [3:0]                                   clear_write;
   logic [3:0]                                   clear_start;
   logic [3:0]                                   clear_wanted;
@@ -121,15 +123,27 @@ module ring_decoder
   ) u_sync_status (
     .clk (clk),
     .rst (rst),
-    .d   ({clear_ack, empty_pop, init_complete, switch_busy, ratio_low}),
+    .d   ({empty_pop, init_complete, freq_view}),
     .q   (status)
   );
 
-  assign {clear_ack_seen, empty_pop_seen, init_seen, busy_seen, ratio_low_seen} = status;
+  assign {empty_pop_seen, init_seen, freq_seen} = status;
+  assign ratio_low_seen = freq_seen[0];
+  assign busy_seen      = freq_seen[1] ^ freq_seen[0];
 
   // --------------------------------------------------------------------------
   // Empty pop clear handshake
   // --------------------------------------------------------------------------
+
+  // Not reset by the ring reset, which must still see the answers
+  sync_cell #(
+    .WIDTH (2 * SUBCHANNELS)
+  ) u_sync_clear (
+    .clk (clk),
+    .rst (1'b0),
+    .d   ({clear_ready, clear_ack}),
+    .q   ({clear_ready_seen, clear_ack_seen})
+  );
 
   // A write of 1 is kept until the previous handshake has ended, and the
   // bit reads 0 from that write until the PHY side has answered, so a read
@@ -138,10 +152,13 @@ module ring_decoder
                      & segment_wdata[SUBCHANNELS-1:0];
   assign clear_start = clear_wanted & ~clear_request & ~clear_ack_seen;
 
+  // A ring reset keeps a request up until the PHY side has answered it, so
+  // a clear that was written completes. The request is dropped at once
+  // where the PHY side is in reset, which also clears it at power-up.
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_wanted  <= '0;
-      clear_request <= '0;
+      clear_request <= clear_request & ~clear_ack_seen & clear_ready_seen;
     end else begin
       clear_wanted  <= (clear_wanted & ~clear_start) | clear_write;
       clear_request <= (clear_request | clear_start) & ~clear_ack_seen;

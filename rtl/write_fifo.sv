@@ -21,6 +21,7 @@ module write_fifo
   output logic                 empty_pop,
   input  logic                 clear_request,
   output logic                 clear_ack,
+  output logic                 clear_ready,
 
   // Test
   input  logic                 test_en
@@ -180,10 +181,12 @@ module write_fifo
 
   always_ff @(posedge clk_phy) begin
     if (rst_phy) begin
-      empty_pop <= 1'b0;
-      clear_ack <= 1'b0;
+      empty_pop   <= 1'b0;
+      clear_ack   <= 1'b0;
+      clear_ready <= 1'b0;
     end else begin
-      clear_ack <= clear_request_sync;
+      clear_ack   <= clear_request_sync;
+      clear_ready <= 1'b1;
       if (pop && empty) begin
         empty_pop <= 1'b1;
       end else if (clear) begin
