@@ -7,8 +7,9 @@
 # ----------------------------------------------------------------------------
 
 # The raw resets are asynchronous and reach only the clear pins of the reset
-# synchronizers. They are bounded to one HIGH period, with no hold check.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_*]
+# synchronizers. They are bounded to one HIGH period of the grade, with no hold check.
+source [file join [file dirname [file dirname [file normalize [info script]]]] grade.tcl]
+set_max_delay -ignore_clock_latency $::period_h -from [get_ports rst_*]
 set_false_path -hold -from [get_ports rst_*]
 
 # ----------------------------------------------------------------------------
