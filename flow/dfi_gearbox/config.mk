@@ -78,12 +78,10 @@ export PARTITION_ROW_HALO = 0.5
 # Each holds a buffer for each of the 756 PHY ports of a partition and the
 # hold cells of its ports. In the scan mode the PHY ports are timed against
 # the mean arrival over every tree, so the launch and the reference stand on
-# different trees and the derate leaves almost no hold window: the outputs
-# of subchannels 1 to 3 missed hold by 30 to 49 ps at FF before repair, and
-# their padding filled six rows to 98 to 100% (about 1,900 cells each),
-# which global routing could not wire (697 gcell edges over). Ten rows bring
-# that to about 60%. The empty rows above keep the band out of the taps'
-# macro halo (SRAM_HALO).
+# different trees and the derate leaves a narrow hold window. With the scan
+# trees brought into step the ports need few hold cells, and seven rows take
+# them with no global-routing overflow. The empty rows above keep the band
+# out of the taps' macro halo (SRAM_HALO).
 export PHY_BAND_ROWS      = 7
 export PHY_BAND_GAP_ROWS  = 4
 
@@ -91,9 +89,9 @@ export PHY_BAND_GAP_ROWS  = 4
 # Upright, because the router found no legal way into the pins of SRAMs
 # turned R90: their M4 pins then stand 0.096 um apart along one edge, closer
 # than a landing of the least M4 area and the end-to-end rule allow.
-# The strip is 45 um tall, not the 30 that the upright SRAMs alone need:
-# at 30 um the SRAMs closed M2 to M4 over nearly its full height, and global
-# routing overflowed on some 10,000 gcell edges, with M6 at 90%.
+# The strip is at least 36 um tall, not the 30 that the upright SRAMs alone
+# need: at 30 um the SRAMs closed M2 to M4 over nearly its full height, and
+# global routing overflowed on some 10,000 gcell edges, with M6 at 90%.
 export SRAM_ORIENT        = R0
 export STRIP_MIN          = 36
 export SRAM_GAP_SOUTH     = 1.0

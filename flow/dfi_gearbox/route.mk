@@ -70,10 +70,9 @@ export CTS_WIRE_LAYER     = M5
 # ----------------------------------------------------------------------------
 # Repair after the trees
 # ----------------------------------------------------------------------------
-# With the PHY ports buffered and the scan trees in step, hold repair took
-# 14,000 cells and stopped at 50% with 1.4 ns of hold TNS left. With the
-# ten-row band it took 17,863 and stopped at 65%, the SRAM inputs (50 ps
-# of hold at every corner) and the scan-mode PHY outputs taking most.
+# Hold repair may spend up to 80% of the free area: at 50% it stopped with
+# hold misses left. The SRAM inputs (about 50 ps of hold at every corner) and
+# the scan-mode PHY outputs take most of its cells.
 export HOLD_BUFFER_PERCENT = 80
 
 # ----------------------------------------------------------------------------
