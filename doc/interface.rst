@@ -747,9 +747,9 @@ following table.
      - 0
      - a write with bit 0 at 1 starts a transfer of all six shadows into
        the PHY working copy. A read returns the pending bit, which is 1
-       from that write until the transfer handshake has closed, and during
-       the reload after a PHY-side reset. A write with bit 0 at 0 has no
-       effect.
+       from that write until the transfer handshake has closed, also
+       across a ring reset, and from a PHY-side reset until the reload has
+       loaded the working copy. A write with bit 0 at 0 has no effect.
    * - 0x08
      - STATUS
      - [0] DOUBLE_POP, [1] CROSSING_SLIP, [2] RDFIFO_OVERFLOW
@@ -848,7 +848,8 @@ The top's registers (target 0) are listed in the following table.
 
 ``FREQ``, ``FIFO_STATUS``, ``INIT_STATUS`` and ``STATUS`` are synchronized
 into the ring clock and show a change two to three ring cycles after it
-happens. The clear of a ``FIFO_STATUS`` bit works as that of a ``STATUS``
+happens. The ratio code and ``FREQ[4]`` cross as one Gray-coded pair, so a
+read never shows the target code with [4] at 0 before the restart. The clear of a ``FIFO_STATUS`` bit works as that of a ``STATUS``
 bit, with the request held in the ring decoder and the flag in the write
 FIFO's PHY side.
 
@@ -883,7 +884,11 @@ violation that the block can see.
        taken, a later one is not. Software writes ``UPDATE[0]`` again after
        changing a shadow.
    * - ``rst_ring_n`` during a transfer
-     - The transfer completes with the values copied at its start.
+     - The transfer completes with the values copied at its start, and
+       ``UPDATE.pending`` reads 1 until it has been applied. A sticky-bit
+       clear that has been sent to the PHY side completes in the same way.
+       An ``UPDATE.apply`` or a clear that was still waiting for an earlier
+       handshake to close is dropped.
    * - Commands while ``pending`` is 1 (rule broken)
      - The transfer waits until the path is empty between two commands and
        is then applied. No enable is stranded or repeated, but the gaps the

@@ -668,13 +668,15 @@ two more plain flops, so its output both asserts and releases on a clock
 edge. A domain enters reset at its second clock edge after the raw
 assertion and leaves it at its fourth edge after the raw release (fifth when
 the release lands in a flop's sampling window). Every register except the
-reset synchronizers' own flops and the clock-mux select synchronizers takes
+reset synchronizers' own flops, the clock-mux select synchronizers and the
+ring-domain synchronizers of the update and clear answers takes
 a synchronous reset from that output, and every ``clock_gate`` holds its enable on while
 its domain is in reset, so gated registers see the reset. Because the
 assertion is synchronous too, no asynchronous path reaches the data pin of a
 register whose clock is running. The clocks must run during reset.
 
-A reset of either domain of a crossing resets both sides of it. For each
+A reset of either domain of a crossing between the DFI and PHY domains
+resets both sides of it. For each
 subchannel c the raw resets are combined before the synchronizers
 (``rst_dfi_n`` and ``rst_phy_n<c>``), and the combined reset feeds one
 ``reset_sync`` in the DFI domain and one in the PHY domain at each level.
@@ -709,7 +711,7 @@ The effect of each reset asserted alone is given in the following table.
    * - Ring registers (shadows, ``UPDATE``, decoder)
      - untouched
      - untouched
-     - shadows read 0, no update pending
+     - shadows read 0, a transfer already requested completes
    * - ``STATUS`` and ``FIFO_STATUS`` sticky bits
      - cleared for all four
      - cleared for c
@@ -732,14 +734,24 @@ after the last release.
 registers still hold the programmed values. The PHY side therefore asks for
 a transfer as soon as its copy is cleared, and the ring side answers with
 the ordinary update handshake from the shadow registers. ``UPDATE.pending``
-reads 1 during the reload. If the ring domain is in reset as well, the
+reads 1 from the reset until the reload has loaded the working copy. A
+transfer request that is already up when the PHY side leaves its reset is
+answered without a load, and only a request raised after that is taken, so
+every PHY-side reset gets exactly one reload whenever a second reset lands.
+If the ring domain is in reset as well, the
 reload waits for its release and loads the shadows' reset values.
 
 **Ring reset.** A ring reset alone leaves the data path and the working copy
 untouched, so traffic continues with the values in use. The shadows then
 read 0 until software writes them again, and an ``UPDATE.apply`` after that
 loads what was written. A transfer that was already requested completes
-with the values copied at its start.
+with the values copied at its start, once the path is empty, and
+``UPDATE.pending`` reads 1 until then. The ring side keeps its request up
+through the reset until the PHY side has answered it, and drops it at once
+only while the PHY side is in reset, so both come up idle at power-up.
+Sticky-bit clears that have been sent are held in the same way. The
+synchronizers that bring the PHY side's answers into the ring domain are
+not reset, so the ring side still sees them during its reset.
 
 The registers of both levels take their reset from the synchronizers in
 every mode, test mode included. A scan flop's synchronous reset acts
