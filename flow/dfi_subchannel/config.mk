@@ -47,6 +47,11 @@ export SLVT_LIMIT_PCT    = 35
 export CORE_UTILIZATION  = 54
 export CORE_ASPECT_RATIO = 0.62
 export CORE_MARGIN       = 1.08
+
+# The outline of release 1.0 (die 98.766 x 62.1 um), which the top's
+# partition step, supply pairs and SOUTH_PIN_GAPS assume
+export CORE_ROWS         = 222
+export CORE_SITES        = 1789
 export IO_PLACEMENT_TCL  = flow/dfi_subchannel/pins.tcl
 export PDN_TCL           = flow/dfi_subchannel/pdn.tcl
 export TAPCELL_DISTANCE  = 25

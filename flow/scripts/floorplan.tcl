@@ -43,6 +43,13 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area   [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
 set rows        [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height)}]
 set sites       [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+
+# A partition's outline is part of its hand-off, and the top's supply pairs
+# and pin gaps are laid out for it, so the level may hold its core size.
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+  set rows  $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+}
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin      $::env(CORE_MARGIN)
