@@ -95,8 +95,8 @@ reason = "Gray-coded write FIFO pointers, of which one bit changes per push or p
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_port_regs*.pin_init_complete", "u_freq_switch.busy", "u_write_fifo*.empty_pop", "u_write_fifo*.clear_ack", "u_ring_decoder.clear_request"]
-reason = "status levels (init_complete, the registered switch-in-progress flag) and sticky error flags read over the ring, and the request and acknowledge of their clear"
+from   = ["u_port_regs*.pin_init_complete", "u_freq_switch.freq_view", "u_write_fifo*.empty_pop", "u_write_fifo*.clear_ack", "u_write_fifo*.clear_ready", "u_ring_decoder.clear_request"]
+reason = "status levels (init_complete, FREQ's code and busy flag as a Gray-coded pair from one register) and sticky error flags read over the ring, and the request, acknowledge and PHY-side ready level of their clear"
 
 # ---------------------------------------------------------------------------
 # Power

@@ -115,8 +115,8 @@ reason = "start marker and activity levels of the command crossing, each held fo
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_segment.transfer_req", "u_ring_segment.transfer_ack", "u_ring_segment.clear_req", "u_ring_segment.clear_ack", "u_ring_segment.cfg_loaded"]
-reason = "request and acknowledge levels of the configuration update and status clear handshakes"
+from   = ["u_ring_segment.transfer_req", "u_ring_segment.transfer_ack", "u_ring_segment.clear_req", "u_ring_segment.clear_ack", "u_ring_segment.cfg_loaded", "u_ring_segment.phy_armed", "u_ring_segment.reload_request"]
+reason = "request and acknowledge levels of the configuration update and status clear handshakes, and the PHY side's armed, loaded and reload-request levels"
 
 [[crossing]]
 scheme = "synchroniser"
