@@ -27,6 +27,11 @@ step function signoff_step signoff/dfi_gearbox.toml "$out/function" \
 # The bench's register map data follows the interface specification's tables
 step regmap_data python3 scripts/gen_regmap.py --check
 
+# Directed tests of the update, clear and FREQ handshakes under resets and
+# switches, and of the mutants that the locked bench leaves alive
+step handshakes bash scripts/test_handshakes.sh
+step directed   bash scripts/test_directed.sh --mutants
+
 # Every sign-off configuration reads: the partition's of release 1.0, its
 # ECO and the DDR5-8800 grade, the top's of release 1.3 at both grades and
 # the top's IR analyses with the SRAM clock gates held open
