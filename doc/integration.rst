@@ -470,7 +470,8 @@ mean arrival of that clock, so the insertion delay of section `4 Clocks`_ is
 not charged to it. The minimum input and output delays are 0. Inputs are
 driven by ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF. The raw resets are
 asynchronous and have no budget. Inside the block they are bounded to
-1.000 ns from the pin with no hold check. Note that ``ports.sdc`` takes
+one HIGH period from the pin (1,000 ps, 909 ps at DDR5-8800), with no hold
+check. Note that ``ports.sdc`` takes
 the reference register of each clock from procedures that the sign-off
 command installs, so a chip flow without them must name the reference
 pins itself.
@@ -559,8 +560,9 @@ is given in the following table.
      - the other subchannels, the sequencer and the ring registers. A
        frequency change in progress goes on for the other subchannels.
    * - ``rst_ring_n``
-     - the ring decoder and the shadow registers, which read 0 with no
-       update pending. Requests are ignored and give no response while it
+     - the ring decoder and the shadow registers, which read 0. A
+       transfer or sticky-bit clear already sent to the PHY side completes,
+       and ``UPDATE`` reads 1 until the transfer has been applied. Requests are ignored and give no response while it
        is asserted and for four (at most five) ring cycles after its
        release.
      - traffic, the delays and offsets in use, and the sticky bits, which
