@@ -5,7 +5,7 @@
 BUILD_DIR   ?= build
 VIEWS_DIR   ?= $(BUILD_DIR)/views
 VIEWS_RULES := flow/views.mk
-# VIEWS_PARTITION=dfi_subchannel_eco hands off release 1.3: the ECO partition
+# VIEWS_PARTITION=dfi_subchannel_eco hands off release 1.4: the ECO partition
 # and the top laid out on it.
 VIEWS_PARTITION ?= dfi_subchannel
 VIEWS_TOP       ?= dfi_gearbox

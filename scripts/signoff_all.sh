@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff_all.sh : release 1.3, built, signed off and checked at both speed
+# signoff_all.sh : release 1.4, built, signed off and checked at both speed
 #                  grades, DDR5-8000 and DDR5-8800
 # ============================================================================
-# The partition chain is built as released (release 1.0's layout and release
-# 1.1's hold ECO on it), the top is release 1.3's layout on that ECO
-# partition. Earlier releases are rebuilt from their own commits (README,
-# Release).
+# The partition is laid out and its hold ECO run on it, and the top is laid
+# out on that ECO partition. Earlier releases are rebuilt from their own
+# commits (README, Release).
 #
 # Two sequences run side by side once the ECO partition stands:
 #   sign-off: the partition's and then the top's sign-off at each grade, one
@@ -22,7 +21,7 @@ mkdir -p "$out"
 source scripts/steps.sh
 
 # ----------------------------------------------------------------------------
-# The partition chain, as released
+# The partition chain
 # ----------------------------------------------------------------------------
 step partition_layout make gds abstract timing-final image DESIGN=dfi_subchannel
 step partition_eco    make gds abstract timing-start timing-final image DESIGN=dfi_subchannel_eco
@@ -96,8 +95,8 @@ checks_sequence() {
     export SIMCHK_DIR=build/simchk
     local netlists=("$FLAT_TOP_DIR/final.v" "$FLAT_PART_DIR/final.v")
 
-    # The ECO partition keeps release 1.0's placement, whose floorplan
-    # checks still hold
+    # The ECO partition keeps the routed partition's placement, whose
+    # floorplan checks still hold
     step partition_floorplan make check-floorplan DESIGN=dfi_subchannel
     step top_floorplan       make check-floorplan-top
     step reset_xcheck        bash scripts/xcheck_reset.sh --netlist "${netlists[@]}"

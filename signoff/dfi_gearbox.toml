@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# dfi_gearbox.toml : top-level sign-off configuration, release 1.3
+# dfi_gearbox.toml : top-level sign-off configuration, release 1.4
 # ---------------------------------------------------------------------------
 
-# Release 1.3's layout of the top, on release 1.1's ECO partition and its
+# Release 1.4's layout of the top, on release 1.4's ECO partition and its
 # views, at the default speed grade (DDR5-8000)
 include = ["signoff/dfi_gearbox.limits.toml", "signoff/dfi_gearbox.common.toml"]
 design  = "design.json"
@@ -34,7 +34,7 @@ name = "scan"
 sdc  = ["constraints/dfi_gearbox/scan.sdc"]
 
 # ---------------------------------------------------------------------------
-# Partition: release 1.1's ECO partition, whose own sign-off at this grade
+# Partition: the ECO partition, whose own sign-off at this grade
 # the levels check reads and whose power the top counts; named, since a
 # later run of the partition at DDR5-8800 would otherwise be taken
 # ---------------------------------------------------------------------------

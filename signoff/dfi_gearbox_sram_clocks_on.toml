@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# dfi_gearbox_sram_clocks_on.toml : power and IR of release 1.3's top at
+# dfi_gearbox_sram_clocks_on.toml : power and IR of release 1.4's top at
 # DDR5-8000 with every SRAM clocked on every cycle
 # ---------------------------------------------------------------------------
 
