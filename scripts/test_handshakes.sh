@@ -31,6 +31,7 @@ fi
 # two folders that both end in rtl keep their own runs
 name=$(realpath -s --relative-to="$root" "$rtl" | tr / _)
 work=${HANDSHAKE_DIR:-build/handshakes}/$name
+harness=tests/handshakes/handshake_harness.sv
 tests=(reload_reset ring_reset_transfer freq_switch_start)
 
 passed=0
@@ -41,7 +42,8 @@ for test in "${tests[@]}"; do
   mkdir -p "$dir"
 
   start=$SECONDS
-  if ! python3 scripts/sim_files.py --out "$dir/files.f" --rtl "$rtl" --bench "$bench"; then
+  if ! python3 scripts/sim_files.py --out "$dir/files.f" --rtl "$rtl" \
+       --bench "$harness" "$bench"; then
     echo "FAIL $test: file list"
     failed=$((failed + 1))
     continue

@@ -8,66 +8,16 @@
 
 `timescale 1ps/1ps
 
-`define SUBCHANNEL_PORTS(c) \
-  .dfi``c``_address_p0    (dfi_address[c][0]), \
-  .dfi``c``_address_p1    (dfi_address[c][1]), \
-  .dfi``c``_address_p2    (dfi_address[c][2]), \
-  .dfi``c``_address_p3    (dfi_address[c][3]), \
-  .dfi``c``_cs_p0         (dfi_cs[c][0]), \
-  .dfi``c``_cs_p1         (dfi_cs[c][1]), \
-  .dfi``c``_cs_p2         (dfi_cs[c][2]), \
-  .dfi``c``_cs_p3         (dfi_cs[c][3]), \
-  .dfi``c``_wrdata_en_p0  (dfi_wrdata_en[c][0]), \
-  .dfi``c``_wrdata_en_p1  (dfi_wrdata_en[c][1]), \
-  .dfi``c``_wrdata_en_p2  (dfi_wrdata_en[c][2]), \
-  .dfi``c``_wrdata_en_p3  (dfi_wrdata_en[c][3]), \
-  .dfi``c``_rddata_en_p0  (dfi_rddata_en[c][0]), \
-  .dfi``c``_rddata_en_p1  (dfi_rddata_en[c][1]), \
-  .dfi``c``_rddata_en_p2  (dfi_rddata_en[c][2]), \
-  .dfi``c``_rddata_en_p3  (dfi_rddata_en[c][3]), \
-  .dfi``c``_wrdata_cs     (dfi_wrdata_cs[c]), \
-  .dfi``c``_rddata_cs     (dfi_rddata_cs[c]), \
-  .dfi``c``_wrdata        (dfi_wrdata[c]), \
-  .dfi``c``_rddata        (dfi_rddata[c]), \
-  .dfi``c``_rddata_valid  (dfi_rddata_valid[c]), \
-  .dfi``c``_wrdata_credit (dfi_wrdata_credit[c]), \
-  .dfi``c``_init_start    (dfi_init_start[c]), \
-  .dfi``c``_freq_ratio    (dfi_freq_ratio[c]), \
-  .dfi``c``_init_complete (dfi_init_complete[c]), \
-  .phy``c``_ca_s0         (phy_ca[c][0]), \
-  .phy``c``_ca_s1         (phy_ca[c][1]), \
-  .phy``c``_ca_s2         (phy_ca[c][2]), \
-  .phy``c``_ca_s3         (phy_ca[c][3]), \
-  .phy``c``_cs_s0         (phy_cs[c][0]), \
-  .phy``c``_cs_s1         (phy_cs[c][1]), \
-  .phy``c``_cs_s2         (phy_cs[c][2]), \
-  .phy``c``_cs_s3         (phy_cs[c][3]), \
-  .phy``c``_ca_par        (phy_ca_par[c]), \
-  .phy``c``_wrdata        (phy_wrdata[c]), \
-  .phy``c``_wrdata_en     (phy_wrdata_en[c]), \
-  .phy``c``_wrdata_cs     (phy_wrdata_cs[c]), \
-  .phy``c``_rddata_en     (phy_rddata_en[c]), \
-  .phy``c``_rddata_cs     (phy_rddata_cs[c]), \
-  .phy``c``_rddata        (phy_rddata[c])
-
 module ring_reset_transfer_tb;
+
+  import handshake_pkg::*;
 
   // ==========================================================================
   // Settings
   // ==========================================================================
-  localparam int     PERIOD_H_PS     = 1000;
-  localparam int     PERIOD_L_PS     = 1250;
-  localparam int     RING_PS         = 5000;
-  localparam int     SCAN_PS         = 10000;
-  localparam int     PHASE_PS [4]    = '{0, 125, 375, 625};
-  localparam longint RESET_HOLD_PS   = 100_000;
-  localparam int     SUB             = 2;
-  localparam int     PROBE_CYCLES    = 70;
-  localparam int     PROBE_SPAN      = 45;
-  localparam longint RESET_WIDTH_PS  = 6_200;
-  localparam longint PENDING_WAIT_PS = 3_000_000;
-  localparam longint WATCHDOG_PS     = 60_000_000;
-  localparam int     REPORT_LIMIT    = 40;
+  localparam int     SUB            = 2;
+  localparam longint RESET_WIDTH_PS = 6_200;
+  localparam longint WATCHDOG_PS    = 60_000_000;
 
   // Ring reset assertion after the launch of the UPDATE write. 23.1 ns puts
   // the ring domain into reset at the edge of the write's response. The
@@ -77,146 +27,16 @@ module ring_reset_transfer_tb;
   localparam longint RESET_AT_PS [TRIALS] = '{23_100, 21_000, 22_600, 24_400, 25_900,
                                               26_300, 28_800, 31_100, 33_700};
 
-  // ==========================================================================
-  // Clocks, resets and test inputs
-  // ==========================================================================
-  logic       dfi_clk_h  = 1'b0;
-  logic       dfi_clk_l  = 1'b0;
-  logic [3:0] phy_clk_h  = '0;
-  logic [3:0] phy_clk_l  = '0;
-  logic       ring_clk   = 1'b0;
-  logic       scan_clk   = 1'b0;
-
-  logic       rst_dfi_n  = 1'b0;
-  logic [3:0] rst_phy_n  = '0;
-  logic       rst_ring_n = 1'b0;
-
-  logic        test_mode = 1'b0;
-  logic        scan_en   = 1'b0;
-  logic [35:0] scan_in   = '0;
-  wire  [35:0] scan_out;
+  handshake_harness #(.SUB(SUB), .RESPONDER(1'b1)) h ();
 
   // ==========================================================================
-  // DFI, PHY and ring nets
+  // Delay and offset sets
   // ==========================================================================
-  logic [3:0][3:0][13:0] dfi_address    = '0;
-  logic [3:0][3:0][1:0]  dfi_cs         = '0;
-  logic [3:0][3:0]       dfi_wrdata_en  = '0;
-  logic [3:0][3:0]       dfi_rddata_en  = '0;
-  logic [3:0][1:0]       dfi_wrdata_cs  = '0;
-  logic [3:0][1:0]       dfi_rddata_cs  = '0;
-  logic [3:0][319:0]     dfi_wrdata     = '0;
-  logic [3:0]            dfi_init_start = '0;
-  logic [3:0][1:0]       dfi_freq_ratio = {4{2'b10}};
-  wire  [3:0][319:0]     dfi_rddata;
-  wire  [3:0][3:0]       dfi_rddata_valid;
-  wire  [3:0]            dfi_wrdata_credit;
-  wire  [3:0]            dfi_init_complete;
-
-  wire  [3:0][3:0][13:0] phy_ca;
-  wire  [3:0][3:0][1:0]  phy_cs;
-  wire  [3:0][3:0]       phy_ca_par;
-  wire  [3:0][319:0]     phy_wrdata;
-  wire  [3:0][39:0]      phy_wrdata_en;
-  wire  [3:0][1:0]       phy_wrdata_cs;
-  wire  [3:0][3:0]       phy_rddata_en;
-  wire  [3:0][1:0]       phy_rddata_cs;
-  wire  [3:0][319:0]     phy_rddata;
-
-  logic                  ring_in_valid  = 1'b0;
-  logic                  ring_in_write  = 1'b0;
-  logic [11:0]           ring_in_addr   = '0;
-  logic [31:0]           ring_in_wdata  = '0;
-  wire                   ring_out_valid;
-  wire  [31:0]           ring_out_rdata;
-
-  // ==========================================================================
-  // Design
-  // ==========================================================================
-  dfi_gearbox dut (
-    .dfi_clk_h      (dfi_clk_h),
-    .dfi_clk_l      (dfi_clk_l),
-    .phy_clk_h0     (phy_clk_h[0]),
-    .phy_clk_h1     (phy_clk_h[1]),
-    .phy_clk_h2     (phy_clk_h[2]),
-    .phy_clk_h3     (phy_clk_h[3]),
-    .phy_clk_l0     (phy_clk_l[0]),
-    .phy_clk_l1     (phy_clk_l[1]),
-    .phy_clk_l2     (phy_clk_l[2]),
-    .phy_clk_l3     (phy_clk_l[3]),
-    .ring_clk       (ring_clk),
-    .scan_clk       (scan_clk),
-    .rst_dfi_n      (rst_dfi_n),
-    .rst_phy_n0     (rst_phy_n[0]),
-    .rst_phy_n1     (rst_phy_n[1]),
-    .rst_phy_n2     (rst_phy_n[2]),
-    .rst_phy_n3     (rst_phy_n[3]),
-    .rst_ring_n     (rst_ring_n),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out),
-    `SUBCHANNEL_PORTS(0),
-    `SUBCHANNEL_PORTS(1),
-    `SUBCHANNEL_PORTS(2),
-    `SUBCHANNEL_PORTS(3),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_write  (ring_in_write),
-    .ring_in_addr   (ring_in_addr),
-    .ring_in_wdata  (ring_in_wdata),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_rdata (ring_out_rdata)
-  );
-
-  // ==========================================================================
-  // Clocks
-  // ==========================================================================
-  always #(PERIOD_H_PS / 2) dfi_clk_h = ~dfi_clk_h;
-  always #(PERIOD_L_PS / 2) dfi_clk_l = ~dfi_clk_l;
-  always #(RING_PS / 2)     ring_clk  = ~ring_clk;
-  always #(SCAN_PS / 2)     scan_clk  = ~scan_clk;
-
-  for (genvar c = 0; c < 4; c++) begin : g_phy_clock
-    initial begin
-      #(PHASE_PS[c]);
-      forever #(PERIOD_H_PS / 2) phy_clk_h[c] = ~phy_clk_h[c];
-    end
-    initial begin
-      #(PHASE_PS[c]);
-      forever #(PERIOD_L_PS / 2) phy_clk_l[c] = ~phy_clk_l[c];
-    end
-  end
-
-  // ==========================================================================
-  // Error count
-  // ==========================================================================
-  int error_count = 0;
-  int trial       = -1;
-
-  function automatic void report_error(string text);
-    error_count++;
-    if (error_count <= REPORT_LIMIT) begin
-      $display("ERROR %0t ps: trial %0d: %s", $time, trial, text);
-      $error("%s", text);
-    end
-  endfunction
-
-  // ==========================================================================
-  // Delay and offset settings
-  // ==========================================================================
-  typedef struct packed {
-    logic [1:0][4:0]      wr_delay;
-    logic [1:0][4:0]      rd_delay;
-    logic [1:0][4:0][2:0] wr_offset;
-    logic [1:0][4:0][2:0] rd_offset;
-  } setting_t;
-
   // Each trial starts from set B, and every field of sets A and C differs
   // from it, so a lost transfer shows at the pins.
   setting_t set_a;
   setting_t set_b;
   setting_t set_c;
-  setting_t in_force;
 
   initial begin
     set_a.wr_delay  = {5'd31, 5'd29};
@@ -231,143 +51,7 @@ module ring_reset_transfer_tb;
     set_c.rd_delay  = {5'd31, 5'd29};
     set_c.wr_offset = {{3'd0, 3'd4, 3'd2, 3'd6, 3'd1}, {3'd7, 3'd3, 3'd1, 3'd5, 3'd0}};
     set_c.rd_offset = {{3'd5, 3'd3, 3'd0, 3'd1, 3'd6}, {3'd1, 3'd4, 3'd7, 3'd3, 3'd0}};
-    in_force        = '0;
   end
-
-  // ==========================================================================
-  // Register ring
-  // ==========================================================================
-  typedef struct {
-    bit          write;
-    logic [11:0] addr;
-    logic [31:0] wdata;
-    int          id;
-  } ring_request_t;
-
-  typedef struct {
-    longint      due;
-    bit          write;
-    logic [11:0] addr;
-    int          id;
-    longint      issued_ps;
-    bit          at_risk;
-  } ring_flight_t;
-
-  ring_request_t ring_queue [$];
-  ring_flight_t  ring_flight [$];
-  logic [31:0]   ring_result [int];
-  bit            ring_lost [int];
-  longint        ring_result_ps [int];
-  longint        ring_cycle         = 0;
-  int            ring_since_release = 0;
-  int            ring_next_id       = 0;
-  bit            poll_on            = 1'b0;
-  logic [11:0]   poll_addr          = '0;
-
-  // A request in flight when the ring reset is asserted may give no response
-  always @(negedge rst_ring_n) begin
-    foreach (ring_flight[i]) ring_flight[i].at_risk = 1'b1;
-  end
-
-  initial begin
-    forever begin
-      @(posedge ring_clk);
-      ring_cycle++;
-      ring_since_release = (rst_ring_n === 1'b1) ? ring_since_release + 1 : 0;
-      #50;
-
-      // responses
-      while (ring_flight.size() != 0 && ring_flight[0].due < ring_cycle) begin
-        if (!ring_flight[0].at_risk) begin
-          report_error($sformatf("ring response to %h missing", ring_flight[0].addr));
-        end
-        ring_lost[ring_flight[0].id] = 1'b1;
-        void'(ring_flight.pop_front());
-      end
-      if ($isunknown(ring_out_valid) && ring_since_release > 8) begin
-        report_error("ring_out_valid is X or Z");
-      end
-      if (ring_out_valid === 1'b1) begin
-        if (ring_flight.size() != 0 && ring_flight[0].due == ring_cycle) begin
-          ring_flight_t head;
-          head = ring_flight.pop_front();
-          ring_result[head.id]    = ring_out_rdata;
-          ring_result_ps[head.id] = $time;
-          if (head.write && ring_out_rdata !== 32'h0) begin
-            report_error($sformatf("ring response %h to a write of %h", ring_out_rdata, head.addr));
-          end
-          if (!head.write) begin
-            on_read(head, ring_out_rdata);
-          end
-        end else if (ring_since_release > 8) begin
-          report_error("ring response with no request at its latency");
-        end
-      end
-      #50;
-
-      // next request, held back until the sixth cycle after a ring reset
-      ring_in_valid = 1'b0;
-      ring_in_write = 1'b0;
-      ring_in_addr  = '0;
-      ring_in_wdata = '0;
-      if (rst_ring_n === 1'b1 && ring_since_release >= 6) begin
-        ring_flight_t entry;
-        ring_request_t request;
-        bit issue = 1'b0;
-        if (ring_queue.size() != 0) begin
-          request = ring_queue.pop_front();
-          issue   = 1'b1;
-        end else if (poll_on) begin
-          request.write = 1'b0;
-          request.addr  = poll_addr;
-          request.wdata = '0;
-          request.id    = ring_next_id++;
-          issue         = 1'b1;
-        end
-        if (issue) begin
-          ring_in_valid   = 1'b1;
-          ring_in_write   = request.write;
-          ring_in_addr    = request.addr;
-          ring_in_wdata   = request.wdata;
-          entry.due       = ring_cycle + 6;
-          entry.write     = request.write;
-          entry.addr      = request.addr;
-          entry.id        = request.id;
-          entry.issued_ps = $time;
-          entry.at_risk   = 1'b0;
-          ring_flight.push_back(entry);
-        end
-      end
-    end
-  end
-
-  function automatic int ring_post(bit write, logic [11:0] addr, logic [31:0] wdata);
-    ring_request_t request;
-    request.write = write;
-    request.addr  = addr;
-    request.wdata = wdata;
-    request.id    = ring_next_id++;
-    ring_queue.push_back(request);
-    return request.id;
-  endfunction
-
-  task automatic ring_wait(int id, output logic [31:0] rdata);
-    while (!ring_result.exists(id) && !ring_lost.exists(id)) @(posedge ring_clk);
-    rdata = ring_result.exists(id) ? ring_result[id] : 'x;
-  endtask
-
-  task automatic ring_write(logic [11:0] addr, logic [31:0] wdata);
-    logic [31:0] rdata;
-    ring_wait(ring_post(1'b1, addr, wdata), rdata);
-  endtask
-
-  task automatic ring_read(logic [11:0] addr, output logic [31:0] rdata);
-    ring_wait(ring_post(1'b0, addr, '0), rdata);
-  endtask
-
-  function automatic logic [11:0] segment(logic [7:0] register);
-    return {4'(SUB + 1), register};
-  endfunction
 
   // ==========================================================================
   // UPDATE reads
@@ -381,13 +65,13 @@ module ring_reset_transfer_tb;
   longint update_zero_ps;
 
   function automatic void on_read(ring_flight_t head, logic [31:0] rdata);
-    if (!update_watch || head.addr != segment(8'h07)) return;
+    if (!update_watch || head.addr != h.segment(8'h07)) return;
     if (rdata !== 32'h0 && rdata !== 32'h1) begin
-      report_error($sformatf("UPDATE read %h", rdata));
+      h.report_error($sformatf("UPDATE read %h", rdata));
     end else if (rdata === 32'h1) begin
       update_ones++;
       if (update_closed) begin
-        report_error("UPDATE reads 1 again after it has read 0");
+        h.report_error("UPDATE reads 1 again after it has read 0");
       end
     end else begin
       update_zeros++;
@@ -396,229 +80,7 @@ module ring_reset_transfer_tb;
     end
   endfunction
 
-  // ==========================================================================
-  // PHY read data
-  // ==========================================================================
-  // Lane l of a window in PHY cycle n is presented RDOFF beats late in that
-  // lane's stream. Idle beats carry a filler, so a wrong offset in the block
-  // picks up filler or a neighbouring beat.
-  localparam logic [7:0] FILLER = 8'h0F;
-
-  function automatic logic [7:0] read_byte(int lane, int beat);
-    return 8'h80 | 8'(lane * 8 + beat);
-  endfunction
-
-  function automatic logic [7:0] write_byte(int lane, int beat);
-    return 8'h40 | 8'(lane * 8 + beat);
-  endfunction
-
-  logic [319:0] responder_word = '0;
-  logic [7:0]   scheduled [longint];
-  longint       responder_cycle = 0;
-
-  for (genvar c = 0; c < 4; c++) begin : g_phy
-    assign phy_rddata[c] = (c == SUB) ? responder_word : '0;
-  end
-
-  initial begin
-    forever begin
-      int rank;
-      @(posedge phy_clk_h[SUB]);
-      responder_cycle++;
-      #100;
-      if (phy_rddata_en[SUB] !== 4'h0 && !$isunknown(phy_rddata_en[SUB])) begin
-        rank = phy_rddata_cs[SUB][1] ? 1 : 0;
-        for (int l = 0; l < 5; l++) begin
-          for (int b = 0; b < 8; b++) begin
-            if (phy_rddata_en[SUB][b / 2]) begin
-              scheduled[(responder_cycle * 8 + b + in_force.rd_offset[rank][l]) * 8 + l] = read_byte(l, b);
-            end
-          end
-        end
-      end
-      for (int l = 0; l < 5; l++) begin
-        for (int b = 0; b < 8; b++) begin
-          longint key = (responder_cycle * 8 + b) * 8 + l;
-          if (scheduled.exists(key)) begin
-            responder_word[l * 64 + b * 8 +: 8] = scheduled[key];
-            scheduled.delete(key);
-          end else begin
-            responder_word[l * 64 + b * 8 +: 8] = FILLER;
-          end
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Pin probes
-  // ==========================================================================
-  // A probe is one command with the enables of all four phases in the same
-  // DFI cycle. Its write enables must land WRDLY PHY cycles after the
-  // command on slot 0, its read window RDDLY cycles after it, and its read
-  // word must come back whole through the read offsets.
-  localparam logic [13:0] PROBE_CA = 14'h2A6A;
-
-  bit           logging       = 1'b0;
-  int           phy_cycle     = 0;
-  int           command_cycle = -1;
-  logic [39:0]  write_enable_log [int];
-  logic [319:0] write_data_log   [int];
-  logic [1:0]   write_rank_log   [int];
-  logic [3:0]   read_enable_log  [int];
-  logic [1:0]   read_rank_log    [int];
-  logic [319:0] read_words [$];
-  logic [3:0]   read_valids [$];
-
-  always @(negedge phy_clk_h[SUB]) begin
-    phy_cycle++;
-    if (logging) begin
-      if (command_cycle < 0 && phy_cs[SUB][0] !== 2'b00 && phy_ca[SUB][0] === PROBE_CA) begin
-        command_cycle = phy_cycle;
-      end
-      write_enable_log[phy_cycle] = phy_wrdata_en[SUB];
-      write_data_log[phy_cycle]   = phy_wrdata[SUB];
-      write_rank_log[phy_cycle]   = phy_wrdata_cs[SUB];
-      read_enable_log[phy_cycle]  = phy_rddata_en[SUB];
-      read_rank_log[phy_cycle]    = phy_rddata_cs[SUB];
-    end
-  end
-
-  always @(negedge dfi_clk_h) begin
-    if (logging && dfi_rddata_valid[SUB] !== 4'h0) begin
-      read_words.push_back(dfi_rddata[SUB]);
-      read_valids.push_back(dfi_rddata_valid[SUB]);
-    end
-  end
-
-  function automatic logic [319:0] write_word();
-    logic [319:0] word;
-    for (int l = 0; l < 5; l++) begin
-      for (int b = 0; b < 8; b++) begin
-        word[l * 64 + b * 8 +: 8] = write_byte(l, b);
-      end
-    end
-    return word;
-  endfunction
-
-  function automatic logic [319:0] read_word();
-    logic [319:0] word;
-    for (int l = 0; l < 5; l++) begin
-      for (int b = 0; b < 8; b++) begin
-        word[l * 64 + b * 8 +: 8] = read_byte(l, b);
-      end
-    end
-    return word;
-  endfunction
-
-  function automatic void check_write_probe(int rank);
-    logic [1:0] select = rank ? 2'b10 : 2'b01;
-    int delay = in_force.wr_delay[rank];
-    for (int n = 0; n <= PROBE_SPAN; n++) begin
-      int           cycle = command_cycle + n;
-      logic [39:0]  enable = '0;
-      logic [319:0] data   = '0;
-      for (int l = 0; l < 5; l++) begin
-        for (int b = 0; b < 8; b++) begin
-          int stream = (n - delay) * 8 + b - int'(in_force.wr_offset[rank][l]);
-          if (stream >= 0 && stream < 8) begin
-            enable[l * 8 + b]       = 1'b1;
-            data[l * 64 + b * 8 +: 8] = write_byte(l, stream);
-          end
-        end
-      end
-      if (!write_enable_log.exists(cycle)) begin
-        report_error($sformatf("write probe rank %0d: PHY cycle %0d not logged", rank, n));
-        return;
-      end
-      if (write_enable_log[cycle] !== enable || write_rank_log[cycle] !== (enable != 0 ? select : 2'b00)) begin
-        report_error($sformatf("write probe rank %0d, %0d PHY cycles after the command: wrdata_en %h cs %b, expected %h cs %b (WRDLY %0d, WROFF %p)",
-                               rank, n, write_enable_log[cycle], write_rank_log[cycle], enable,
-                               enable != 0 ? select : 2'b00, delay, in_force.wr_offset[rank]));
-        return;
-      end
-      if (write_data_log[cycle] !== data) begin
-        report_error($sformatf("write probe rank %0d, %0d PHY cycles after the command: wrdata %h, expected %h",
-                               rank, n, write_data_log[cycle], data));
-        return;
-      end
-    end
-  endfunction
-
-  function automatic void check_read_probe(int rank);
-    logic [1:0] select = rank ? 2'b10 : 2'b01;
-    int delay = in_force.rd_delay[rank];
-    for (int n = 0; n <= PROBE_SPAN; n++) begin
-      int         cycle  = command_cycle + n;
-      logic [3:0] window = (n == delay) ? 4'hF : 4'h0;
-      if (!read_enable_log.exists(cycle)) begin
-        report_error($sformatf("read probe rank %0d: PHY cycle %0d not logged", rank, n));
-        return;
-      end
-      if (read_enable_log[cycle] !== window || read_rank_log[cycle] !== (n == delay ? select : 2'b00)) begin
-        report_error($sformatf("read probe rank %0d, %0d PHY cycles after the command: rddata_en %h cs %b, expected %h (RDDLY %0d)",
-                               rank, n, read_enable_log[cycle], read_rank_log[cycle], window, delay));
-        return;
-      end
-    end
-    if (read_words.size() != 1) begin
-      report_error($sformatf("read probe rank %0d: %0d read words, 1 expected", rank, read_words.size()));
-    end else if (read_valids[0] !== 4'hF || read_words[0] !== read_word()) begin
-      report_error($sformatf("read probe rank %0d: read word %h valid %h, expected %h (RDOFF %p)",
-                             rank, read_words[0], read_valids[0], read_word(), in_force.rd_offset[rank]));
-    end
-  endfunction
-
-  task automatic probe(int rank, bit read);
-    logic [1:0] select = rank ? 2'b10 : 2'b01;
-    command_cycle = -1;
-    write_enable_log.delete();
-    write_data_log.delete();
-    write_rank_log.delete();
-    read_enable_log.delete();
-    read_rank_log.delete();
-    read_words.delete();
-    read_valids.delete();
-    logging = 1'b1;
-
-    @(negedge dfi_clk_h);
-    dfi_cs[SUB][0]      = select;
-    dfi_address[SUB][0] = PROBE_CA;
-    if (read) begin
-      dfi_rddata_en[SUB] = 4'hF;
-      dfi_rddata_cs[SUB] = select;
-    end else begin
-      dfi_wrdata_en[SUB] = 4'hF;
-      dfi_wrdata_cs[SUB] = select;
-    end
-    @(negedge dfi_clk_h);
-    dfi_cs[SUB][0]      = '0;
-    dfi_address[SUB][0] = '0;
-    dfi_rddata_en[SUB]  = '0;
-    dfi_rddata_cs[SUB]  = '0;
-    dfi_wrdata_en[SUB]  = '0;
-    dfi_wrdata_cs[SUB]  = '0;
-    dfi_wrdata[SUB]     = read ? '0 : write_word();
-    @(negedge dfi_clk_h);
-    dfi_wrdata[SUB] = '0;
-    repeat (PROBE_CYCLES) @(negedge dfi_clk_h);
-    logging = 1'b0;
-
-    if (command_cycle < 0) begin
-      report_error($sformatf("%s probe rank %0d: command not seen on slot 0", read ? "read" : "write", rank));
-    end else if (read) begin
-      check_read_probe(rank);
-    end else begin
-      check_write_probe(rank);
-    end
-  endtask
-
-  task automatic probe_all();
-    probe(0, 1'b0);
-    probe(1, 1'b0);
-    probe(0, 1'b1);
-    probe(1, 1'b1);
-  endtask
+  always @(h.read_done) on_read(h.read_head, h.read_rdata);
 
   // ==========================================================================
   // Traffic
@@ -628,149 +90,100 @@ module ring_reset_transfer_tb;
   task automatic traffic_until(longint stop_ps);
     int k = 0;
     forever begin
-      @(negedge dfi_clk_h);
-      dfi_wrdata[SUB] = (dfi_wrdata_en[SUB] != 0) ? write_word() : '0;
+      @(negedge h.dfi_clk_h);
+      h.dfi_wrdata[SUB] = (h.dfi_wrdata_en[SUB] != 0) ? h.write_word() : '0;
       if ($time + PERIOD_H_PS > stop_ps) begin
-        dfi_cs[SUB][0]      = '0;
-        dfi_address[SUB][0] = '0;
-        dfi_wrdata_en[SUB]  = '0;
-        dfi_wrdata_cs[SUB]  = '0;
-        dfi_rddata_en[SUB]  = '0;
-        dfi_rddata_cs[SUB]  = '0;
+        h.dfi_cs[SUB][0]      = '0;
+        h.dfi_address[SUB][0] = '0;
+        h.dfi_wrdata_en[SUB]  = '0;
+        h.dfi_wrdata_cs[SUB]  = '0;
+        h.dfi_rddata_en[SUB]  = '0;
+        h.dfi_rddata_cs[SUB]  = '0;
         break;
       end
-      dfi_cs[SUB][0]      = 2'b01;
-      dfi_address[SUB][0] = 14'h0102 + 14'(k);
-      dfi_wrdata_en[SUB]  = (k % 2 == 0) ? 4'hF : 4'h0;
-      dfi_wrdata_cs[SUB]  = (k % 2 == 0) ? 2'b01 : 2'b00;
-      dfi_rddata_en[SUB]  = (k % 2 == 1) ? 4'hF : 4'h0;
-      dfi_rddata_cs[SUB]  = (k % 2 == 1) ? 2'b01 : 2'b00;
+      h.dfi_cs[SUB][0]      = 2'b01;
+      h.dfi_address[SUB][0] = 14'h0102 + 14'(k);
+      h.dfi_wrdata_en[SUB]  = (k % 2 == 0) ? 4'hF : 4'h0;
+      h.dfi_wrdata_cs[SUB]  = (k % 2 == 0) ? 2'b01 : 2'b00;
+      h.dfi_rddata_en[SUB]  = (k % 2 == 1) ? 4'hF : 4'h0;
+      h.dfi_rddata_cs[SUB]  = (k % 2 == 1) ? 2'b01 : 2'b00;
       k++;
     end
-    @(negedge dfi_clk_h);
-    dfi_wrdata[SUB] = '0;
-  endtask
-
-  // ==========================================================================
-  // Steps
-  // ==========================================================================
-  task automatic write_shadows(setting_t setting);
-    ring_write(segment(8'h01), 32'(setting.wr_delay[0]) | (32'(setting.wr_delay[1]) << 8));
-    ring_write(segment(8'h02), 32'(setting.rd_delay[0]) | (32'(setting.rd_delay[1]) << 8));
-    ring_write(segment(8'h03), 32'(setting.wr_offset[0]));
-    ring_write(segment(8'h04), 32'(setting.wr_offset[1]));
-    ring_write(segment(8'h05), 32'(setting.rd_offset[0]));
-    ring_write(segment(8'h06), 32'(setting.rd_offset[1]));
-  endtask
-
-  task automatic wait_update_low(string step);
-    logic [31:0] rdata;
-    longint      limit = $time + PENDING_WAIT_PS;
-    do begin
-      ring_read(segment(8'h07), rdata);
-    end while (rdata !== 32'h0 && $time < limit);
-    if (rdata !== 32'h0) report_error($sformatf("%s: UPDATE still reads %h", step, rdata));
-  endtask
-
-  task automatic wait_ready();
-    fork : wait_or_time_out
-      wait (dfi_init_complete === 4'hF);
-      begin
-        #(1_000_000);
-        report_error("init_complete did not rise in every subchannel");
-      end
-    join_any
-    disable wait_or_time_out;
+    @(negedge h.dfi_clk_h);
+    h.dfi_wrdata[SUB] = '0;
   endtask
 
   // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
-    longint tu;
-    longint reset_ps;
-    longint response_ps;
-    int     update_id;
+    longint   tu;
+    longint   reset_ps;
+    longint   response_ps;
+    int       update_id;
     setting_t next;
 
-    // power-up, ring side first
-    #(RESET_HOLD_PS);
-    rst_ring_n = 1'b1;
-    for (int c = 0; c < 4; c++) begin
-      #(370);
-      rst_phy_n[c] = 1'b1;
-    end
-    #(610);
-    rst_dfi_n = 1'b1;
-    wait_ready();
+    h.power_up();
+    h.wait_ready(4'hF);
 
     // bring-up values of set B
-    write_shadows(set_b);
-    ring_write(segment(8'h07), 32'h1);
-    wait_update_low("bring-up");
-    in_force = set_b;
-    probe_all();
+    h.write_shadows(set_b);
+    h.ring_write(h.segment(8'h07), 32'h1);
+    h.wait_update_low("bring-up");
+    h.in_force = set_b;
+    h.probe_all();
     $display("INFO %0t ps: bring-up values in force", $time);
 
-    for (trial = 0; trial < TRIALS; trial++) begin
-      if (trial > 0) begin
-        write_shadows(set_b);
-        ring_write(segment(8'h07), 32'h1);
-        wait_update_low("return to set B");
-        in_force = set_b;
+    for (h.trial = 0; h.trial < TRIALS; h.trial++) begin
+      if (h.trial > 0) begin
+        h.write_shadows(set_b);
+        h.ring_write(h.segment(8'h07), 32'h1);
+        h.wait_update_low("return to set B");
+        h.in_force = set_b;
       end
-      next = (trial % 2 == 0) ? set_a : set_c;
-      write_shadows(next);
+      next = (h.trial % 2 == 0) ? set_a : set_c;
+      h.write_shadows(next);
 
       // UPDATE write launched at a ring edge eight cycles ahead, traffic
       // until one DFI cycle before it
-      @(posedge ring_clk);
+      @(posedge h.ring_clk);
       tu = $time + 8 * RING_PS;
       traffic_until(tu - PERIOD_H_PS);
-      while ($time < tu) @(posedge ring_clk);
-      if ($time != tu) report_error($sformatf("UPDATE write launched at %0t, planned %0t", $time, tu));
+      while ($time < tu) @(posedge h.ring_clk);
+      if ($time != tu) h.report_error($sformatf("UPDATE write launched at %0t, planned %0t", $time, tu));
       update_ones   = 0;
       update_zeros  = 0;
       update_closed = 1'b0;
       update_watch  = 1'b1;
-      update_id = ring_post(1'b1, segment(8'h07), 32'h1);
-      poll_addr = segment(8'h07);
-      poll_on   = 1'b1;
+      update_id   = h.ring_post(1'b1, h.segment(8'h07), 32'h1);
+      h.poll_addr = h.segment(8'h07);
+      h.poll_on   = 1'b1;
 
       // ring reset around the edge of the write's response
-      reset_ps = tu + RESET_AT_PS[trial];
+      reset_ps = tu + RESET_AT_PS[h.trial];
       #(reset_ps - $time);
-      rst_ring_n = 1'b0;
+      h.rst_ring_n = 1'b0;
       #(RESET_WIDTH_PS);
-      rst_ring_n = 1'b1;
+      h.rst_ring_n = 1'b1;
 
       // no command until UPDATE reads 0, then the new values at the pins
-      while (update_zeros < 4 && $time < reset_ps + PENDING_WAIT_PS) @(posedge ring_clk);
-      response_ps = ring_result_ps.exists(update_id) ? ring_result_ps[update_id] - tu : -1;
+      while (update_zeros < 4 && $time < reset_ps + PENDING_WAIT_PS) @(posedge h.ring_clk);
+      response_ps = h.ring_result_ps.exists(update_id) ? h.ring_result_ps[update_id] - tu : -1;
       $display("INFO trial %0d: ring reset at tu+%0d ps, UPDATE response at tu+%0d ps, %0d reads of 1, UPDATE 0 at tu+%0d ps",
-               trial, RESET_AT_PS[trial], response_ps, update_ones, update_closed ? update_zero_ps - tu : -1);
+               h.trial, RESET_AT_PS[h.trial], response_ps, update_ones, update_closed ? update_zero_ps - tu : -1);
       if (!update_closed) begin
-        report_error("UPDATE did not return to 0 after the ring reset");
+        h.report_error("UPDATE did not return to 0 after the ring reset");
       end
-      in_force = next;
-      probe_all();
-      poll_on = 1'b0;
-      repeat (8) @(posedge ring_clk);
+      h.in_force = next;
+      h.probe_all();
+      h.poll_on = 1'b0;
+      repeat (8) @(posedge h.ring_clk);
       update_watch = 1'b0;
     end
 
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-      $finish;
-    end
-    $display("BENCH FAIL: %0d errors", error_count);
-    $fatal(1, "ring reset transfer check failed");
+    h.finish_bench("ring reset transfer");
   end
 
-  initial begin
-    #(WATCHDOG_PS);
-    $display("BENCH FAIL: watchdog");
-    $fatal(1, "ring reset transfer check did not finish");
-  end
+  initial h.watchdog(WATCHDOG_PS, "ring reset transfer");
 
 endmodule
