@@ -79,19 +79,19 @@ dfi_subchannel-8800,setup_slack_ns,0.236148
 dfi_subchannel-8800,synth_cells,15214
 dfi_subchannel-8800,timed_endpoints,37134
 dfi_subchannel-8800,wire_length_um,124007
-dfi_subchannel-eco,bench_cycles,1619
+dfi_subchannel-eco,bench_cycles,1609
 dfi_subchannel-eco,bench_read_gbps,320
 dfi_subchannel-eco,bench_write_gbps,320
-dfi_subchannel-eco,cell_area_um2,3806.58
+dfi_subchannel-eco,cell_area_um2,3774.76
 dfi_subchannel-eco,core_area_um2,5790.56
 dfi_subchannel-eco,die_area_um2,6133.37
-dfi_subchannel-eco,excepted_endpoints,2152
+dfi_subchannel-eco,excepted_endpoints,2160
 dfi_subchannel-eco,exceptions,17
-dfi_subchannel-eco,hold_slack_ns,0.010802
+dfi_subchannel-eco,hold_slack_ns,0.011311
 dfi_subchannel-eco,max_delays_ns,12.25
 dfi_subchannel-eco,period_ns,1
-dfi_subchannel-eco,power_mw,7.63852
-dfi_subchannel-eco,setup_slack_ns,0.327148
-dfi_subchannel-eco,synth_cells,15214
-dfi_subchannel-eco,timed_endpoints,37134
-dfi_subchannel-eco,wire_length_um,124007
+dfi_subchannel-eco,power_mw,7.53654
+dfi_subchannel-eco,setup_slack_ns,0.348883
+dfi_subchannel-eco,synth_cells,15235
+dfi_subchannel-eco,timed_endpoints,37176
+dfi_subchannel-eco,wire_length_um,120609
