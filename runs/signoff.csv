@@ -63,22 +63,22 @@ dfi_subchannel,setup_slack_ns,0.32711
 dfi_subchannel,synth_cells,15214
 dfi_subchannel,timed_endpoints,37134
 dfi_subchannel,wire_length_um,122745
-dfi_subchannel-8800,bench_cycles,1631
+dfi_subchannel-8800,bench_cycles,1620
 dfi_subchannel-8800,bench_read_gbps,352
 dfi_subchannel-8800,bench_write_gbps,352
-dfi_subchannel-8800,cell_area_um2,3806.58
+dfi_subchannel-8800,cell_area_um2,3774.76
 dfi_subchannel-8800,core_area_um2,5790.56
 dfi_subchannel-8800,die_area_um2,6133.37
-dfi_subchannel-8800,excepted_endpoints,2152
+dfi_subchannel-8800,excepted_endpoints,2160
 dfi_subchannel-8800,exceptions,17
-dfi_subchannel-8800,hold_slack_ns,0.010802
-dfi_subchannel-8800,max_delays_ns,13.159
+dfi_subchannel-8800,hold_slack_ns,0.011311
+dfi_subchannel-8800,max_delays_ns,12.159
 dfi_subchannel-8800,period_ns,0.909
-dfi_subchannel-8800,power_mw,8.36549
-dfi_subchannel-8800,setup_slack_ns,0.236148
-dfi_subchannel-8800,synth_cells,15214
-dfi_subchannel-8800,timed_endpoints,37134
-dfi_subchannel-8800,wire_length_um,124007
+dfi_subchannel-8800,power_mw,8.26306
+dfi_subchannel-8800,setup_slack_ns,0.257883
+dfi_subchannel-8800,synth_cells,15235
+dfi_subchannel-8800,timed_endpoints,37176
+dfi_subchannel-8800,wire_length_um,120609
 dfi_subchannel-eco,bench_cycles,1609
 dfi_subchannel-eco,bench_read_gbps,320
 dfi_subchannel-eco,bench_write_gbps,320
