@@ -1,20 +1,20 @@
 name,figure,value
-dfi_gearbox,bench_cycles,1619
+dfi_gearbox,bench_cycles,1609
 dfi_gearbox,bench_read_gbps,320
 dfi_gearbox,bench_write_gbps,320
-dfi_gearbox,cell_area_um2,3697.17
+dfi_gearbox,cell_area_um2,3723.51
 dfi_gearbox,core_area_um2,43832.9
 dfi_gearbox,die_area_um2,43832.9
-dfi_gearbox,excepted_endpoints,1088
+dfi_gearbox,excepted_endpoints,1104
 dfi_gearbox,exceptions,32
-dfi_gearbox,hold_slack_ns,0.001826
+dfi_gearbox,hold_slack_ns,0.00994
 dfi_gearbox,max_delays_ns,12.25
 dfi_gearbox,period_ns,1
-dfi_gearbox,power_mw,154.627
-dfi_gearbox,setup_slack_ns,0.163654
-dfi_gearbox,synth_cells,10891
-dfi_gearbox,timed_endpoints,44529
-dfi_gearbox,wire_length_um,233497
+dfi_gearbox,power_mw,154.648
+dfi_gearbox,setup_slack_ns,0.187472
+dfi_gearbox,synth_cells,10913
+dfi_gearbox,timed_endpoints,44607
+dfi_gearbox,wire_length_um,236906
 dfi_gearbox-8800,bench_cycles,1631
 dfi_gearbox-8800,bench_read_gbps,352
 dfi_gearbox-8800,bench_write_gbps,352
