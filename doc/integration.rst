@@ -258,15 +258,15 @@ command and write latency and the depth of the read FIFO rely on equal
 rates. A drift shows as the ``CROSSING_SLIP`` or ``RDFIFO_OVERFLOW`` status
 bit.
 
-Release 1.3's trees (run 41, flat timing of the top of commit
-``096c33b`` with the ECO partition) reach every register and SRAM within
-484.6 ps in ``high`` and ``low`` and 508.3 ps in the capture setting at SS,
-against 600 ps. The skew within a domain is at most 32.9 ps over the
-top's registers and 43.2 ps over a partition's flops with its own SRAMs
-(limits 80 and 100 ps), and 20.9 and 17.5 ps at FF. The skew over every
-tree in ``scan`` and the capture setting is 82.2 and 84.3 ps at SS,
-over its 80 ps (section `13 Open Misses`_), and 43.1 ps at FF. The table
-below gives the trees of releases 1.0 to 1.2.1.
+Release 1.4's trees (run 42, flat timing of the top with the ECO
+partition) reach every register and SRAM within 504.1 ps in ``high`` and
+``low`` and 505.9 ps in the capture setting at SS, against 600 ps. The
+skew within a domain is at most 33.4 ps over the top's registers and
+32.4 ps over a partition's flops with its own SRAMs (limits 80 and
+100 ps), and 22.0 and 12.3 ps at FF. The skew over every tree in ``scan``
+and the capture setting is 73.6 and 79.2 ps at SS, against 80 ps, and
+40.2 ps at FF. Release 1.3 missed that limit with 82.2 and 84.3 ps (run
+41). The table below gives the trees of releases 1.0 to 1.2.1.
 
 The insertion delay and spread of each clock port are given in the
 following table, from the flat timing of both routed levels with
@@ -669,9 +669,9 @@ synchronizers are not scanned. The chains are stitched by location after
 placement, so their order is fixed only in the hand-off netlist. The hold
 ECO of release 1.1 adds buffers only and keeps every chain as released.
 ``make signoff`` simulates the scan shift of all 36 chains on the final
-netlists, and all 36 passed on release 1.1's (run 38, commit ``5e332ed``)
-and on release 1.3's (run 41), whose top chains hold 877 and 878 flops;
-release 1.3's spare flops stand on no chain.
+netlists, and all 36 passed on release 1.1's (run 38, commit ``5e332ed``),
+on release 1.3's (run 41) and on release 1.4's (run 42), whose top chains
+hold 881 flops each. The spare flops stand on no chain.
 
 The ports are used as follows. ``test_mode`` is 1 for the whole scan test
 and switches every internal clock to ``scan_clk``. ``scan_en`` is 1 for
@@ -691,9 +691,9 @@ boundary budget of section `4 Clocks`_ apart, which the partition's
 constraints did not carry. Release 1.1's partition meets hold with the
 budget, and flat timing of its netlists with the top's hand-off
 constraints passes ``scan`` and the capture setting at SS and FF (run 38,
-commit ``5e332ed``; run 41 for release 1.3, hold +2.3 ps at FF). With the
-top's mode files instead, the scan mode's DFI inputs miss hold by 4.5 ps
-at FF in release 1.3 (2.1 ps in release 1.2.1; section `13 Open
+commit ``5e332ed``; run 42 for release 1.4, hold +7.7 ps at FF). With the
+top's mode files instead, the capture setting's DFI inputs miss hold by
+6.6 ps at FF in release 1.4, while the scan mode passes (section `13 Open
 Misses`_).
 
 10 Supply, IR Drop and Power
@@ -738,13 +738,12 @@ top's grid, from the M7 straps to the partition pins, its own cells and
 the SRAMs, and 0.8% (5.0 mV) inside each partition, from its M6 supply
 pins. The drop of the chip grid up to the straps is outside this budget
 and adds to it. The block's analysis feeds every strap as a supply pin, so
-the chip grid must land on all of them. The measured drops of release 1.3 are given in the following table (mV,
+the chip grid must land on all of them. The measured drops of release 1.4 are given in the following table (mV,
 and the share of 0.63 V on which the specification sets the budget), from
 the IR check of each level's sign-off and, with every SRAM clocked on
 every cycle as in the write-stream phase, from the sign-off's power and IR
 checks in the configurations ``dfi_gearbox_sram_clocks_on`` and
-``dfi_gearbox_sram_clocks_on_8800`` (run 41, configurations of commit
-``cf7d7b6``).
+``dfi_gearbox_sram_clocks_on_8800`` (run 42).
 
 .. list-table::
    :header-rows: 1
@@ -756,26 +755,27 @@ checks in the configurations ``dfi_gearbox_sram_clocks_on`` and
      - DDR5-8800, VDD / VSS
    * - top, SRAM clock gates working
      - 1.2%
-     - 3.33 / 3.34 mV, 0.53% / 0.53%
-     - 3.64 / 3.66 mV, 0.58% / 0.58%
+     - 3.28 / 3.30 mV, 0.52% / 0.52%
+     - 3.60 / 3.62 mV, 0.57% / 0.57%
    * - top, every SRAM clocked on every cycle
      - 1.2%
-     - 4.50 / 3.98 mV, 0.71% / 0.63%
-     - 4.94 / 4.23 mV, 0.78% / 0.67%
+     - 4.47 / 4.11 mV, 0.71% / 0.65%
+     - 4.75 / 4.50 mV, 0.75% / 0.71%
    * - partition
      - 0.8%
-     - 0.76 / 0.87 mV, 0.12% / 0.14%
-     - 0.83 / 0.96 mV, 0.13% / 0.15%
+     - 0.96 / 0.86 mV, 0.15% / 0.14%
+     - 1.05 / 0.94 mV, 0.17% / 0.15%
    * - both levels added, every SRAM on
      - 2%
-     - 5.26 / 4.85 mV, 0.83% / 0.77%
-     - 5.77 / 5.19 mV, 0.92% / 0.82%
+     - 5.43 / 4.97 mV, 0.86% / 0.79%
+     - 5.80 / 5.44 mV, 0.92% / 0.86%
 
 The sign-off analyses the drop at the typical supply of 0.70 V with the
 workload power and judges each percentage as a share of 0.70 V; the top
 passes it with at least 4.7 mV in hand. Taken against 0.63 V, the top's
 worst rail stays within its 7.56 mV share at both grades in both cases,
-with 2.6 mV in hand at DDR5-8800 with every SRAM on. In release 1.2.1 the
+with 2.8 mV in hand at DDR5-8800 with every SRAM on. In release 1.2.1 the
+
 top's VDD drop was 7.77 mV at DDR5-8000 and 8.27 mV at DDR5-8800 (1.23%
 and 1.31% of 0.63 V, the latter over the share; runs 38 and 40), at the
 SRAMs, whose current ran along the core's M6 pairs from the M7 straps;
@@ -783,12 +783,10 @@ the strip's second M6 pair brings it to the figures above. The worst drops
 still lie at the SRAMs.
 
 The power of the whole block in the workload run (``test=workload``, in
-the ``high`` mode at the typical corner), from the sign-offs of run 41
-(commit ``cf7d7b6``) and, for release 1.2.1, from power-only runs of the
-sign-off on its top rebuilt from commit ``e8c0dd8`` with each partition at
-its own sign-off's power, is broken down in the following table (mW). The
-macros' figure holds the four partitions at their own power (7.64 mW each
-at DDR5-8000, 8.37 mW at DDR5-8800) and each of the 20 SRAMs at both its
+the ``high`` mode at the typical corner), from the sign-offs of runs 41
+and 42, is broken down in the following table (mW). The macros' figure
+holds the four partitions at their own power (7.54 mW each at DDR5-8000,
+8.26 mW at DDR5-8800 in release 1.4) and each of the 20 SRAMs at both its
 typical Liberty view and the set 3 mW (60 mW together); the SRAMs' Liberty
 share is listed alone.
 
@@ -797,48 +795,48 @@ share is listed alone.
    :widths: 28 18 18 18 18
 
    * - Group
-     - 1.2.1, DDR5-8000
      - 1.3, DDR5-8000
-     - 1.2.1, DDR5-8800
+     - 1.4, DDR5-8000
      - 1.3, DDR5-8800
+     - 1.4, DDR5-8800
    * - Clock network
-     - 2.98
      - 2.94
-     - 3.27
+     - 2.95
      - 3.22
+     - 3.23
    * - Sequential cells
      - 5.01
      - 5.01
-     - 5.49
+     - 5.50
      - 5.50
    * - Combinational cells
-     - 5.33
      - 5.40
-     - 5.83
+     - 5.53
      - 5.91
+     - 6.04
    * - Macros
-     - 200.88
      - 141.28
-     - 214.59
+     - 141.16
      - 148.61
+     - 148.56
    * - Of which the SRAMs' Liberty view
-     - 110.32
      - 50.72
-     - 121.11
+     - 51.02
      - 55.15
+     - 55.50
    * - Total
-     - 214.21
      - 154.63
-     - 229.18
+     - 154.65
      - 163.24
+     - 163.32
 
 The SRAM clock gates (Yambol-DFI Specification, section 14.1) leave the
-SRAMs clocked only in the cycles that write or read: their Liberty share
-falls by 54% at DDR5-8000. With every SRAM clocked on every cycle the
-block takes 214.6 mW at DDR5-8000 and 229.6 mW at DDR5-8800, which the
-grid carries within its share (above). The partition's own breakdown is
-clock 1.47, sequential 4.11 and combinational 2.06 mW at DDR5-8000 and
-1.62, 4.50 and 2.25 mW at DDR5-8800 (run 41).
+SRAMs clocked only in the cycles that write or read. With every SRAM
+clocked on every cycle the block takes 214.3 mW at DDR5-8000 and
+229.3 mW at DDR5-8800 in release 1.4, which the grid carries within its
+share (above). The partition's own breakdown is clock 1.44, sequential
+4.11 and combinational 1.98 mW at DDR5-8000 and 1.59, 4.51 and 2.17 mW at
+DDR5-8800 (run 42).
 
 11 Hand-off Views
 =================
@@ -870,10 +868,10 @@ repository and are listed in the following table.
      - the constraints of the modes ``high``, ``low`` and ``scan``, and of
        the capture setting
 
-Release 1.3's views come from the ECO partition and the new top
+Release 1.4's views come from the ECO partition and the new top
 (``make views views-check VIEWS_PARTITION=dfi_subchannel_eco``, which
 ``make signoff`` runs), so the GDS holds the ECO partition and the top of
-run 41, and the partition's Liberty views its hold buffers. With
+run 42, and the partition's Liberty views its hold buffers. With
 ``DFI_GRADE=8800`` the same command adds the DDR5-8800 grade's constraints
 beside them, named ``<level>_8800_<mode>_<corner>.sdc``, with their
 read-back in the timer on the routed netlist and a manifest of their own
@@ -898,11 +896,12 @@ IR drop at the SRAMs, where the top's worst drop lies.
 13 Open Misses
 ==============
 
-The partition of release 1.1 gives SIGNOFF PASS at both grades (run 41's
-sign-offs; runs 37 and 40 alike). The top of release 1.3 on it passes every check of the sign-off command but its die-area goal at both grades, so its verdict is SIGNOFF OPEN and it is not signed off (run 41).
-That goal and the project's own checks still miss the targets listed in
-the following table, each of which is held with its figure in the
-sign-off configuration's pending list.
+The partition of release 1.4 gives SIGNOFF PASS at both grades (run 42).
+The top of release 1.4 on it passes every check of the sign-off command
+but its die-area goal at both grades, so its verdict is SIGNOFF OPEN and
+it is not signed off (run 42). That goal and the project's own checks
+still miss the targets listed in the following table, each of which is
+held with its figure in the sign-off configuration's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -918,63 +917,62 @@ sign-off configuration's pending list.
        a 30 um strip (run 21, global route overflowed on 10,568 edges) and
        the strip sized from the routed demand at 36 um (run 31). Under a
        432.9 um wide die the 28 um upright SRAMs alone give at least
-       40,300 um2. Release 1.3 keeps that outline.
+       40,300 um2. Release 1.4 keeps that outline.
      - at most 38,600 um2
-     - 41, ``e4f7062``
+     - 42, ``74a6e25``
    * - Top utilization
-     - 36.0% at the floorplan and 42.8% placed, after the same three
+     - 36.0% at the floorplan and 43.2% placed, after the same three
        attempts, because the upright SRAMs set the strip's height
      - 52%
-     - 41, ``e4f7062``
+     - 42, ``74a6e25``
    * - Long leg aspect
      - 3.98 to 1, after the same three attempts, because a longer leg at
        the same partition area needs a strip lower than the upright SRAMs
        allow
      - about 5 to 1 (4.5 to 5.5)
-     - 41, ``e4f7062``
-   * - Skew over every tree, ``scan`` and capture at SS
-     - 82.2 ps in ``scan`` and 84.3 ps in the capture setting, from the
-       flat clock budget; release 1.2.1 gave 70 ps or less. The DFI input
-       registers' own trees join the window of the scan path, and their
-       delay cells land up to 9 ps off their target. At FF 43.1 ps.
-     - at most 80 ps
-     - 41, ``096c33b``
-   * - Timed frequency switch, timing checks
-     - the switch passes (16.625 / 14.375 ns on every subchannel, no
-       loss), but the simulation with SS delays shows 6 setup and hold
-       violations at ``u_ring_decoder.segment_wdata[13]`` outside the reset
-       window and the synchronizers. Not traced; the sign-off's timing of
-       that register passes at every corner.
-     - no violation there
-     - 41, ``096c33b``
-   * - Flat timing, scan mode, with the top's mode files
-     - hold -4.5 ps at FF in ``scan`` (TNS -19.9 ps) and -3.6 ps in the
-       capture setting (TNS -15.4 ps), on 5 DFI inputs into
-       ``u_port_regs1``, where the mode files, resolved on the flat
-       netlist, count the port budgets from the register nearest the mean
-       over the partitions' flops as well. With the hand-off constraints
-       flat timing reads +2.3 ps there, and the top's sign-off +1.8 ps.
-       Release 1.2.1 read -2.1 ps on the same kind of paths.
+     - 42, ``74a6e25``
+   * - Flat timing, capture setting, with the top's mode files
+     - hold -6.6 ps at FF (TNS -895.3 ps), the worst endpoints all DFI
+       inputs into ``u_port_regs0``, where the mode files, resolved on the
+       flat netlist, count the port budgets from the register nearest the
+       mean over the partitions' flops as well. The scan mode passes there
+       at +7.7 ps. With the hand-off constraints flat timing reads +7.7 ps
+       in both, and the top's sign-off +9.9 ps.
      - hold at least 0
-     - 41, ``096c33b``
+     - 42, ``74a6e25``
 
-Two figures of the work of release 1.3 are not misses of a check and
-stand in no pending row. The top's hold cells total 10,791 against
-10,348 in release 1.2.1: the DFI inputs' padding fell by 2,413 cells, and
-the SRAM inputs, the PHY outputs and the scan inputs took more (run 41,
-section 2). The skew over every tree and the hold cells are the next
-layout's first targets.
+The skew over every tree (73.6 ps in ``scan`` and 79.2 ps in the capture
+setting at SS) and the timed frequency switch, with no timing-check
+violation outside the reset windows and the synchronizers, meet their
+targets again in release 1.4 (run 42). The top's hold cells total 11,057
+against 10,791 in release 1.3.
 
-The top's IR drop, which release 1.2.1 left over its share at 0.63 V,
-meets it at both grades with every SRAM clocked on every cycle (section
-`10 Supply, IR Drop and Power`_), and the router's checker ends with no
-marker (run 41, section 3).
+The following weaknesses of the verification were found and are not
+closed by a test.
+
+* Three mutants of the sign-off's draws are judged equivalent at the
+  documented clocks and pass every test: the status-clear request dropped
+  at once in a ring reset (in both levels' draws) and the PHY side taking
+  a transfer again while its acknowledge is up. The first rests on the PHY
+  side sampling the request within the ring cycle that it stays up, for
+  which the longest PHY clock stop of a switch (about 3.6 ns) leaves about
+  0.1 ns of margin.
+* The delay pipe's count left unreset under reset is caught only in
+  four-state simulation, where the count stays X. In two-state simulation
+  and in silicon it delays a reload by up to about 31 PHY cycles, within
+  the 100 ns that ``init_complete`` is given.
+* The trials of the reload test in which ``rst_dfi_n`` is the second reset
+  did not fail on the RTL before the mend, so they guard the mend without
+  having shown the fault.
+* After a PHY-side reset, a status-clear request that is still up is
+  taken again. It clears no event, since the reset has cleared the sticky
+  bits and no traffic runs before ``init_complete`` rises.
 
 The notch and scan port placement, the PHY band (partitions 2.97 um above
-the south edge, against at most 3.0 um) and the insertion of ``scan_clk``,
-which run 29 missed, meet their targets in run 41's floorplan checks. The
-SRAMs stand upright in one row per partition with their pins to the west,
-as the Yambol-DFI Specification, section 13 Floorplan, describes them.
+the south edge, against at most 3.0 um) and the insertion of ``scan_clk``
+meet their targets in run 42's floorplan checks. The SRAMs stand upright
+in one row per partition with their pins to the west, as the Yambol-DFI
+Specification, section 13 Floorplan, describes them.
 
 14 Releases
 ===========
@@ -992,6 +990,17 @@ the following table.
    * - Release
      - Commit
      - Content
+   * - 1.4
+     - the commit that records run 42
+     - The update, status-clear and FREQ handshakes mended under resets
+       and switches, the raw reset bound taken from the grade's HIGH
+       period, and both levels laid out anew with the flows of release
+       1.3, the partition's core held at its released outline (run 42).
+       The partition gives SIGNOFF PASS at both grades; the top is SIGNOFF
+       OPEN on the die area alone at both. ``make signoff`` builds the
+       partition, its hold ECO and the top, and signs off and checks both
+       grades; it was not run as one command in release 1.4 (run 42,
+       section 6).
    * - 1.3
      - ``cf7d7b6``
      - A new layout of the top on release 1.1's ECO partition as released:

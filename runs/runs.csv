@@ -33,3 +33,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 40,2026-12-21,dfi_gearbox,sign-off,84.4,0,11.6,0,0,3630.3,,"DDR5-8800 grade with the bench at 909 ps on release 1.1's top, no change; SIGNOFF OPEN on die area alone (28 checks pass, levels reading the partition's PASS); 352.0 Gb/s; IR 1.18% of 0.70 V, 1.31% of 0.63 V (risk); 229.2 mW; timed switch 16.267/13.590 ns; DDR5-8000 sign-off repeated (OPEN on die area, record 18 of 18)"
 41,2026-12-21,dfi_subchannel,sign-off,327.1,0,10.8,0,0,3806.6,,"release 1.1's ECO partition, no change; its sign-off run again under release 1.3's top bench (gated SRAM wrapper in its bench files): PASS at DDR5-8000 (29 checks) and DDR5-8800 (28 checks, setup +236.1 ps); IR 0.76 / 0.83 mV VDD"
 41,2026-12-21,dfi_gearbox,sign-off,163.7,0,1.8,0,0,3697.2,10891,"release 1.3: new top on the ECO partition with SRAM clock gates, DFI input trees, strip M6 pairs, notch clearance and 28 spare groups (layout 41h of five); SIGNOFF OPEN on die area alone at both grades (28 checks pass; DDR5-8800 setup +72.7 ps); 154.6 mW at DDR5-8000 (214.2 before) and 163.2 mW at DDR5-8800 (229.2); SRAMs' Liberty share 50.7 mW (110.3 before); IR with every SRAM on 0.78% of 0.63 V at DDR5-8800; 0 router markers; 10,791 hold cells (10,348 before)"
+42,2026-12-22,dfi_subchannel,sign-off,348.9,0,11.3,0,0,3774.8,15235,"release 1.4: mended update, clear and FREQ handshakes; partition laid out anew with its outline held at 98.766 x 62.1 um and its scripted hold ECO (774 buffers); SIGNOFF PASS at DDR5-8000 (28 checks) and DDR5-8800 (27 checks, setup +257.9 ps), records written; 7.54 / 8.26 mW"
+42,2026-12-22,dfi_gearbox,sign-off,187.5,0,9.9,0,0,3723.5,10913,"release 1.4: top laid out anew with release 1.3's flow on the new ECO partition; SIGNOFF OPEN on die area alone at both grades (28 checks pass; DDR5-8800 setup +96.5 ps); 154.6 / 163.3 mW; skew over every tree 73.6 / 79.2 ps at SS, met; timed switch clean; mode-file flat timing capture hold -6.6 ps at FF, listed"

@@ -15,22 +15,22 @@ dfi_gearbox,setup_slack_ns,0.187472
 dfi_gearbox,synth_cells,10913
 dfi_gearbox,timed_endpoints,44607
 dfi_gearbox,wire_length_um,236906
-dfi_gearbox-8800,bench_cycles,1631
+dfi_gearbox-8800,bench_cycles,1620
 dfi_gearbox-8800,bench_read_gbps,352
 dfi_gearbox-8800,bench_write_gbps,352
-dfi_gearbox-8800,cell_area_um2,3697.17
+dfi_gearbox-8800,cell_area_um2,3723.51
 dfi_gearbox-8800,core_area_um2,43832.9
 dfi_gearbox-8800,die_area_um2,43832.9
-dfi_gearbox-8800,excepted_endpoints,1088
+dfi_gearbox-8800,excepted_endpoints,1104
 dfi_gearbox-8800,exceptions,32
-dfi_gearbox-8800,hold_slack_ns,0.001826
-dfi_gearbox-8800,max_delays_ns,13.159
+dfi_gearbox-8800,hold_slack_ns,0.00994
+dfi_gearbox-8800,max_delays_ns,12.159
 dfi_gearbox-8800,period_ns,0.909
-dfi_gearbox-8800,power_mw,163.236
-dfi_gearbox-8800,setup_slack_ns,0.072654
-dfi_gearbox-8800,synth_cells,10891
-dfi_gearbox-8800,timed_endpoints,44529
-dfi_gearbox-8800,wire_length_um,233497
+dfi_gearbox-8800,power_mw,163.322
+dfi_gearbox-8800,setup_slack_ns,0.096472
+dfi_gearbox-8800,synth_cells,10913
+dfi_gearbox-8800,timed_endpoints,44607
+dfi_gearbox-8800,wire_length_um,236906
 dfi_gearbox-eco,bench_cycles,1619
 dfi_gearbox-eco,bench_read_gbps,320
 dfi_gearbox-eco,bench_write_gbps,320

@@ -26,7 +26,7 @@ export SRAM_LEF       = $(PLATFORM_DIR)/lef/$(SRAM_CELL).lef
 export SRAM_LIB       = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_CELL).lib
 
 export PARTITION_CELL = dfi_subchannel
-# Release 1.1's ECO partition, as released
+# The partition after its hold ECO
 export PARTITION_DIR ?= $(BUILD_DIR)/$(PARTITION_CELL)_eco
 export PARTITION_LEF ?= $(PARTITION_DIR)/$(PARTITION_CELL).lef
 export PARTITION_LIB ?= $(PARTITION_DIR)/$(PARTITION_CELL)_ss.lib
