@@ -217,9 +217,11 @@ def main():
                         help="non-RVT cells as full copies with specify blocks, for SDF")
     parser.add_argument("--bench", nargs="*", default=[],
                         help="bench files, or folders whose .sv files are taken, packages first")
+    parser.add_argument("--incdir", action="append", default=[], metavar="DIR",
+                        help="include folder of the benches, may be repeated")
     args = parser.parse_args()
 
-    entries = []
+    entries = [f"+incdir+{os.path.abspath(folder)}" for folder in args.incdir]
     if args.rtl:
         entries += rtl_files(os.path.abspath(args.rtl))
     if args.netlist:

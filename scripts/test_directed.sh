@@ -35,7 +35,7 @@ run_tests() {
     mkdir -p "$test_dir"
     start=$SECONDS
     if ! python3 scripts/sim_files.py --out "$test_dir/files.f" --rtl "$source" \
-         --bench "$harness" "$bench"; then
+         --bench "$harness" "$bench" --incdir tests/common; then
       echo "FAIL $label $name: file list"
       failed=$((failed + 1))
       continue

@@ -43,7 +43,7 @@ for test in "${tests[@]}"; do
 
   start=$SECONDS
   if ! python3 scripts/sim_files.py --out "$dir/files.f" --rtl "$rtl" \
-       --bench "$harness" "$bench"; then
+       --bench "$harness" "$bench" --incdir tests/common; then
     echo "FAIL $test: file list"
     failed=$((failed + 1))
     continue

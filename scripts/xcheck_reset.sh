@@ -61,7 +61,8 @@ for index in "${!names[@]}"; do
 
   start=$SECONDS
   # shellcheck disable=SC2086
-  if ! python3 scripts/sim_files.py --out "$dir/files.f" ${sources[$index]} --bench "$bench"; then
+  if ! python3 scripts/sim_files.py --out "$dir/files.f" ${sources[$index]} --bench "$bench" \
+       --incdir tests/common; then
     echo "FAIL $name: file list"
     failed=$((failed + 1))
     continue
