@@ -991,7 +991,7 @@ the following table.
      - Commit
      - Content
    * - 1.4
-     - the commit that records run 42
+     - ``dfaed68``
      - The update, status-clear and FREQ handshakes mended under resets
        and switches, the raw reset bound taken from the grade's HIGH
        period, and both levels laid out anew with the flows of release

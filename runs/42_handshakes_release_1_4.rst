@@ -229,3 +229,12 @@ script was not run as one command.
    commands and environment (section 5).
 4. CI on a clean clone of commit ``23a2e5d``, with an empty HOME and a
    bare PATH: 18 passed, 0 failed, 990 s.
+5. ``make gds-top timing-final-top image-top abstract-top`` again after a
+   comment in the gearbox flow settings changed (commit ``dfaed68``): the
+   top was rebuilt from its synthesis on, and its DEF and netlists came
+   out byte for byte as before (the GDS differs only in its structures'
+   dates).
+6. The partition's sign-off at DDR5-8000 again, without ``--record``, at
+   commit ``dbeb732``: SIGNOFF PASS, 29 checks, its record check matching
+   18 of 18 figures (``runs/signoff/dfi_subchannel_eco_run42_record.txt``).
+   VERIFY_TOP

@@ -40,7 +40,7 @@ estimates.
 
 | Target | Specification | 1.3, DDR5-8000 | 1.4, DDR5-8000 | 1.3, DDR5-8800 | 1.4, DDR5-8800 |
 |---|---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | PASS, 29 checks (41) | PASS, 28 checks and the record written (42) | PASS, 28 checks (41) | PASS, 27 checks and the record written (42) |
+| Sign-off, partition | SIGNOFF PASS | PASS, 29 checks (41) | PASS, 28 checks and the record written; repeated, 29 checks with the record matched (42) | PASS, 28 checks (41) | PASS, 27 checks and the record written (42) |
 | Sign-off, top | SIGNOFF PASS | OPEN on die area alone, 28 checks pass (41) | OPEN on die area alone, 28 checks pass (42) | OPEN on die area alone, 28 checks pass (41) | OPEN on die area alone, 28 checks pass (42) |
 | Setup at SS, partition / top | at least 0 | +327.1 / +163.7 ps (41) | +348.9 / +187.5 ps (42) | +236.1 / +72.7 ps (41) | +257.9 / +96.5 ps (42) |
 | Hold, partition / top | at least 0 | +10.8 / +1.8 ps (41) | +11.3 / +9.9 ps (42) | +10.8 / +1.8 ps (41) | +11.3 / +9.9 ps (42) |
@@ -72,12 +72,13 @@ at the documented clocks (run 42, section 2).
 
 ## Release
 
-Release 1.4 is the commit that records run 42. `make signoff` builds it:
-the partition's layout and its scripted hold ECO, the top on that ECO
-partition, the sign-off of both levels at both grades, one whole sign-off
-at a time, beside the top's layout, the hand-off views and the own checks
-(`scripts/signoff_all.sh`). On this machine class the sign-offs alone take
-about two and a half hours. Release 1.4's `make signoff` was not run as
+Release 1.4 is commit `dfaed68`, which records run 42; the commits after
+it change only tests, their scripts, documents and records. `make signoff`
+builds it: the partition's layout and its scripted hold ECO, the top on
+that ECO partition, the sign-off of both levels at both grades, one whole
+sign-off at a time, beside the top's layout, the hand-off views and the own checks
+(`scripts/signoff_all.sh`). On this machine class the four sign-offs alone
+take about 6,000 s (run 42). Release 1.4's `make signoff` was not run as
 one command; run 42, section 6 gives what ran and how. The ECO stages that
 release 1.3 used (the partition's hold ECO and the top's routed repair)
 are stages of the new layout, so no ECO script or metal patch fell out of
