@@ -237,4 +237,7 @@ script was not run as one command.
 6. The partition's sign-off at DDR5-8000 again, without ``--record``, at
    commit ``dbeb732``: SIGNOFF PASS, 29 checks, its record check matching
    18 of 18 figures (``runs/signoff/dfi_subchannel_eco_run42_record.txt``).
-   VERIFY_TOP
+7. The top's sign-off at DDR5-8000 again, without ``--record``, at commit
+   ``4e83258``: SIGNOFF OPEN on the die-area goal alone, 29 checks pass,
+   its record check matching 18 of 18 figures
+   (``runs/signoff/dfi_gearbox_run42_record.txt``).

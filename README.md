@@ -41,7 +41,7 @@ estimates.
 | Target | Specification | 1.3, DDR5-8000 | 1.4, DDR5-8000 | 1.3, DDR5-8800 | 1.4, DDR5-8800 |
 |---|---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | PASS, 29 checks (41) | PASS, 28 checks and the record written; repeated, 29 checks with the record matched (42) | PASS, 28 checks (41) | PASS, 27 checks and the record written (42) |
-| Sign-off, top | SIGNOFF PASS | OPEN on die area alone, 28 checks pass (41) | OPEN on die area alone, 28 checks pass (42) | OPEN on die area alone, 28 checks pass (41) | OPEN on die area alone, 28 checks pass (42) |
+| Sign-off, top | SIGNOFF PASS | OPEN on die area alone, 28 checks pass (41) | OPEN on die area alone, 28 checks pass; repeated, 29 with the record matched (42) | OPEN on die area alone, 28 checks pass (41) | OPEN on die area alone, 28 checks pass (42) |
 | Setup at SS, partition / top | at least 0 | +327.1 / +163.7 ps (41) | +348.9 / +187.5 ps (42) | +236.1 / +72.7 ps (41) | +257.9 / +96.5 ps (42) |
 | Hold, partition / top | at least 0 | +10.8 / +1.8 ps (41) | +11.3 / +9.9 ps (42) | +10.8 / +1.8 ps (41) | +11.3 / +9.9 ps (42) |
 | Flat timing, four instances, setup SS / hold FF | at least 0 | +163.7 / +2.3 ps (41) | +187.5 / +7.7 ps (42) | +72.7 / +2.3 ps (41) | +96.5 / +7.7 ps (42) |
