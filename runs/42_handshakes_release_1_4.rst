@@ -63,7 +63,7 @@ Test                        Trials                                     ``78dad69
 ``freq_switch_start``       50 switches, FREQ read every ring cycle    14 of 50     pass
 =========================== ========================================== ============ ============
 
-The failing trials are those of the issue's cases: ``UPDATE`` at 1 while
+The failing trials show the three faults: ``UPDATE`` at 1 while
 traffic runs after a second ``rst_phy_n1``, the old delays in force at the
 PHY pins after the ring reset, and 0x02 or 0x01 read before 0x12 or 0x11.
 The ``rst_dfi_n`` trials of ``reload_reset`` did not fail on the old RTL at
