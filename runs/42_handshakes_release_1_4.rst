@@ -5,11 +5,11 @@ Run 42: release 1.4, update and status handshakes on a new layout
 Run 42 lays out both levels anew on the mended RTL and signs them off at
 both grades. Three faults in the register handshakes were mended, the raw
 reset bound now follows the grade's HIGH period, and the gearbox flow's
-comments give the settings in force. The partition is laid out with the
-flow of release 1.0 and its hold ECO of release 1.1 as scripted stages,
-and the top with the flow of release 1.3 on that ECO partition. No limit,
-layout setting or ECO script changed, except that the partition's core
-is now held at its released size (section 3).
+comments give the settings in force. The partition is laid out with its
+flow and its hold ECO as scripted stages, and the top with release 1.3's
+flow on that ECO partition. No limit, layout setting or ECO script
+changed, except that the partition's core is now held at its released
+size (section 3).
 
 1 Faults and mends
 ==================
