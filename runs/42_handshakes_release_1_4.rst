@@ -241,3 +241,5 @@ script was not run as one command.
    ``4e83258``: SIGNOFF OPEN on the die-area goal alone, 29 checks pass,
    its record check matching 18 of 18 figures
    (``runs/signoff/dfi_gearbox_run42_record.txt``).
+8. CI on a clean clone of commit ``570d438``, with an empty HOME and a
+   bare PATH: 18 passed, 0 failed, 841 s.

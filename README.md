@@ -96,7 +96,7 @@ applied to a copy (`tests/directed`), the bench at the DDR5-8800 grade,
 every sign-off configuration read, the speed-grade setting on faulty
 copies, the partition's flow through global placement with its
 equivalence proof, the early sign-off of both levels and of the top at the
-grade, and the floorplan checks with their bad-input tests. A clean clone of commit `23a2e5d` passed it with an empty HOME and a bare PATH (18 passed, 0 failed, 990 s).
+grade, and the floorplan checks with their bad-input tests. A clean clone of commit `570d438` passed it with an empty HOME and a bare PATH (18 passed, 0 failed, 841 s).
 
 | Command | Result |
 |---|---|
