@@ -612,14 +612,16 @@ the ratio in force. After ``rst_dfi_n`` the ratio is HIGH.
 
 **Slots.** In HIGH, ``phy<c>_ca_sN`` is ``dfi<c>_address_pN`` of one DFI
 word for N = 0 to 3. In LOW, slots 0 and 1 carry phases p0 and p1, and
-slots 2 and 3 are 0 in CA, chip select and parity. Every slot carries its
-CA whether or not a chip select is asserted, except from the raising of
-``dfi<c>_init_start`` until ``dfi<c>_init_complete`` rises (below).
+slots 2 and 3 are 0 in CA, chip select and parity outside the window below.
+Every slot carries its CA whether or not a chip select is asserted, except
+from the raising of ``dfi<c>_init_start`` until ``dfi<c>_init_complete``
+rises (below).
 
 **Frequency change and re-initialization.** From the raising of
 ``dfi<c>_init_start`` until ``dfi<c>_init_complete`` rises, no chip
 select, write or read enable or rank is driven, and CA and write data are
-free, in LOW slots 2 and 3 as well.
+free, in LOW slots 2 and 3 as well, and each slot's parity is the XOR of
+its CA.
 
 **Chip select.** A slot whose chip select is asserted and whose CA[1] is 0
 opens a two-cycle command, unless it is itself the second cycle of one. The
