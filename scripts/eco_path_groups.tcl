@@ -15,13 +15,15 @@ read_verilog $::env(GROUP_NETLIST)
 link_design $::env(GROUP_TOP)
 set ::clock_tree_built 1
 set ::boundary_corner $::env(GROUP_CORNER)
+# The port budgets' reference register is chosen when the SDC is read, so
+# the wires come first
+read_spef $::env(GROUP_SPEF)
 read_sdc $::env(GROUP_SDC)
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
   }
 }
-read_spef $::env(GROUP_SPEF)
 
 proc register_clocks {pins} {
   set names {}

@@ -123,8 +123,22 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled      1
 
-# The port budgets measure the built tree, which needs the marker before
-# the SDC and every real clock propagated after it.
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen when the SDC is read, so the parasitics are read first: without
+# wires the tree's arrivals lack every wire delay, and the chosen register
+# can stand well off the mean. The SDC sets the port loads before it asks
+# for an arrival, so they reach the nets' reduced models. The tree also
+# needs the marker before the SDC and every real clock propagated after it.
+if {$top_spef ne "none"} {
+    read_spef $top_spef
+}
+foreach partition $partitions {
+    read_spef -path $partition $part_spef
+}
 set ::clock_tree_built 1
 set here [pwd]
 read_sdc $sdc
@@ -133,19 +147,6 @@ foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
         set_propagated_clock $clock
     }
-}
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# Read after the SDC because the timer keeps a net's reduced model once an
-# arrival has been asked for, and a set_load after that would not reach it.
-if {$top_spef ne "none"} {
-    read_spef $top_spef
-}
-foreach partition $partitions {
-    read_spef -path $partition $part_spef
 }
 
 # Every driver without parasitics is listed. A tie cell's constant and a
