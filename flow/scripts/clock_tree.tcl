@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/read_corners.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(SCRIPTS_DIR)/read_modes.tcl
+read_mode_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -19,6 +19,12 @@ detailed_route \
   -output_drc           $::env(REPORTS_DIR)/5_route_drc.rpt \
   -verbose 1
 
+# The constraints are read on the extracted routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(LOG_DIR)/5_route_wires.spef
+read_spef  $::env(LOG_DIR)/5_route_wires.spef
+read_mode_constraints
+
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
@@ -28,8 +34,8 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Extraction drops the router's patches, so it comes after the database is
-# written.
+# The repair routed the layout anew, so it is extracted again for the
+# reports.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route.spef
 read_spef  $::env(RESULTS_DIR)/5_route.spef

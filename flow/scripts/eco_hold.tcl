@@ -11,6 +11,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
 set_extraction_rules_file $::env(RCX_RULES)
 
+# The constraints are read on the start's extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(LOG_DIR)/5_route_start.spef
+read_spef  $::env(LOG_DIR)/5_route_start.spef
+read_mode_constraints
+
 proc report_scenes {label} {
   foreach scene [sta::scenes] {
     set name [$scene name]
@@ -23,8 +29,8 @@ proc report_scenes {label} {
 # ----------------------------------------------------------------------------
 # Start
 # ----------------------------------------------------------------------------
-# Extraction drops the router's patches, so the start is timed by the
-# repair's own rounds and the result only after the database is written.
+# The start is timed on the wires extracted above, and the result is
+# extracted again once the database is written.
 set block [ord::get_db_block]
 set start_cells [dict create]
 foreach inst [$block getInsts] {

@@ -35,14 +35,21 @@ foreach entry $eco_modes {
   }
 }
 
-foreach entry $eco_modes {
-  lassign $entry name mode corner
-  if {$corner ne "both"} {
-    set ::boundary_corner $corner
-  }
-  read_sdc -mode $name $::env(SDC_DIR)/$mode.sdc
-  unset -nocomplain ::boundary_corner
-}
 set_mode [lindex $eco_modes 0 0]
-
 source $::env(SET_RC_TCL)
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the constraints are read, so the start's wires are
+# extracted first: without wires the arrivals lack every wire delay, and the
+# chosen register can stand well off the mean that sign-off measures.
+proc read_mode_constraints {} {
+  foreach entry $::eco_modes {
+    lassign $entry name mode corner
+    if {$corner ne "both"} {
+      set ::boundary_corner $corner
+    }
+    read_sdc -mode $name $::env(SDC_DIR)/$mode.sdc
+    unset -nocomplain ::boundary_corner
+  }
+  set_mode [lindex $::eco_modes 0 0]
+}

@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/top_scenes.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(SCRIPTS_DIR)/top_modes.tcl
+read_mode_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
@@ -444,13 +445,10 @@ foreach entry $partition_pins {
 # it late. The builder balances at SS, so where the outputs miss, delay
 # cells ahead of the partition's clock pin move it later, one at a time, and
 # hold repair pads the inputs in the band. The port budgets follow the tree
-# only once the constraints are read again.
+# only once the constraints are read again, on the estimated wires.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-foreach mode $::env(REPAIR_MODES) {
-  read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
-}
-set_mode [lindex $::env(MODES) 0]
+read_mode_constraints
 
 proc phy_window {channel scene} {
   set inputs  [lindex [find_timing_paths -path_delay min -scenes $scene \

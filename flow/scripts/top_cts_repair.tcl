@@ -6,13 +6,16 @@ source $::env(SCRIPTS_DIR)/top_scenes.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 
 # Port budgets count from the mean clock arrival at the port registers,
-# which the constraints measure once the tree is marked as built.
+# which the constraints measure once the tree is marked as built and its
+# wires are estimated.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/top_modes.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+read_mode_constraints
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -23,6 +23,12 @@ detailed_route \
   -output_drc           $::env(REPORTS_DIR)/5_route_drc.rpt \
   -verbose 1
 
+# The constraints are read on the extracted routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(LOG_DIR)/5_route_wires.spef
+read_spef  $::env(LOG_DIR)/5_route_wires.spef
+read_mode_constraints
+
 # ------------------------------------------------------------------------------
 # Repair on extracted wires
 # ------------------------------------------------------------------------------

@@ -12,6 +12,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(GRT_LAYER_ADJUSTMENT)
 
+# The constraints are read on the tree stage's wire estimates, since the
+# timing-driven routes below need them
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+read_mode_constraints
+
 # ------------------------------------------------------------------------------
 # Routes
 # ------------------------------------------------------------------------------
