@@ -33,7 +33,7 @@ step handshakes bash scripts/test_handshakes.sh
 step directed   bash scripts/test_directed.sh --mutants
 
 # Every sign-off configuration reads: the partition's of release 1.0, its
-# ECO and the DDR5-8800 grade, the top's of release 1.4 at both grades and
+# ECO and the DDR5-8800 grade, the top's at both grades and
 # the top's IR analyses with the SRAM clock gates held open
 validate_configs() {
     local config

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff_all.sh : release 1.4, built, signed off and checked at both speed
+# signoff_all.sh : release 1.5, built, signed off and checked at both speed
 #                  grades, DDR5-8000 and DDR5-8800
 # ============================================================================
 # The partition is laid out and its hold ECO run on it, and the top is laid
@@ -105,8 +105,7 @@ checks_sequence() {
     step flat_timing_test    flat_runs gating_checks,clock_budget,clock_segments,boundary_skew scan capture
     step flat_timing_mission flat_runs gating_checks,clock_budget,clock_segments high low
     # The mode files resolved on the flat netlist take the port budgets'
-    # reference registers from the partitions' flops as well (listed in
-    # signoff/pending while it misses).
+    # reference registers from the partitions' flops as well.
     FLAT_SDC_DIR= FLAT_TAG=mode_files step flat_timing_mode_files flat_runs "" scan capture
     step gating_table        bash scripts/gating_checks.sh --reports "$FLAT_BUILD"
     step timed_switch        bash scripts/sim_timed_switch.sh
