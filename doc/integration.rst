@@ -258,14 +258,14 @@ command and write latency and the depth of the read FIFO rely on equal
 rates. A drift shows as the ``CROSSING_SLIP`` or ``RDFIFO_OVERFLOW`` status
 bit.
 
-Release 1.4's trees (run 42, flat timing of the top with the ECO
-partition) reach every register and SRAM within 504.1 ps in ``high`` and
-``low`` and 505.9 ps in the capture setting at SS, against 600 ps. The
-skew within a domain is at most 33.4 ps over the top's registers and
-32.4 ps over a partition's flops with its own SRAMs (limits 80 and
-100 ps), and 22.0 and 12.3 ps at FF. The skew over every tree in ``scan``
-and the capture setting is 73.6 and 79.2 ps at SS, against 80 ps, and
-40.2 ps at FF. Release 1.3 missed that limit with 82.2 and 84.3 ps (run
+Release 1.5's trees (run 43, flat timing of the top with the ECO
+partition) reach every register and SRAM within 506.5 ps in ``high`` and
+``low`` and 500.6 ps in the capture setting at SS, against 600 ps. The
+skew within a domain is at most 33.7 ps over the top's registers and
+32.2 ps over a partition's flops with its own SRAMs (limits 80 and
+100 ps), and 20.9 and 11.6 ps at FF. The skew over every tree in ``scan``
+and the capture setting is 64.9 and 70.6 ps at SS, against 80 ps, and
+51.7 ps at FF. Release 1.3 missed that limit with 82.2 and 84.3 ps (run
 41). The table below gives the trees of releases 1.0 to 1.2.1.
 
 The insertion delay and spread of each clock port are given in the
@@ -474,7 +474,11 @@ one HIGH period from the pin (1,000 ps, 909 ps at DDR5-8800), with no hold
 check. Note that ``ports.sdc`` takes
 the reference register of each clock from procedures that the sign-off
 command installs, so a chip flow without them must name the reference
-pins itself.
+pins itself. The procedures choose the register while the constraints are
+read, so a timing session reads the parasitics first; read before the
+wires, the choice can fall on a register more than 14 ps off the mean
+(run 43). The hand-off constraints name the reference pins chosen on the
+extracted wires.
 
 5.1 DDR5-8800 Grade
 -------------------
@@ -670,8 +674,8 @@ placement, so their order is fixed only in the hand-off netlist. The hold
 ECO of release 1.1 adds buffers only and keeps every chain as released.
 ``make signoff`` simulates the scan shift of all 36 chains on the final
 netlists, and all 36 passed on release 1.1's (run 38, commit ``5e332ed``),
-on release 1.3's (run 41) and on release 1.4's (run 42), whose top chains
-hold 881 flops each. The spare flops stand on no chain.
+on release 1.3's (run 41), release 1.4's (run 42) and release 1.5's
+(run 43), whose top chains hold 881 flops each. The spare flops stand on no chain.
 
 The ports are used as follows. ``test_mode`` is 1 for the whole scan test
 and switches every internal clock to ``scan_clk``. ``scan_en`` is 1 for
@@ -691,10 +695,12 @@ boundary budget of section `4 Clocks`_ apart, which the partition's
 constraints did not carry. Release 1.1's partition meets hold with the
 budget, and flat timing of its netlists with the top's hand-off
 constraints passes ``scan`` and the capture setting at SS and FF (run 38,
-commit ``5e332ed``; run 42 for release 1.4, hold +7.7 ps at FF). With the
-top's mode files instead, the capture setting's DFI inputs miss hold by
-6.6 ps at FF in release 1.4, while the scan mode passes (section `13 Open
-Misses`_).
+commit ``5e332ed``; run 43 for release 1.5, hold +5.5 ps at FF). With the
+top's mode files instead, resolved on the flat netlist, it passes too
+(run 43: hold +5.5 ps in ``scan`` and +1.4 ps in the capture setting at
+FF). Flat timing reads the parasitics before the constraints, as sign-off
+does, because the port budgets count from the register nearest the mean
+clock arrival, which is chosen while the constraints are read.
 
 10 Supply, IR Drop and Power
 ============================
@@ -738,12 +744,12 @@ top's grid, from the M7 straps to the partition pins, its own cells and
 the SRAMs, and 0.8% (5.0 mV) inside each partition, from its M6 supply
 pins. The drop of the chip grid up to the straps is outside this budget
 and adds to it. The block's analysis feeds every strap as a supply pin, so
-the chip grid must land on all of them. The measured drops of release 1.4 are given in the following table (mV,
+the chip grid must land on all of them. The measured drops of release 1.5 are given in the following table (mV,
 and the share of 0.63 V on which the specification sets the budget), from
 the IR check of each level's sign-off and, with every SRAM clocked on
 every cycle as in the write-stream phase, from the sign-off's power and IR
 checks in the configurations ``dfi_gearbox_sram_clocks_on`` and
-``dfi_gearbox_sram_clocks_on_8800`` (run 42).
+``dfi_gearbox_sram_clocks_on_8800`` (run 43).
 
 .. list-table::
    :header-rows: 1
@@ -755,20 +761,20 @@ checks in the configurations ``dfi_gearbox_sram_clocks_on`` and
      - DDR5-8800, VDD / VSS
    * - top, SRAM clock gates working
      - 1.2%
-     - 3.28 / 3.30 mV, 0.52% / 0.52%
-     - 3.60 / 3.62 mV, 0.57% / 0.57%
+     - 3.30 / 3.31 mV, 0.52% / 0.53%
+     - 3.61 / 3.63 mV, 0.57% / 0.58%
    * - top, every SRAM clocked on every cycle
      - 1.2%
-     - 4.47 / 4.11 mV, 0.71% / 0.65%
-     - 4.75 / 4.50 mV, 0.75% / 0.71%
+     - 4.47 / 4.37 mV, 0.71% / 0.69%
+     - 4.75 / 4.79 mV, 0.75% / 0.76%
    * - partition
      - 0.8%
-     - 0.96 / 0.86 mV, 0.15% / 0.14%
-     - 1.05 / 0.94 mV, 0.17% / 0.15%
+     - 1.02 / 1.02 mV, 0.16% / 0.16%
+     - 1.12 / 1.12 mV, 0.18% / 0.18%
    * - both levels added, every SRAM on
      - 2%
-     - 5.43 / 4.97 mV, 0.86% / 0.79%
-     - 5.80 / 5.44 mV, 0.92% / 0.86%
+     - 5.49 / 5.39 mV, 0.87% / 0.86%
+     - 5.87 / 5.91 mV, 0.93% / 0.94%
 
 The sign-off analyses the drop at the typical supply of 0.70 V with the
 workload power and judges each percentage as a share of 0.70 V; the top
@@ -783,10 +789,10 @@ the strip's second M6 pair brings it to the figures above. The worst drops
 still lie at the SRAMs.
 
 The power of the whole block in the workload run (``test=workload``, in
-the ``high`` mode at the typical corner), from the sign-offs of runs 41
-and 42, is broken down in the following table (mW). The macros' figure
-holds the four partitions at their own power (7.54 mW each at DDR5-8000,
-8.26 mW at DDR5-8800 in release 1.4) and each of the 20 SRAMs at both its
+the ``high`` mode at the typical corner), from the sign-offs of runs 42
+and 43, is broken down in the following table (mW). The macros' figure
+holds the four partitions at their own power (7.57 mW each at DDR5-8000,
+8.30 mW at DDR5-8800 in release 1.5) and each of the 20 SRAMs at both its
 typical Liberty view and the set 3 mW (60 mW together); the SRAMs' Liberty
 share is listed alone.
 
@@ -795,48 +801,48 @@ share is listed alone.
    :widths: 28 18 18 18 18
 
    * - Group
-     - 1.3, DDR5-8000
      - 1.4, DDR5-8000
-     - 1.3, DDR5-8800
+     - 1.5, DDR5-8000
      - 1.4, DDR5-8800
+     - 1.5, DDR5-8800
    * - Clock network
-     - 2.94
      - 2.95
-     - 3.22
+     - 2.95
+     - 3.23
      - 3.23
    * - Sequential cells
      - 5.01
-     - 5.01
+     - 5.02
      - 5.50
      - 5.50
    * - Combinational cells
-     - 5.40
      - 5.53
-     - 5.91
+     - 5.62
      - 6.04
+     - 6.15
    * - Macros
-     - 141.28
      - 141.16
-     - 148.61
+     - 141.29
      - 148.56
+     - 148.69
    * - Of which the SRAMs' Liberty view
-     - 50.72
      - 51.02
-     - 55.15
+     - 51.01
+     - 55.50
      - 55.50
    * - Total
-     - 154.63
      - 154.65
-     - 163.24
+     - 154.88
      - 163.32
+     - 163.57
 
 The SRAM clock gates (Yambol-DFI Specification, section 14.1) leave the
 SRAMs clocked only in the cycles that write or read. With every SRAM
-clocked on every cycle the block takes 214.3 mW at DDR5-8000 and
-229.3 mW at DDR5-8800 in release 1.4, which the grid carries within its
+clocked on every cycle the block takes 214.5 mW at DDR5-8000 and
+229.5 mW at DDR5-8800 in release 1.5, which the grid carries within its
 share (above). The partition's own breakdown is clock 1.44, sequential
-4.11 and combinational 1.98 mW at DDR5-8000 and 1.59, 4.51 and 2.17 mW at
-DDR5-8800 (run 42).
+4.11 and combinational 2.01 mW at DDR5-8000 and 1.59, 4.51 and 2.20 mW at
+DDR5-8800 (run 43).
 
 11 Hand-off Views
 =================
@@ -868,16 +874,19 @@ repository and are listed in the following table.
      - the constraints of the modes ``high``, ``low`` and ``scan``, and of
        the capture setting
 
-Release 1.4's views come from the ECO partition and the new top
+Release 1.5's views come from the ECO partition and the new top
 (``make views views-check VIEWS_PARTITION=dfi_subchannel_eco``, which
 ``make signoff`` runs), so the GDS holds the ECO partition and the top of
-run 42, and the partition's Liberty views its hold buffers. With
+run 43, and the partition's Liberty views its hold buffers. With
 ``DFI_GRADE=8800`` the same command adds the DDR5-8800 grade's constraints
 beside them, named ``<level>_8800_<mode>_<corner>.sdc``, with their
 read-back in the timer on the routed netlist and a manifest of their own
 (``manifest_8800.txt``). The other views serve both grades unchanged.
-They were written and read back in the router and the timer in run 41
-(commit ``096c33b``), every read-back check passing (20 of 20: router and Liberty reads and the timing of each mode and the capture setting at SS and FF of both levels; the top's worst setup 162.2 ps in ``high`` at SS, its worst hold 3.1 ps in ``scan`` at FF). The top's
+They were written and read back in the router and the timer in run 43,
+every read-back check passing (20 of 20: router and Liberty reads and the
+timing of each mode and the capture setting at SS and FF of both levels;
+the top's worst setup 114.2 ps in ``high`` at SS, its worst hold 10.4 ps
+at FF). The top's
 outline and pins are those of release 1.0 but for the nine clock and six
 test pins on the notch's top edge, which stand 0.192 um higher (section
 `3 Pin Map`_). No check at the chip level has read the top's views yet.
@@ -896,12 +905,12 @@ IR drop at the SRAMs, where the top's worst drop lies.
 13 Open Misses
 ==============
 
-The partition of release 1.4 gives SIGNOFF PASS at both grades (run 42).
-The top of release 1.4 on it passes every check of the sign-off command
+The partition of release 1.5 gives SIGNOFF PASS at both grades (run 43).
+The top of release 1.5 on it passes every check of the sign-off command
 but its die-area goal at both grades, so its verdict is SIGNOFF OPEN and
-it is not signed off (run 42). That goal and the project's own checks
-still miss the targets listed in the following table, each of which is
-held with its figure in the sign-off configuration's pending list.
+it is not signed off (run 43). That goal and the project's own floorplan
+check still miss the targets listed in the following table, each of which
+is held with its figure in the sign-off configuration's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -917,35 +926,28 @@ held with its figure in the sign-off configuration's pending list.
        a 30 um strip (run 21, global route overflowed on 10,568 edges) and
        the strip sized from the routed demand at 36 um (run 31). Under a
        432.9 um wide die the 28 um upright SRAMs alone give at least
-       40,300 um2. Release 1.4 keeps that outline.
+       40,300 um2. Release 1.5 keeps that outline.
      - at most 38,600 um2
-     - 42, ``74a6e25``
+     - 43, ``96b69f1``
    * - Top utilization
-     - 36.0% at the floorplan and 43.2% placed, after the same three
+     - 36.1% at the floorplan and 42.8% placed, after the same three
        attempts, because the upright SRAMs set the strip's height
      - 52%
-     - 42, ``74a6e25``
+     - 43, ``96b69f1``
    * - Long leg aspect
      - 3.98 to 1, after the same three attempts, because a longer leg at
        the same partition area needs a strip lower than the upright SRAMs
        allow
      - about 5 to 1 (4.5 to 5.5)
-     - 42, ``74a6e25``
-   * - Flat timing, capture setting, with the top's mode files
-     - hold -6.6 ps at FF (TNS -895.3 ps), the worst endpoints all DFI
-       inputs into ``u_port_regs0``, where the mode files, resolved on the
-       flat netlist, count the port budgets from the register nearest the
-       mean over the partitions' flops as well. The scan mode passes there
-       at +7.7 ps. With the hand-off constraints flat timing reads +7.7 ps
-       in both, and the top's sign-off +9.9 ps.
-     - hold at least 0
-     - 42, ``74a6e25``
+     - 43, ``96b69f1``
 
-The skew over every tree (73.6 ps in ``scan`` and 79.2 ps in the capture
+Flat timing with the top's mode files, resolved on the flat netlist,
+meets hold at FF (+5.5 ps in ``scan``, +1.4 ps in the capture setting).
+The skew over every tree (64.9 ps in ``scan`` and 70.6 ps in the capture
 setting at SS) and the timed frequency switch, with no timing-check
 violation outside the reset windows and the synchronizers, meet their
-targets again in release 1.4 (run 42). The top's hold cells total 11,057
-against 10,791 in release 1.3.
+targets. The top's setup in ``high`` at SS is +115.5 ps at DDR5-8000 and
++24.5 ps at DDR5-8800, and it holds 11,589 hold cells (run 43).
 
 The following weaknesses of the verification were found and are not
 closed by a test.
@@ -970,7 +972,7 @@ closed by a test.
 
 The notch and scan port placement, the PHY band (partitions 2.97 um above
 the south edge, against at most 3.0 um) and the insertion of ``scan_clk``
-meet their targets in run 42's floorplan checks. The SRAMs stand upright
+meet their targets in run 43's floorplan checks. The SRAMs stand upright
 in one row per partition with their pins to the west, as the Yambol-DFI
 Specification, section 13 Floorplan, describes them.
 
@@ -990,6 +992,17 @@ the following table.
    * - Release
      - Commit
      - Content
+   * - 1.5
+     - the record of run 43
+     - Every stage of the flow past the clock tree reads the mode
+       constraints once its wires are estimated or extracted, and flat
+       timing reads the parasitics before the constraints, so the port
+       budgets count from registers chosen on the wires, as in sign-off;
+       both levels laid out anew with that flow (run 43). The partition
+       gives SIGNOFF PASS at both grades; the top is SIGNOFF OPEN on the
+       die area alone at both. ``make signoff`` builds the partition, its
+       hold ECO and the top, and signs off and checks both grades; it was
+       not run as one command in release 1.5 (run 43, section 6).
    * - 1.4
      - ``dfaed68``
      - The update, status-clear and FREQ handshakes mended under resets

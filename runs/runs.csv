@@ -35,3 +35,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 41,2026-12-21,dfi_gearbox,sign-off,163.7,0,1.8,0,0,3697.2,10891,"release 1.3: new top on the ECO partition with SRAM clock gates, DFI input trees, strip M6 pairs, notch clearance and 28 spare groups (layout 41h of five); SIGNOFF OPEN on die area alone at both grades (28 checks pass; DDR5-8800 setup +72.7 ps); 154.6 mW at DDR5-8000 (214.2 before) and 163.2 mW at DDR5-8800 (229.2); SRAMs' Liberty share 50.7 mW (110.3 before); IR with every SRAM on 0.78% of 0.63 V at DDR5-8800; 0 router markers; 10,791 hold cells (10,348 before)"
 42,2026-12-22,dfi_subchannel,sign-off,348.9,0,11.3,0,0,3774.8,15235,"release 1.4: mended update, clear and FREQ handshakes; partition laid out anew with its outline held at 98.766 x 62.1 um and its scripted hold ECO (774 buffers); SIGNOFF PASS at DDR5-8000 (28 checks) and DDR5-8800 (27 checks, setup +257.9 ps), records written; 7.54 / 8.26 mW"
 42,2026-12-22,dfi_gearbox,sign-off,187.5,0,9.9,0,0,3723.5,10913,"release 1.4: top laid out anew with release 1.3's flow on the new ECO partition; SIGNOFF OPEN on die area alone at both grades (28 checks pass; DDR5-8800 setup +96.5 ps); 154.6 / 163.3 mW; skew over every tree 73.6 / 79.2 ps at SS, met; timed switch clean; mode-file flat timing capture hold -6.6 ps at FF, listed"
+43,2026-12-22,dfi_subchannel,sign-off,348.0,0,7.2,0,0,3785.7,15235,"release 1.5: mode constraints read once each stage's wires are estimated or extracted; partition redone from its clock tree on with its scripted hold ECO (790 buffers); SIGNOFF PASS at DDR5-8000 (28 checks) and DDR5-8800 (27 checks, setup +257.0 ps), records written; 7.57 / 8.30 mW"
+43,2026-12-22,dfi_gearbox,sign-off,115.5,0,8.1,0,0,3765.5,10914,"release 1.5: top laid out anew with the mended flow on the new ECO partition; SIGNOFF OPEN on die area alone at both grades (28 checks pass; DDR5-8800 setup +24.5 ps); 154.9 / 163.6 mW; flat timing with the top's mode files meets hold at FF (+5.5 / +1.4 ps; -6.6 ps in the capture setting on release 1.4's layout); 11,589 hold cells"

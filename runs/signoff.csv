@@ -2,35 +2,35 @@ name,figure,value
 dfi_gearbox,bench_cycles,1609
 dfi_gearbox,bench_read_gbps,320
 dfi_gearbox,bench_write_gbps,320
-dfi_gearbox,cell_area_um2,3723.51
+dfi_gearbox,cell_area_um2,3765.49
 dfi_gearbox,core_area_um2,43832.9
 dfi_gearbox,die_area_um2,43832.9
 dfi_gearbox,excepted_endpoints,1104
 dfi_gearbox,exceptions,32
-dfi_gearbox,hold_slack_ns,0.00994
+dfi_gearbox,hold_slack_ns,0.008149
 dfi_gearbox,max_delays_ns,12.25
 dfi_gearbox,period_ns,1
-dfi_gearbox,power_mw,154.648
-dfi_gearbox,setup_slack_ns,0.187472
-dfi_gearbox,synth_cells,10913
+dfi_gearbox,power_mw,154.875
+dfi_gearbox,setup_slack_ns,0.115462
+dfi_gearbox,synth_cells,10914
 dfi_gearbox,timed_endpoints,44607
-dfi_gearbox,wire_length_um,236906
+dfi_gearbox,wire_length_um,238846
 dfi_gearbox-8800,bench_cycles,1620
 dfi_gearbox-8800,bench_read_gbps,352
 dfi_gearbox-8800,bench_write_gbps,352
-dfi_gearbox-8800,cell_area_um2,3723.51
+dfi_gearbox-8800,cell_area_um2,3765.49
 dfi_gearbox-8800,core_area_um2,43832.9
 dfi_gearbox-8800,die_area_um2,43832.9
 dfi_gearbox-8800,excepted_endpoints,1104
 dfi_gearbox-8800,exceptions,32
-dfi_gearbox-8800,hold_slack_ns,0.00994
+dfi_gearbox-8800,hold_slack_ns,0.008149
 dfi_gearbox-8800,max_delays_ns,12.159
 dfi_gearbox-8800,period_ns,0.909
-dfi_gearbox-8800,power_mw,163.322
-dfi_gearbox-8800,setup_slack_ns,0.096472
-dfi_gearbox-8800,synth_cells,10913
+dfi_gearbox-8800,power_mw,163.571
+dfi_gearbox-8800,setup_slack_ns,0.024462
+dfi_gearbox-8800,synth_cells,10914
 dfi_gearbox-8800,timed_endpoints,44607
-dfi_gearbox-8800,wire_length_um,236906
+dfi_gearbox-8800,wire_length_um,238846
 dfi_gearbox-eco,bench_cycles,1619
 dfi_gearbox-eco,bench_read_gbps,320
 dfi_gearbox-eco,bench_write_gbps,320
@@ -66,32 +66,32 @@ dfi_subchannel,wire_length_um,122745
 dfi_subchannel-8800,bench_cycles,1620
 dfi_subchannel-8800,bench_read_gbps,352
 dfi_subchannel-8800,bench_write_gbps,352
-dfi_subchannel-8800,cell_area_um2,3774.76
+dfi_subchannel-8800,cell_area_um2,3785.74
 dfi_subchannel-8800,core_area_um2,5790.56
 dfi_subchannel-8800,die_area_um2,6133.37
 dfi_subchannel-8800,excepted_endpoints,2160
 dfi_subchannel-8800,exceptions,17
-dfi_subchannel-8800,hold_slack_ns,0.011311
+dfi_subchannel-8800,hold_slack_ns,0.00724
 dfi_subchannel-8800,max_delays_ns,12.159
 dfi_subchannel-8800,period_ns,0.909
-dfi_subchannel-8800,power_mw,8.26306
-dfi_subchannel-8800,setup_slack_ns,0.257883
+dfi_subchannel-8800,power_mw,8.2981
+dfi_subchannel-8800,setup_slack_ns,0.256985
 dfi_subchannel-8800,synth_cells,15235
 dfi_subchannel-8800,timed_endpoints,37176
-dfi_subchannel-8800,wire_length_um,120609
+dfi_subchannel-8800,wire_length_um,120726
 dfi_subchannel-eco,bench_cycles,1609
 dfi_subchannel-eco,bench_read_gbps,320
 dfi_subchannel-eco,bench_write_gbps,320
-dfi_subchannel-eco,cell_area_um2,3774.76
+dfi_subchannel-eco,cell_area_um2,3785.74
 dfi_subchannel-eco,core_area_um2,5790.56
 dfi_subchannel-eco,die_area_um2,6133.37
 dfi_subchannel-eco,excepted_endpoints,2160
 dfi_subchannel-eco,exceptions,17
-dfi_subchannel-eco,hold_slack_ns,0.011311
+dfi_subchannel-eco,hold_slack_ns,0.00724
 dfi_subchannel-eco,max_delays_ns,12.25
 dfi_subchannel-eco,period_ns,1
-dfi_subchannel-eco,power_mw,7.53654
-dfi_subchannel-eco,setup_slack_ns,0.348883
+dfi_subchannel-eco,power_mw,7.56859
+dfi_subchannel-eco,setup_slack_ns,0.347985
 dfi_subchannel-eco,synth_cells,15235
 dfi_subchannel-eco,timed_endpoints,37176
-dfi_subchannel-eco,wire_length_um,120609
+dfi_subchannel-eco,wire_length_um,120726

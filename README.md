@@ -12,59 +12,66 @@ sequencer and the ring decoder, and places the hardened partition
 DRAM-clock slots, delays the enables per rank and shifts each byte lane by
 its leveling offset (Yambol-DFI Specification, section 1 Design).
 
-![Routed top dfi_gearbox of release 1.4: the strip with the SRAMs and top logic above the four partitions, the notch at the south-east](runs/layout_dfi_gearbox.png)
+![Routed top dfi_gearbox of release 1.5: the strip with the SRAMs and top logic above the four partitions, the notch at the south-east](runs/layout_dfi_gearbox.png)
 
-**Status: release 1.4, not signed off at the top.** Release 1.4 mends the
-update, status-clear and FREQ handshakes under resets and switches (every
-PHY-side reset gets one reload, a ring reset no longer loses a sent
-transfer or clear, and FREQ crosses as a Gray-coded pair), bounds the raw
-resets by the grade's HIGH period, and lays both levels out anew with the
-flows of release 1.3 (run 42). The partition gives SIGNOFF PASS at both
-grades, DDR5-8000 and DDR5-8800. The top is SIGNOFF OPEN at both grades on
-the die-area goal alone (43,833 um2 against 38,600), which three
-floorplans missed; every other check of the sign-off passes. Skew over
-every tree and the timed switch now pass. The project's own checks list
-three misses, and every open item is in `signoff/pending` with its figure
-and cause, and in the Yambol-DFI Integration Notes, section 13 Open
-Misses.
+**Status: release 1.5, not signed off at the top.** Release 1.5 lays both
+levels out anew with a flow that reads each mode's constraints only once
+the stage's wires are estimated or extracted, as sign-off does, and flat
+timing reads the parasitics before the constraints (run 43). The port
+budgets count from the register nearest the mean clock arrival, which is
+chosen while the constraints are read; chosen without wires, it stood up
+to 14.3 ps off the mean, and flat timing with the top's mode files missed
+hold in release 1.4. It now passes. The RTL, limits and constraints are
+those of release 1.4. The partition gives SIGNOFF PASS at both grades,
+DDR5-8000 and DDR5-8800. The top is SIGNOFF OPEN at both grades on the
+die-area goal alone (43,833 um2 against 38,600), which three floorplans
+missed; every other check of the sign-off passes. The top's setup in
+`high` at SS fell with the new layout, from +187.5 to +115.5 ps at
+DDR5-8000 and from +96.5 to +24.5 ps at DDR5-8800 (run 43, section 3). The project's own checks list one miss, the top's floorplan
+utilization and aspect, and every open item is in `signoff/pending` with
+its figure and cause, and in the Yambol-DFI Integration Notes, section 13
+Open Misses.
 
 ## Targets and measured results
 
-Figures name their run, recorded in `runs/`. Release 1.3 is run 41, the
-layout of commit `e4f7062` signed off with the configurations of commit
-`cf7d7b6`; release 1.4 is run 42, the layouts of commit `74a6e25` signed
-off with `--record` at commits `74a6e25` to `ac1d676`, which differ only in
-records, tests and comments. Slacks are worst over modes and corners unless a corner
-is named. Figures that rest on the SRAM's typical-only timing view are
-estimates.
+Figures name their run, recorded in `runs/`. Release 1.4 is run 42, the
+layouts of commit `74a6e25` signed off with `--record` at commits
+`74a6e25` to `ac1d676`, which differ only in records, tests and comments;
+release 1.5 is run 43, the layouts of commit `96b69f1` signed off with
+`--record` at commits `96b69f1` (partition at both grades, top at
+DDR5-8000) and `22ff290` (top at DDR5-8800), which differ only in
+comments and the pending list. Slacks are worst over modes and corners
+unless a corner is named. Figures that rest on the SRAM's typical-only
+timing view are estimates.
 
-| Target | Specification | 1.3, DDR5-8000 | 1.4, DDR5-8000 | 1.3, DDR5-8800 | 1.4, DDR5-8800 |
+| Target | Specification | 1.4, DDR5-8000 | 1.5, DDR5-8000 | 1.4, DDR5-8800 | 1.5, DDR5-8800 |
 |---|---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | PASS, 29 checks (41) | PASS, 28 checks and the record written; repeated, 29 checks with the record matched (42) | PASS, 28 checks (41) | PASS, 27 checks and the record written (42) |
-| Sign-off, top | SIGNOFF PASS | OPEN on die area alone, 28 checks pass (41) | OPEN on die area alone, 28 checks pass; repeated, 29 with the record matched (42) | OPEN on die area alone, 28 checks pass (41) | OPEN on die area alone, 28 checks pass (42) |
-| Setup at SS, partition / top | at least 0 | +327.1 / +163.7 ps (41) | +348.9 / +187.5 ps (42) | +236.1 / +72.7 ps (41) | +257.9 / +96.5 ps (42) |
-| Hold, partition / top | at least 0 | +10.8 / +1.8 ps (41) | +11.3 / +9.9 ps (42) | +10.8 / +1.8 ps (41) | +11.3 / +9.9 ps (42) |
-| Flat timing, four instances, setup SS / hold FF | at least 0 | +163.7 / +2.3 ps (41) | +187.5 / +7.7 ps (42) | +72.7 / +2.3 ps (41) | +96.5 / +7.7 ps (42) |
-| Write and read throughput, HIGH, lowest subchannel | 320 Gb/s; 352 Gb/s at DDR5-8800 | 320 / 320 Gb/s (41) | 320 / 320 Gb/s (42) | 352 / 352 Gb/s (41) | 352 / 352 Gb/s (42) |
-| Frequency switch HIGH-LOW-HIGH, SS delays | 20 ns, no loss | 16.625 / 14.375 ns, seed 1; 6 timing-check violations at one ring register, listed (41) | 16.625 / 14.375 ns, seed 1; no timing-check violation outside the reset windows and synchronizers (42) | 15.017 / 13.590 ns, seed 1 (41) | 16.266 / 13.591 ns, seed 1; no timing-check violation outside the reset windows and synchronizers (42) |
-| Gating checks, five muxes, all modes, SS and FF | pass | 160 of 160, least 37.8 ps (41) | 160 of 160, least 37.6 ps (42) | 160 of 160, least 37.8 ps (41) | 160 of 160, least 37.6 ps (42) |
-| Power, top, workload at TT | - | 154.6 mW (41) | 154.6 mW (42) | 163.2 mW (41) | 163.3 mW (42) |
-| SRAMs' Liberty share of it | - | 50.7 mW (41) | 51.0 mW (42) | 55.2 mW (41) | 55.5 mW (42) |
-| IR drop, top, worst rail, of 0.70 V / of 0.63 V | 1.2% of 0.63 V | 0.48% / 0.53% (41) | 0.47% / 0.52% (42) | 0.52% / 0.58% (41) | 0.52% / 0.57% (42) |
-| The same, every SRAM clocked every cycle | 1.2% of 0.63 V | 0.64% / 0.71% (41) | 0.64% / 0.71% (42) | 0.71% / 0.78% (41) | 0.68% / 0.75% (42) |
-| Both levels added, every SRAM on, of 0.63 V | 2% per rail | 0.83% (41) | 0.86% (42) | 0.92% (41) | 0.92% (42) |
-| Hold cells, top, final netlist | - | 10,791 (41) | 11,057 (42) | same layout | same layout |
-| Cell area, top, outside partitions and SRAMs | - | 3,697.2 um2 (41) | 3,723.5 um2 (42) | same layout | same layout |
-| Router markers, top | none | none (41) | none (42) | same layout | same layout |
-| Spare-cell groups | - | 28 groups, 196 cells (41) | 28 groups, 196 cells (42) | same layout | same layout |
-| Skew over every tree, scan / capture at SS, FF | 80 ps | 82.2 / 84.3, 43.1 ps, missed (41) | 73.6 / 79.2, 40.2 ps (42) | 82.2 / 84.3, 43.1 ps, missed (41) | 73.6 / 79.2, 40.2 ps (42) |
-| Boundary skew at the partitions, scan | 85 ps SS, 40 ps FF | 77.6 / 37.7 ps (41) | 54.6 / 36.5 ps (42) | 77.6 / 37.7 ps (41) | 54.6 / 36.5 ps (42) |
-| Coverage, top, lines / branches | 90% | 100% / 99.6% (41) | 100% / 99.6% (42) | 100% / 99.6% (41) | 100% / 99.6% (42) |
-| Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (41) | 27 of 30, 19 of 20 (42) | 30 of 30, 20 of 20 (41) | 27 of 30, 19 of 20 (42) |
-| Mutants, partition | 26 of 30, 14 of 20 | - | 29 of 30, 17 of 20 (42) | - | 29 of 30, 17 of 20 (42) |
-| Die area, partition / top | 6,300 / 38,600 um2 | 6,133 / 43,833 um2, top missed (41) | 6,133 / 43,833 um2, top missed (42) | same layout | same layout |
-| Top utilization placed / leg aspect | 52% / 4.5 to 5.5 | 42.8% / 3.98, missed (41) | 43.2% / 3.98, missed (42) | same layout | same layout |
-| Cells, partition / top, synthesized | 30,400 / 21,700 | 15,214 / 10,891 (41) | 15,235 / 10,913 (42) | same netlists | same netlists |
+| Sign-off, partition | SIGNOFF PASS | PASS, 28 checks and the record written; repeated, 29 checks with the record matched (42) | PASS, 28 checks and the record written (43) | PASS, 27 checks and the record written (42) | PASS, 27 checks and the record written (43) |
+| Sign-off, top | SIGNOFF PASS | OPEN on die area alone, 28 checks pass; repeated, 29 with the record matched (42) | OPEN on die area alone, 28 checks pass (43) | OPEN on die area alone, 28 checks pass (42) | OPEN on die area alone, 28 checks pass (43) |
+| Setup at SS, partition / top | at least 0 | +348.9 / +187.5 ps (42) | +348.0 / +115.5 ps (43) | +257.9 / +96.5 ps (42) | +257.0 / +24.5 ps (43) |
+| Hold, partition / top | at least 0 | +11.3 / +9.9 ps (42) | +7.2 / +8.1 ps (43) | +11.3 / +9.9 ps (42) | +7.2 / +8.1 ps (43) |
+| Flat timing, four instances, hand-off constraints, setup SS / hold FF | at least 0 | +187.5 / +7.7 ps (42) | +124.8 / +5.5 ps (43) | +96.5 / +7.7 ps (42) | +33.8 / +5.5 ps (43) |
+| Flat timing with the top's mode files, hold FF, `scan` / capture | at least 0 | +7.7 / -6.6 ps, listed miss (42) | +5.5 / +1.4 ps (43) | not run at the grade (42) | not run at the grade (43) |
+| Write and read throughput, HIGH, lowest subchannel | 320 Gb/s; 352 Gb/s at DDR5-8800 | 320 / 320 Gb/s (42) | 320 / 320 Gb/s (43) | 352 / 352 Gb/s (42) | 352 / 352 Gb/s (43) |
+| Frequency switch HIGH-LOW-HIGH, SS delays | 20 ns, no loss | 16.625 / 14.375 ns, seed 1; no timing-check violation outside the reset windows and synchronizers (42) | 16.625 / 14.375 ns, seed 1; no timing-check violation outside the reset windows and synchronizers (43) | 16.266 / 13.591 ns, seed 1; no timing-check violation outside the reset windows and synchronizers (42) | 16.266 / 13.591 ns, seed 1; no timing-check violation outside the reset windows and synchronizers (43) |
+| Gating checks, five muxes, all modes, SS and FF | pass | 160 of 160, least 37.6 ps (42) | 160 of 160, least 38.6 ps (43) | 160 of 160, least 37.6 ps (42) | 160 of 160, least 38.6 ps (43) |
+| Power, top, workload at TT | - | 154.6 mW (42) | 154.9 mW (43) | 163.3 mW (42) | 163.6 mW (43) |
+| SRAMs' Liberty share of it | - | 51.0 mW (42) | 51.0 mW (43) | 55.5 mW (42) | 55.5 mW (43) |
+| IR drop, top, worst rail, of 0.70 V / of 0.63 V | 1.2% of 0.63 V | 0.47% / 0.52% (42) | 0.47% / 0.53% (43) | 0.52% / 0.57% (42) | 0.52% / 0.58% (43) |
+| The same, every SRAM clocked every cycle | 1.2% of 0.63 V | 0.64% / 0.71% (42) | 0.64% / 0.71% (43) | 0.68% / 0.75% (42) | 0.68% / 0.76% (43) |
+| Both levels added, every SRAM on, of 0.63 V | 2% per rail | 0.86% (42) | 0.87% (43) | 0.92% (42) | 0.94% (43) |
+| Hold cells, top, final netlist | - | 11,057 (42) | 11,589 (43) | same layout | same layout |
+| Cell area, top, outside partitions and SRAMs | - | 3,723.5 um2 (42) | 3,765.5 um2 (43) | same layout | same layout |
+| Router markers, top | none | none (42) | none (43) | same layout | same layout |
+| Spare-cell groups | - | 28 groups, 196 cells (42) | 28 groups, 196 cells (43) | same layout | same layout |
+| Skew over every tree, scan / capture at SS, FF | 80 ps | 73.6 / 79.2, 40.2 ps (42) | 64.9 / 70.6, 51.7 ps (43) | 73.6 / 79.2, 40.2 ps (42) | 64.9 / 70.6, 51.7 ps (43) |
+| Boundary skew at the partitions, scan | 85 ps SS, 40 ps FF | 54.6 / 36.5 ps (42) | 58.3 / 37.1 ps (43) | 54.6 / 36.5 ps (42) | 58.3 / 37.1 ps (43) |
+| Coverage, top, lines / branches | 90% | 100% / 99.6% (42) | 100% / 99.6% (43) | 100% / 99.6% (42) | 100% / 99.6% (43) |
+| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (42) | 27 of 30, 19 of 20 (43) | 27 of 30, 19 of 20 (42) | 27 of 30, 19 of 20 (43) |
+| Mutants, partition | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (42) | 29 of 30, 17 of 20 (43) | 29 of 30, 17 of 20 (42) | 29 of 30, 17 of 20 (43) |
+| Die area, partition / top | 6,300 / 38,600 um2 | 6,133 / 43,833 um2, top missed (42) | 6,133 / 43,833 um2, top missed (43) | same layout | same layout |
+| Top utilization placed / leg aspect | 52% / 4.5 to 5.5 | 43.2% / 3.98, missed (42) | 42.8% / 3.98, missed (43) | same layout | same layout |
+| Cells, partition / top, synthesized | 30,400 / 21,700 | 15,235 / 10,913 (42) | 15,235 / 10,914 (43) | same netlists | same netlists |
 
 The mutants that the sign-off's draws leave alive have tests of their own
 in `tests/directed`, which catch five of them; three are judged equivalent
@@ -72,20 +79,20 @@ at the documented clocks (run 42, section 2).
 
 ## Release
 
-Release 1.4 is commit `dfaed68`, which records run 42; the commits after
-it change only tests, their scripts, documents and records. `make signoff`
-builds it: the partition's layout and its scripted hold ECO, the top on
-that ECO partition, the sign-off of both levels at both grades, one whole
-sign-off at a time, beside the top's layout, the hand-off views and the own checks
+Release 1.5 is the commit that records run 43; the commits after it
+change only documents and records. `make signoff` builds it: the
+partition's layout and its scripted hold ECO, the top on that ECO
+partition, the sign-off of both levels at both grades, one whole sign-off
+at a time, beside the top's layout, the hand-off views and the own checks
 (`scripts/signoff_all.sh`). On this machine class the four sign-offs alone
-take about 6,000 s (run 42). Release 1.4's `make signoff` was not run as
-one command; run 42, section 6 gives what ran and how. The ECO stages that
-release 1.3 used (the partition's hold ECO and the top's routed repair)
+take about 5,600 s (run 43). Release 1.5's `make signoff` was not run as one
+command; run 43, section 6 gives what ran and how. The ECO stages that
+release 1.4 used (the partition's hold ECO and the top's routed repair)
 are stages of the new layout, so no ECO script or metal patch fell out of
 use. Earlier releases rebuild from their own commits with
-`git checkout <commit> && make signoff` (1.3 `cf7d7b6`, 1.2.1 `b6f72c9`,
-1.2 `3b1a945`, 1.1 `193cc4b`, 1.0 `d97dfb1`); the release history is in
-the Yambol-DFI Integration Notes, section 14 Releases.
+`git checkout <commit> && make signoff` (1.4 `dfaed68`, 1.3 `cf7d7b6`,
+1.2.1 `b6f72c9`, 1.2 `3b1a945`, 1.1 `193cc4b`, 1.0 `d97dfb1`); the release
+history is in the Yambol-DFI Integration Notes, section 14 Releases.
 
 ## Building and testing
 
@@ -96,12 +103,12 @@ applied to a copy (`tests/directed`), the bench at the DDR5-8800 grade,
 every sign-off configuration read, the speed-grade setting on faulty
 copies, the partition's flow through global placement with its
 equivalence proof, the early sign-off of both levels and of the top at the
-grade, and the floorplan checks with their bad-input tests. A clean clone of commit `570d438` passed it with an empty HOME and a bare PATH (18 passed, 0 failed, 841 s).
+grade, and the floorplan checks with their bad-input tests. A clean clone of commit `040d112` passed it with an empty HOME and a bare PATH (18 passed, 0 failed, 1,026 s).
 
 | Command | Result |
 |---|---|
-| `make signoff` | release 1.4: every layout, both grades' sign-off, the hand-off views, the own checks and the IR analyses with the SRAM clock gates held open |
-| `make gds DESIGN=dfi_subchannel_eco`, `make gds-top` | the ECO partition and release 1.4's top |
+| `make signoff` | release 1.5: every layout, both grades' sign-off, the hand-off views, the own checks and the IR analyses with the SRAM clock gates held open |
+| `make gds DESIGN=dfi_subchannel_eco`, `make gds-top` | the ECO partition and release 1.5's top |
 | `make views DFI_GRADE=8800 VIEWS_PARTITION=dfi_subchannel_eco` | the hand-off views with the grade's constraints beside the default's |
 | `signoff run signoff/dfi_gearbox_8800.toml` | the top's sign-off at DDR5-8800 |
 | `signoff run signoff/dfi_gearbox_sram_clocks_on_8800.toml --only power,ir` | the top's drop at DDR5-8800 with every SRAM clocked on every cycle |
