@@ -993,7 +993,7 @@ the following table.
      - Commit
      - Content
    * - 1.5
-     - the record of run 43
+     - ``e1d7256``
      - Every stage of the flow past the clock tree reads the mode
        constraints once its wires are estimated or extracted, and flat
        timing reads the parasitics before the constraints, so the port

@@ -79,7 +79,7 @@ at the documented clocks (run 42, section 2).
 
 ## Release
 
-Release 1.5 is the commit that records run 43; the commits after it
+Release 1.5 is commit `e1d7256`, which records run 43; the commits after it
 change only documents and records. `make signoff` builds it: the
 partition's layout and its scripted hold ECO, the top on that ECO
 partition, the sign-off of both levels at both grades, one whole sign-off
