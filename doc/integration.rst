@@ -969,6 +969,12 @@ closed by a test.
 * After a PHY-side reset, a status-clear request that is still up is
   taken again. It clears no event, since the reset has cleared the sticky
   bits and no traffic runs before ``init_complete`` rises.
+* The top's repairs count its port budgets from a register chosen over
+  the top's own registers, as its sign-off does. Flat timing with the
+  top's mode files chooses it over every register of the clock, the
+  partitions' flops included, and no repair aims at that choice, so its
+  hold margin is whatever the layout leaves: +1.4 ps in the capture
+  setting at FF (run 43).
 
 The notch and scan port placement, the PHY band (partitions 2.97 um above
 the south edge, against at most 3.0 um) and the insertion of ``scan_clk``
