@@ -238,3 +238,12 @@ script was not run as one command.
    commands and environment (section 5).
 5. CI on a clean clone of commit ``040d112``, with an empty HOME and a
    bare PATH: 18 passed, 0 failed, 1,026 s.
+6. CI on a clean clone of commit ``66e3275``, with an empty HOME and a
+   bare PATH: 18 passed, 0 failed, 912 s.
+7. The partition's sign-off at DDR5-8000 again, without ``--record``, at
+   commit ``66e3275``: SIGNOFF PASS, 29 checks, its record check matching
+   18 of 18 figures (``runs/signoff/dfi_subchannel_eco_run43_record.txt``).
+8. The top's sign-off at DDR5-8000 again, without ``--record``, at commit
+   ``ac31c2b``: SIGNOFF OPEN on the die-area goal alone, 29 checks pass,
+   its record check matching 18 of 18 figures
+   (``runs/signoff/dfi_gearbox_run43_record.txt``).

@@ -46,8 +46,8 @@ timing view are estimates.
 
 | Target | Specification | 1.4, DDR5-8000 | 1.5, DDR5-8000 | 1.4, DDR5-8800 | 1.5, DDR5-8800 |
 |---|---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | PASS, 28 checks and the record written; repeated, 29 checks with the record matched (42) | PASS, 28 checks and the record written (43) | PASS, 27 checks and the record written (42) | PASS, 27 checks and the record written (43) |
-| Sign-off, top | SIGNOFF PASS | OPEN on die area alone, 28 checks pass; repeated, 29 with the record matched (42) | OPEN on die area alone, 28 checks pass (43) | OPEN on die area alone, 28 checks pass (42) | OPEN on die area alone, 28 checks pass (43) |
+| Sign-off, partition | SIGNOFF PASS | PASS, 28 checks and the record written; repeated, 29 checks with the record matched (42) | PASS, 28 checks and the record written; repeated, 29 checks with the record matched (43) | PASS, 27 checks and the record written (42) | PASS, 27 checks and the record written (43) |
+| Sign-off, top | SIGNOFF PASS | OPEN on die area alone, 28 checks pass; repeated, 29 with the record matched (42) | OPEN on die area alone, 28 checks pass; repeated, 29 with the record matched (43) | OPEN on die area alone, 28 checks pass (42) | OPEN on die area alone, 28 checks pass (43) |
 | Setup at SS, partition / top | at least 0 | +348.9 / +187.5 ps (42) | +348.0 / +115.5 ps (43) | +257.9 / +96.5 ps (42) | +257.0 / +24.5 ps (43) |
 | Hold, partition / top | at least 0 | +11.3 / +9.9 ps (42) | +7.2 / +8.1 ps (43) | +11.3 / +9.9 ps (42) | +7.2 / +8.1 ps (43) |
 | Flat timing, four instances, hand-off constraints, setup SS / hold FF | at least 0 | +187.5 / +7.7 ps (42) | +124.8 / +5.5 ps (43) | +96.5 / +7.7 ps (42) | +33.8 / +5.5 ps (43) |
@@ -103,7 +103,7 @@ applied to a copy (`tests/directed`), the bench at the DDR5-8800 grade,
 every sign-off configuration read, the speed-grade setting on faulty
 copies, the partition's flow through global placement with its
 equivalence proof, the early sign-off of both levels and of the top at the
-grade, and the floorplan checks with their bad-input tests. A clean clone of commit `040d112` passed it with an empty HOME and a bare PATH (18 passed, 0 failed, 1,026 s).
+grade, and the floorplan checks with their bad-input tests. A clean clone of commit `66e3275` passed it with an empty HOME and a bare PATH (18 passed, 0 failed, 912 s).
 
 | Command | Result |
 |---|---|
