@@ -43,7 +43,7 @@ capture setting's total grew from -51.5 to -895.3 ps with release 1.4's
 layout.
 
 The port budgets count from the register nearest the mean clock arrival
-(``at_mean_arrival`` of the sign-off's SDC helper), which is chosen while
+(``at_mean_arrival``, an SDC procedure of the sign-off command), chosen while
 the SDC is read, and the DFI inputs' minimum budget of 0 counts from that
 register's early arrival. ``scripts/flat_timing.tcl`` read the SDC before
 the SPEF, so the register was chosen on a tree without wire delays. The
